@@ -111,8 +111,8 @@ Block format
 
 Each lane delivers one 66-bit block per ``rx_clk_i`` cycle in which
 ``rx_valid_i`` is 1. The PHY delivers 250 million blocks per second on
-average, so gaps in ``rx_valid_i`` must be short. A gap of more than two
-consecutive cycles is treated as a stopped lane.
+average, so gaps in ``rx_valid_i`` must be short. A gap is at most one
+cycle, because a longer one can be taken for a stopped lane.
 
 .. list-table::
    :header-rows: 1

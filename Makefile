@@ -1,0 +1,3 @@
+# Evaporite-SCC build
+
+include flow/flow.mk

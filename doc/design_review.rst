@@ -1,0 +1,177 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work.
+The reviewers worked concrete cases through it and recomputed its budgets,
+and each fault that they could show is a row below, R1 to R15. A second
+review, of this specification, found S1 to S4. The fixes are in
+``specification.rst`` and ``interface.rst``.
+
+Tests are runs of the top-level testbench, named by their ``+test=`` argument.
+Layout findings are covered by records under ``runs/`` and by sign-off
+checks. None of these tests or runs has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A lane that leaves reset on block 31 never sees block 30, guesses the
+       multiblock parity wrong and writes 32 entries off. With enough skew the
+       release still fires, and that phase comes out 1,024 samples early with
+       ``ddc_valid`` high.
+     - serious
+     - Acquire only on a complete 0, p, 1, 0 stream pattern with valid
+       headers, confirm on the next multiblock's opposite parity, and drop
+       lock when block 30 or 31 disagrees.
+     - ``+test=lock``, with each lane starting at each block of a multiblock,
+       block 31 and a header error on block 30 included
+   * - R2
+     - A lane clock stops, and the lane's lock and overflow logic stop with
+       it. The core keeps a locked lane with a frozen pointer and replays
+       stale blocks with ``ddc_valid`` high.
+     - serious
+     - The core drops a lane whose occupancy falls below 2 blocks or whose
+       synchronized pointer stands still for 12 core cycles.
+     - ``+test=stop_clock``
+   * - R3
+     - After a core reset alone the pilot constants are cleared while
+       ``PILOT`` keeps its value, so the estimator sees no pilot until the
+       register is written again.
+     - serious
+     - ``PILOT`` is on a 125 MHz grid, and the NCO and constants come from a
+       table indexed by it in every cycle.
+     - ``+test=core_reset``, which checks that the loop converges again
+   * - R4
+     - A core reset alone ends while the lanes are locked. The release fires
+       within cycles and the corrector applies an old, half-written or
+       unknown bank.
+     - serious
+     - Each bank has a valid bit, cleared by a core reset and set when a fill
+       completes. The corrector uses an error of zero while the active bank
+       is not valid.
+     - ``+test=core_reset`` and ``+test=all_resets``, output checked against
+       the model from the first valid sample and from a random start
+   * - R5
+     - With the pilot near 180 degrees against the NCO, a 1 ps spur makes the
+       measured phase jump by a full turn, and the loop learns a false error
+       of about 1 ns.
+     - serious
+     - Each window's phasor is rotated by the conjugate of its slow average
+       before the CORDIC.
+     - ``+test=loop_cases``, pilot phase near 180 degrees
+   * - R6
+     - A pilot off the 125 MHz grid (1,007.8125 MHz) puts its mixing image
+       beside a null of the 32-sample sum, and the loop learns 1.36 ps of
+       false error at harmonic 4.
+     - serious
+     - ``PILOT`` is a multiple of 125 MHz, so the image falls on a null.
+     - ``+test=loop_cases``, two grid frequencies with no spur and no
+       harmonic learned
+   * - R7
+     - With lane trees at the 350 ps limit, all 536 lane input registers
+       miss hold by about 109 ps at SS.
+     - serious
+     - Each lane tree is held to 200 ps of insertion at SS, mux included.
+     - ``runs/`` record of the first clock tree, insertion per lane at SS and
+       FF, and sign-off ``timing`` hold on ``rx_data_*`` and ``rx_valid_*``
+   * - R8
+     - With the pilot estimator in the east half, the cells there need about
+       5,730 µm² beside the banks, 62% local utilization against 22% in the
+       west.
+     - serious
+     - The estimator moves to the north band of the west half, fed by a
+       pipelined copy of the corrected stream.
+     - ``runs/`` record of the first placement, density and congestion maps,
+       and sign-off ``placement``
+   * - R9
+     - A bank flush with the north edge, fed only by M5 from the channel
+       below, carries 7.1 mA per rail up to 84 µm and drops far more than
+       21 mV.
+     - serious
+     - The M5 to M9 mesh continues over the macros.
+     - sign-off ``ir`` with the macro powers of the limits, and the
+       ``runs/`` record with the voltage map near the banks
+   * - R10
+     - A lane locks at pointer 1 and raises its flag at 4. The release then
+       reads address 0, which that lane never wrote.
+     - serious
+     - The lock flag rises only when the pointer reaches address 0 or 32
+       after confirmation.
+     - ``+test=lock``, a lane locking just after a multiblock start while the
+       others are locked
+   * - R11
+     - At re-release a reader jumps from, say, address 45 to 0, flipping
+       several Gray bits at once, and a lane can sample a false overflow.
+     - minor
+     - Readers are parked while the release is down, and lanes ignore the
+       read pointer until the synchronized release flag rises. S4 makes the
+       order exact.
+     - ``+test=lane_reset``, repeated re-release
+   * - R12
+     - Beyond about 27 blocks of skew no window exists, and the release waits
+       with nothing reported.
+     - minor
+     - ``SKEW_ERROR`` is set after 1,024 cycles with every lane locked and
+       no release.
+     - ``+test=overflow``, 30 blocks of skew and a read of ``SKEW_ERROR``
+   * - R13
+     - Each error sample is indexed at the start of its 32-sample window,
+       which misplaces harmonic 8 by 22 degrees.
+     - minor
+     - The index is aligned to the window's centre, an offset of 16 samples.
+     - ``+test=loop_cases`` and the model's comparison of the learned phases
+   * - R14
+     - After a ``PILOT`` write the NCO step, constants and scale change in
+       different cycles, and windows measured with a mix of them reach the
+       accumulator.
+     - minor
+     - All three switch in the same cycle, and the loop holds for one spur
+       period. S3 makes the hold exact.
+     - ``+test=loop_cases``, ``PILOT`` written while the loop runs
+   * - R15
+     - The case took a 0 ns minimum delay on the north edge against the pin
+       and a 350 ps tree, so AXI and scan inputs would miss hold by 0.35 ns.
+     - rejected
+     - Those budgets count from the mean clock arrival at the registers, so
+       hold needs only about 35 ps of path delay, which hold repair adds.
+     - sign-off ``timing``, hold in ``func`` and ``shift`` and the port
+       budgets on ``s_axi_*`` and ``scan_*``
+   * - S1
+     - With a high pilot value (28 at 7 taps) the differentiator's gain at
+       the pilot is 0.30, so the loop settles on a waveform 3.4 times too
+       large and overcorrects every other tone.
+     - serious
+     - ``PILOT`` accepts only values at which the differentiator's gain is
+       within 1%, 1 to 11 at 7 taps, and sets ``PILOT_REJECTED`` for others.
+     - ``+test=axi`` for the refused value, ``+test=loop_cases`` for the
+       correction of a second tone
+   * - S2
+     - After a lane clock stops and returns, the buffers could release with
+       that lane's stale samples.
+     - serious
+     - A stopped lane gets a relock request held until its lock flag falls,
+       and is out until it locks afresh.
+     - ``+test=stop_clock``
+   * - S3
+     - After a ``PILOT`` change the loop resumes while the slow average still
+       holds the old pilot's phase, so its first updates are large and wrong.
+     - minor
+     - The average restarts on the first complete window with the new pilot,
+       and the loop holds for one spur period after it.
+     - ``+test=loop_cases``
+   * - S4
+     - After a drop or a core reset a lane can sample the read pointer's jump
+       to 0 before it sees the release flag fall, and report a false
+       overflow.
+     - serious
+     - The release flag falls first. The read pointer is held for 32 core
+       cycles, then cleared, and 32 more cycles pass before a release. The
+       lanes qualify the flag for four lane cycles.
+     - ``+test=lane_reset``, ``+test=core_reset``, ``+test=all_resets``

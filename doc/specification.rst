@@ -1,0 +1,852 @@
+===========================
+Evaporite-SCC specification
+===========================
+
+Evaporite-SCC removes the timing error that a periodic sampling-clock spur
+puts on the samples of a direct-RF-sampling receiver. A companion ADC die sends
+8 GS/s of 12-bit samples over eight 64b/66b lanes. The block aligns the lanes
+into one stream of eight samples per core cycle, estimates the spur's timing
+error from an injected pilot tone, learns that error as eight complex harmonics
+in a slow loop, and subtracts the error times the signal's derivative from each
+sample. It is built in ASAP7 at a 1.0 GHz core clock as one flat level,
+``scc``, of about 50,000 placed cells and ten SRAMs. The receiver has four of
+these blocks, one per ADC.
+
+What can be seen at the ports and registers is specified in
+``interface.rst``, and the testbench is written from it. This document says how
+the block is built and derives its sizes and margins. Where a number is
+already in ``interface.rst`` we refer to it rather than repeat it.
+
+Operation
+=========
+
+Take one sample through the block. Lane 3 receives a block, checks its sync
+header, descrambles it and writes its 64-bit payload to the address in its
+elastic buffer that belongs to that block's place in the multiblock pair. All
+lanes use the same addresses, so once every lane is locked the eight buffers
+line up. The aligner then releases all eight buffers in one cycle. From that
+cycle each reader takes one word every four core cycles and hands on one
+sample per cycle, so the eight readers together give the corrector eight
+consecutive samples, phases 0 to 7, in each cycle.
+
+The corrector estimates each sample's derivative from its neighbours,
+multiplies it by the spur's error at that sample's place in the 2,048-sample
+spur period, and subtracts the product. After the pipeline's fixed latency
+the first corrected word leaves on ``ddc_data``, and the stream then runs
+without a stall.
+
+A copy of the corrected stream goes to the pilot estimator, which measures the
+pilot's phase over each window of 32 samples and converts it to a residual
+timing error. The sideband accumulator integrates that residual into eight
+harmonics, and the synthesizer turns them into a 2,048-point waveform in the
+idle one of two waveform banks. The banks swap at the start of a spur period.
+One pass round the loop takes a waveform computation, which is tens of
+microseconds, while the sample stream is never held up by it.
+
+``DIFF_TAPS`` sets the differentiator's length, odd from 5 to 11 and planned
+at 7. Throughput is eight samples per cycle at any length. The length moves
+the size most (about 3,000 cells for each added pair of taps) and sets the
+highest pilot frequency that the block accepts.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 50 14
+
+   * - unit
+     - clock
+     - function
+     - cells (estimate)
+   * - ``scc_lane_rx`` (x8)
+     - ``rx_clk_i``
+     - input registers, header check, descrambler, lock, buffer writer,
+       overflow check
+     - 700 each
+   * - ``scc_elastic_buffer`` (x8)
+     - both
+     - ``fakeregfile_64x64`` wrapper, Gray pointers and synchronizers in both
+       directions
+     - 150 each
+   * - ``scc_aligner``
+     - ``core_clk``
+     - release state machine, lane watch, eight readers, sample index, cycle
+       counter
+     - 2,000
+   * - ``scc_corrector``
+     - ``core_clk``
+     - eight phase slices: differentiator, error product, subtraction,
+       output register
+     - 21,000 at 7 taps
+   * - ``scc_pilot_estimator``
+     - ``core_clk``
+     - mixing to DC, 32-sample sums, slow average, CORDIC, phase to time
+     - 12,000
+   * - ``scc_sideband_accumulator``
+     - ``core_clk``
+     - eight complex harmonics, loop gain
+     - 4,000
+   * - ``scc_synthesizer``
+     - ``core_clk``
+     - computes the waveform into the idle bank
+     - 4,000
+   * - ``scc_waveform_banks``
+     - ``core_clk``
+     - two ``fakeram_256x128`` wrappers, bank select, valid bits, swap
+     - 300
+   * - ``scc_registers``, ``scc_register_bridge``
+     - ``cfg_clk``, ``core_clk``
+     - AXI4-Lite slave and register map, commands and status to the core
+     - 1,500
+   * - clock muxes, clock gates, reset synchronizers
+     - all
+     - ``scc_clock_mux``, ``scc_clock_gate``, ``scc_reset_sync``,
+       ``scc_sync``
+     - 500
+
+The total is about 52,000 cells. Synthesis counts the real figure, and
+``DIFF_TAPS`` is then chosen to come nearest 50,000 placed cells. SRAMs, clock
+gates and synchronizers sit behind the wrappers named above, so that no kit
+cell or macro is instantiated elsewhere in the RTL.
+
+Latency
+-------
+
+The main path has one register per stage and no stall. The cycle of the
+release is R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - cycle
+     - unit
+     - stage
+   * - R
+     - aligner
+     - release register set, every reader issues its read of address 0
+   * - R+1
+     - buffer
+     - read data registered in the macro
+   * - R+2
+     - aligner
+     - word register, in the lane strip
+   * - R+3
+     - aligner
+     - sample register at the corrector slice, one 16-bit sample per phase
+   * - R+4
+     - corrector
+     - neighbour window, which needs the next word one cycle later
+   * - R+5
+     - corrector
+     - pre-add, x[n+k] - x[n-k]
+   * - R+6
+     - corrector
+     - constant products
+   * - R+7
+     - corrector
+     - sum, rounding and saturation of d[n]
+   * - R+8
+     - corrector
+     - error times derivative, partial products and compression, with the
+       error word from the active bank
+   * - R+9
+     - corrector
+     - error times derivative, final adder
+   * - R+10
+     - corrector
+     - subtraction, rounding and saturation
+   * - R+11
+     - corrector
+     - output register at the pins, ``ddc_valid`` high
+
+That is 11 cycles against the limit of 12, one cycle in hand. The count does
+not depend on lane skew, because skew only decides when R happens. It does
+not depend on ``DIFF_TAPS`` either. The look-ahead is at most five samples
+(11 taps), which always lies in the next word, so one cycle of look-ahead
+serves every length. At 11 taps stage R+7 sums five products instead of three,
+and that stage is the first to check in synthesis at that length. The
+corrector issues the bank read early enough that the error word, registered
+at the macro's output, meets the derivative at stage R+8.
+
+Lanes
+=====
+
+Each receiver registers ``rx_data_i`` and ``rx_valid_i`` at the pins, checks
+the sync header, descrambles the payload and runs the lock state machine of
+``interface.rst`` (Lock). The input registers are placed beside the pins,
+because lane input hold depends on a short path there (see `Clock trees`_).
+In confirm and locked it writes each block's plain payload to address
+32q + b. A gap in ``rx_valid_i`` stops the whole lane, and nothing advances.
+
+The write pointer is the next address to write. It jumps when the lane
+acquires and then advances by one per block. It leaves the lane as a Gray code
+from a register whose output goes straight to the synchronizer. The lock flag
+rises only when the pointer reaches address 0 or 32 after confirmation, so a
+lane that reports locked has written every block of its current multiblock.
+
+The lane checks for overflow against the synchronized read pointer, and only
+once the synchronized release flag has been 1 for four consecutive lane
+cycles. The flag and the pointer cross through separate synchronizers and can
+resolve a cycle apart, and the read pointer is cleared while the release is
+down (see `Drop and re-release`_). A relock request from the core forces the
+lane to hunt and keeps it there while the request stays high.
+
+Elastic buffers
+===============
+
+Each buffer is a ``fakeregfile_64x64``, written on ``rx_clk_i`` and read on
+``core_clk``, with one 64-bit payload per entry, so it holds one multiblock
+pair. Read data is registered in the macro and appears in the cycle after the
+read. The kit's model of this macro has the wrong ports, so the project keeps
+its own in ``models/``. Both macro types have only a typical timing view, which the
+flow and sign-off derate by 10%, and every figure that rests on their timing
+is an estimate.
+
+Five signals cross each buffer, each through a two-stage synchronizer in the
+receiving domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - signal
+     - direction
+     - use
+   * - write pointer, 6-bit Gray
+     - lane to core
+     - release window, occupancy, stop detection
+   * - lock flag
+     - lane to core
+     - lane is in the release
+   * - read pointer, 6-bit Gray
+     - core to lane
+     - overflow check
+   * - release flag
+     - core to lane
+     - qualifies the overflow check
+   * - relock request
+     - core to lane
+     - forces hunt after a stop
+
+Gray pointer budgets
+--------------------
+
+A Gray pointer is safe to sample only while at most one of its bits is in
+motion at the sampling edge. Both pointers move at most once in 4 ns. The
+write pointer moves by one block per lane cycle and the read pointer by one
+word per four core cycles. The one larger jump, the read pointer's return to
+0, happens while the lanes ignore it. We hold each Gray bus, in both
+directions, to two budgets.
+
+* Bit arrivals at the synchronizer lie within 250 ps of each other, so a
+  sampling edge sees one change at most, with 3.75 ns to spare against the
+  4 ns between changes.
+* Each bit takes under 1.0 ns from the launching register to the
+  synchronizer, which bounds the age of the synchronized pointer.
+
+With these, the core's copy of a write pointer is at most about 5 ns old
+(1.0 ns of path, up to a cycle of phase, two synchronizer stages and the Gray
+to binary register), a little over one block. The lane's copy of the read
+pointer is at most about 13 ns old, a little over three blocks, because its
+synchronizer runs on the 4 ns lane clock. Both ends of every bus sit in the
+same lane strip, so the wires are short and the budgets are met by placement.
+The 1.0 ns bound is a ``set_max_delay`` on each crossing, and the bit spread is
+reported per bus at SS and FF by the project's own script.
+
+Alignment and release
+=====================
+
+The aligner decides the release from a flag registered in each lane strip.
+The flag is 1 while the lane is locked without a relock request and its
+synchronized write pointer lies in the release window of ``interface.rst``
+(Alignment and release). The AND of the eight flags is registered in the centre of the lane
+row and loads eight replicated release registers, one per strip, so the
+release reaches all eight readers in the same cycle over at most about 60 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - behaviour
+   * - PARK_HOLD
+     - Release flag 0, read pointer registers held. Entered after a core reset
+       and after each drop, for 32 core cycles.
+   * - PARK_CLEAR
+     - Read pointer registers set to Gray 0, for 32 core cycles.
+   * - ARMED
+     - Waits for every lane to be in the window. After 1,024 cycles with
+       every lane locked and no release, ``SKEW_ERROR`` is set.
+   * - RELEASED
+     - Readers run, ``ddc_valid`` follows after the pipeline. A drop returns
+       to PARK_HOLD.
+
+Release window
+--------------
+
+Lane skew of 64 ns is 16 blocks. With the lagging lane at pointer a and skew
+s in blocks, every pointer is in the window while 4 <= a and a + s <= 31. That
+holds for 28 - s consecutive block times in each 64-block pair, so the aligner
+finds a window at any skew up to 27 blocks (108 ns). At 16 blocks the window
+is 12 blocks, 48 ns, in every 256 ns pair. The decision itself takes about
+seven core cycles (pointer age, strip flag, AND register), well inside it.
+
+At the release the readers start at address 0, so each lane's occupancy is its
+pointer. The lagging lane holds at least 4 blocks against the underflow limit
+of 2, which covers the write pointer's age of about one block. The leading
+lane holds at most about 33 blocks (31 plus about two blocks of pointer age
+and decision time). The lane sees up to three blocks more, because its copy of
+the read pointer is older, which still leaves about 24 blocks before the
+overflow check at 60. Both occupancies then stay constant, because writer and
+reader move at the same average rate. A block's entry is read
+within 33 blocks of being written and overwritten 64 blocks after, so no
+entry is read after it has been replaced.
+
+With skew beyond the window the release never fires. The 1,024 cycles before
+``SKEW_ERROR`` are four multiblock pairs, each of which would have given a
+window if the skew were in range.
+
+Readers
+-------
+
+All eight readers read address 0 in the release cycle and then one word every
+four cycles. Each hands out one of the word's four samples per cycle, oldest
+first, with bits 3:0 cleared. The sample index counts words since the release,
+modulo 256, and travels with the data as the waveform address. The read pointer
+sent to the lane is the next address to read.
+
+Drop and re-release
+-------------------
+
+The lane watch of ``interface.rst`` (Lane loss) runs on the per-strip
+registers. A stopped lane is one whose write pointer stands still while it is
+locked, which is the only sign of a stopped ``rx_clk_i`` that the core has. The
+core then holds a relock request to that lane until it sees the lane's lock
+flag fall. The lane is out until it locks afresh, so it can never rejoin with
+the samples it held when its clock stopped.
+
+On a drop or a core reset the release flag falls first, while the read
+pointer registers stay as they were. The read pointer registers have no
+reset, so a core reset does not move them in the cycle in which the flag
+falls. The lanes see the flag fall within about 13 ns, well inside the 32
+cycles of PARK_HOLD. PARK_CLEAR then sets the pointers to 0, and its 32 cycles
+let the new value settle in every lane before a release can follow. After the
+release the lanes wait four lane cycles before they use the pointer again.
+
+Corrector
+=========
+
+The corrector has eight phase slices, placed in output order. It carries the
+exact arithmetic of ``interface.rst`` (Correction). The neighbour window gives
+phase p the K samples on either side, wrapping into the next or previous
+word, so slice 7 needs phases 0 to K-1 of the next word from the far end of
+the corrector. The products by the constant coefficients are shift-and-add
+trees, and the error product is split over two stages. While the
+release is down the corrector clears its in-flight valid bits, and the output
+register holds 0 whenever ``ddc_valid`` is 0.
+
+Differentiator accuracy
+-----------------------
+
+The differentiator's response at a frequency w (radians per sample) is
+j g(w) w, with
+
+    g(w) = 2 (C_1 sin w + ... + C_K sin Kw) / (2^14 w).
+
+The pilot lies at w_p = 2 pi m / 64 for ``PILOT`` = m. The loop settles where
+the pilot's residual error is zero, so it learns the waveform W = tau /
+g(w_p) for a true timing error tau. Any other tone at w then gets the
+correction g(w) / g(w_p) of what it needs. We accept a pilot value only where
+g(w_p) is within 1% of 1, which keeps the learned waveform within 1% of the
+true error. That gives the highest pilot values in ``interface.rst``
+(Differentiator).
+
+.. list-table::
+   :header-rows: 1
+
+   * - DIFF_TAPS
+     - g at the highest value
+     - g at the next value (refused)
+   * - 5
+     - 0.9931 (7)
+     - 0.9883 (8)
+   * - 7
+     - 0.9909 (11)
+     - 0.9854 (12)
+   * - 9
+     - 0.9929 (13)
+     - 0.9880 (14)
+   * - 11
+     - 0.9920 (15)
+     - 0.9862 (16)
+
+For example, at 7 taps and a pilot value of 28 (3.5 GHz), g is 0.30, and the
+loop would settle on a waveform 3.4 times too large. Rounding the coefficients
+to 14 bits moves the low-frequency gain by at most 0.04%.
+
+The 18-bit derivative holds the largest value that 16-bit inputs can give at
+11 taps (about 74,800), so its saturation does not act on real samples. The
+error times the derivative is at most about 9,400 output units at full scale,
+and the final subtraction saturates to 16 bits.
+
+Pilot estimator
+===============
+
+The estimator is placed in the north-west, so it takes the corrected stream
+through a few pipeline registers. It mixes each corrected sample with
+exp(-j 2 pi m n / 64). Per cycle, the eight samples are multiplied by the
+constants exp(-j 2 pi m p / 64), summed, and rotated by one NCO value
+exp(-j 2 pi m 8t / 64). Constants and NCO come from one 64-entry table indexed
+by ``PILOT`` in every cycle, so they follow the register through a core reset
+and change together on a write. Four cycles give one window of 32 samples.
+
+After mixing, the pilot's image lies at -2 w_p, which is a multiple of
+2 pi / 32 for every legal ``PILOT``, so it falls on a null of the 32-sample sum
+and does not fold onto the harmonic bins.
+
+Each window's phasor Z is rotated by the conjugate of a slow average A before
+the CORDIC, so the phase is measured about its mean and does not wrap at
++-pi. A follows Z with a time constant of 1,024 windows. It restarts at A = Z
+on the first complete window after a core reset or a change of ``PILOT``, and
+the loop holds for one spur period after that (``LOOP_SETTLING``). The offset
+that the restart leaves in A is the spur's phase in that one window. A
+constant offset cancels in every harmonic over a whole period, and its slow
+decay leaks about 2% of it into harmonic 1, which the loop then removes.
+
+The phase, 16 bits per turn, becomes a time error in units of 2^-18 samples
+by a product with round(65536 / m) from a 31-entry table and a shift by 8.
+Each window gives one error sample with its window number j, taken from the
+sample index that travels with the data.
+
+Sideband accumulator
+====================
+
+The accumulator holds I_h and Q_h for h = 1 to 8 in 32-bit saturating
+registers and updates them on each error sample as ``interface.rst`` (Loop)
+gives. There is one error sample every four cycles and 16 updates to make, so
+the updates can share a few multipliers over those cycles.
+
+Harmonic index offset
+---------------------
+
+Window j covers samples 32j to 32j + 31 of the period, so its centre is at
+32j + 15.5. The update uses the phase h j / 64 of a turn, and the synthesizer
+places it at waveform index k with q = h (k - 16), so an update is centred on
+k = 32j + 16. The window number travels with the data from the corrector,
+so the estimator's pipeline delay does not enter. Indexing at the window's
+start would misplace harmonic 8 by 21.8 degrees.
+
+The remaining half sample rotates harmonic h's update by h times 0.088
+degrees, 0.70 degrees at harmonic 8. That slows convergence by less than
+0.01% and does not move the settled waveform, because the loop settles where
+the measured residual is zero whatever the phase of its update. The 32-sample
+sum itself passes harmonic h with a gain from 0.9996 (h = 1) to 0.974
+(h = 8), which only slows the higher harmonics a little.
+
+Synthesizer and waveform banks
+==============================
+
+Each bank is a ``fakeram_256x128``. Word a holds W[8a] to W[8a+7], phase p in
+bits 16p+15 to 16p, so the corrector reads one word per cycle at the sample
+index. The active bank is read every cycle while released and the idle one is
+written by the synthesizer.
+
+A computation starts from a snapshot of the harmonics when the loop is
+enabled or a ``FILL`` is pending, and never while a swap is waiting. It
+computes the 2,048 points of ``interface.rst`` (Waveform) into the idle bank,
+clears that bank's valid bit at its start and sets it at its end. The swap
+then happens when the corrector reads address 0, or at once if the banks are
+not being read, so a period never mixes two waveforms. A core reset clears
+both valid bits, and the corrector uses an error of zero while the active bank
+is not valid.
+
+Loop gain and stability
+=======================
+
+Over one spur period (64 windows) the update of harmonic h sums to
+
+    delta c_h = 32 x 2^-LOOP_SHIFT x a_h x g_m x g_p x (E_h - c_h),
+
+where E_h is the spur's harmonic, c_h the applied one, a_h the window's gain
+above, g_m the measurement's gain (within 2%) and g_p the differentiator's
+gain at the pilot (within 1%). The product of the last three is at most 1.03.
+
+The applied waveform changes only at a swap. Let N be the number of spur
+periods (256 core cycles each) from one swap to the next, which is the
+computation time rounded up to a period. At the 20,000-cycle bound of
+``interface.rst``, N is 79. A computation starts from the harmonics at one
+swap and is applied from the next, so between swaps the error x = E - c
+follows
+
+    x[i+1] = x[i] - K x[i-1],  K = N x 2^(5 - LOOP_SHIFT) x 1.03.
+
+The poles are the roots of z^2 - z + K. The loop is stable for K < 1, does
+not overshoot for K <= 1/4, and settles fastest near K = 1/4, that is at
+``LOOP_SHIFT`` near 7 + log2(N).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LOOP_SHIFT
+     - K at N = 79
+     - largest pole, magnitude
+     - swaps to 1%
+     - behaviour
+   * - 11
+     - 1.27
+     - 1.13
+     -
+     - unstable
+   * - 12 (reset value)
+     - 0.64
+     - 0.80
+     - 20
+     - stable, rings
+   * - 13
+     - 0.32
+     - 0.56
+     - 8
+     - slight overshoot
+   * - 14
+     - 0.16
+     - 0.80
+     - 21
+     - no overshoot
+
+One swap is 79 x 256 ns, about 20 µs, so at the reset value the loop settles to
+1% in about 0.4 ms. A faster synthesizer lowers N and moves the stable range
+down by one ``LOOP_SHIFT`` step for each halving. The measured computation
+time sets N once the synthesizer is built.
+
+Registers
+=========
+
+The register block runs on ``cfg_clk`` and holds the map of ``interface.rst``
+(Registers). ``cfg_clk`` and ``core_clk`` come from one generator with
+aligned edges, so the two domains are timed together and need no
+synchronizers. Every path between them has 1 ns, the smaller period. The core
+reads ``LOOP_EN``, ``PILOT`` and ``LOOP_SHIFT`` directly. ``PILOT`` is checked
+against the highest value for the built ``DIFF_TAPS`` before it is written.
+
+Commands cross to the core as toggles: ``FILL``, a ``STATUS`` clear with its
+mask, and a ``HARMONIC`` write with its index and data held stable. The bridge
+in the core domain turns each toggle change into a one-cycle pulse, keeps the
+sticky status bits, and assembles ``STATUS``. Note that a reset on either side
+must not look like a command. While either reset is asserted, the bridge's
+copy of each toggle must follow the toggle, or a core reset alone would replay
+the last ``FILL`` or ``HARMONIC`` write when it ends.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - clock
+     - period
+     - relation and tree
+   * - ``core_clk``
+     - 1.0 ns
+     - main clock, trunk from the north centre across the block
+   * - ``cfg_clk``
+     - 2.0 ns
+     - same generator, edge-aligned, tree matched in latency to the core tree
+   * - ``rx_clk_i``
+     - 4.0 ns
+     - asynchronous to every other clock, local tree in lane strip i
+   * - ``scan_clk``
+     - 10 ns
+     - shift only, selected by a mux at the root of each of the ten
+       functional trees
+
+Clock uncertainties and port budgets are those of ``signoff/scc.limits.toml``.
+Every crossing is a two-stage synchronizer. Crossings and asynchronous reset
+inputs have a ``set_max_delay`` of 1.0 ns and no hold check, and each such
+exception carries its reason in the SDC.
+
+Each reset pin is synchronized in its own domain by two flops without reset,
+whose output is forced inactive by ``scan_mode``. ASAP7 scan flops have no
+asynchronous reset, so every register takes a synchronous reset from its
+domain's synchronizer. What a reset of one domain alone does, and each
+minimum length, are in ``interface.rst`` (Resets). The minimum lengths cover
+these needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - reset
+     - must cover
+     - needed
+   * - ``rx_rst_n_i``
+     - 2 lane cycles through the synchronizer, 1 to clear the lane and drop
+       its lock flag, then about 5 ns for the core to see the unlocked lane
+       (1.0 ns path, synchronizer, strip register). The lane clock must run,
+       because the reset is synchronous.
+     - 5 lane cycles
+   * - ``core_rst_n``
+     - 2 cycles through the synchronizer, then 11 cycles in which the valid
+       bits, now cleared, flush the stages that have no reset of their own,
+       from the buffer read to the pins
+     - 13 core cycles
+   * - ``cfg_rst_n``
+     - 2 cycles through the synchronizer and 1 to clear the registers and
+       drop the handshake in progress. The bridge's toggle copies follow in
+       the same cycle.
+     - 3 cfg cycles
+
+Each minimum in ``interface.rst`` leaves at least three cycles in hand over
+this table. After any reset the aligner spends 64 cycles in PARK_HOLD and
+PARK_CLEAR before it can release.
+
+Scan
+====
+
+Every functional flop is on one of 24 chains, and each chain stays in one
+clock domain, so no lockup latches are needed. The chain-to-domain map is in
+``interface.rst`` (Ports). Chains are stitched by location after placement
+with at most about 600 flops each. ASAP7's scan flop has only QN, so each
+chain inverts at every flop. No chain ends on a synchronizer's first stage.
+In shift, ``scan_mode`` selects ``scan_clk`` for every tree and holds the
+resets inactive, and ``scan_en`` drives the clock gates' test enable, so every
+flop shifts. The shift mode is timed at 100 MHz with every port held to the
+north edge's budgets against ``scan_clk``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 5:2 rectangle with its long side south, sized for 53% starting
+utilization of the scan netlist's cells and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - size (µm)
+     - area (µm²)
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - 1,872.6
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - 2,809.0
+   * - macros
+     -
+     -
+     - 4,681.6
+   * - standard cells of the scan netlist, estimate
+     - about 52,000
+     -
+     - 8,000
+   * - total
+     -
+     -
+     - 12,681.6
+
+The core area is 12,681.6 / 0.53 = 23,928 µm². A 5:2 rectangle of that area
+is sqrt(23,928 / 2.5) = 97.8 µm high and 2.5 x 97.8 = 244.6 µm wide. We round
+this to 245 by 98 µm (363 rows of 0.27 µm), which gives 52.8%. These figures
+are an estimate until synthesis counts the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+   * - cell area of the scan netlist
+     - 8,000 µm²
+     - not yet measured
+   * - core outline
+     - 245 x 98 µm
+     - not yet measured
+   * - starting utilization
+     - 52.8%
+     - not yet measured
+
+The waveform banks are 84 µm tall, which leaves a channel of 14 µm below them
+at this height. A cell area under about 7,300 µm² would bring the core under
+95 µm and the channel under 11 µm, and the floorplan is then rechecked
+before placement.
+
+Regions
+-------
+
+Data flows from the lanes in the south-west, up into the corrector and back
+down to the DDC pins in the south-east. Lane i and output phase i lie at
+mirrored positions about the centre, so phase 7 has the shortest path and
+phase 0 the longest, about 200 µm. That one long hop lies between the word
+register in the lane strip and the sample register at the corrector slice,
+which has a full cycle for wire and buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - region
+     - contents
+   * - south-west half, 8 strips of about 15 µm
+     - lane i's receiver beside its pins, its register file above it with
+       pins facing west, its reader, synchronizers and Gray registers beside it
+   * - centre of the lane row
+     - release AND register and the replicated release registers
+   * - south-east, west of the banks
+     - corrector slices in output order, output registers at the pins
+   * - east end
+     - both waveform banks side by side, flush with the north edge, pins
+       facing west, a routing channel between them
+   * - north band, west half
+     - pilot estimator, fed by a pipelined copy of the corrected stream
+   * - north band, east half
+     - register block and sideband accumulator near the centre, synthesizer
+       beside the banks
+   * - at their pins
+     - reset synchronizers and clock muxes
+
+Both macro types have all signal pins on their west edge on M4 and block
+M1 to M4, so M5 to M7 signals may cross them. The macros are placed by query
+in the floorplan script, with halos, and with soft blockages over the channels
+so that the placer leaves them to routing.
+
+With the cell estimates above, about 0.154 µm² per cell, the halves come out
+as follows. The register block and accumulator sit across the centre and are
+split evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - free area (µm²)
+     - cells (µm²)
+     - local utilization
+   * - west, 8 register files
+     - 10,132
+     - 3,700
+     - 37%
+   * - east, 2 banks
+     - 9,196
+     - 4,315
+     - 47%
+
+The whole core is at 41% of its free area. Moving the estimator west is what
+keeps the east half from 62%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - edge
+     - ports
+     - count
+   * - south, west half
+     - eight lane groups, lane 0 westmost, each in the PHY's pin order with
+       ``rx_clk_i`` in the middle of its group
+     - 8 x 69 = 552
+   * - south, east part
+     - ``ddc_data`` and ``ddc_valid`` in the DDC's pin order, phase 7
+       westmost
+     - 129
+   * - north
+     - clocks, resets, AXI4-Lite, scan
+     - 153
+
+Clock trees
+===========
+
+Skew must stay within 80 ps in every domain, and insertion delay within
+350 ps on ``core_clk`` and on each ``rx_clk_i`` (the specification's
+targets). ``core_clk`` enters at the north centre and reaches the whole
+block. It gets a designed trunk of placed buffers on the upper layers, with
+stock tree building below the taps. The SRAM clock
+pins are taken off the tree during its build and hung on the register tree
+after it, so that the macros are not clocked ahead of their flops. The
+``cfg_clk`` tree is matched in latency to the ``core_clk`` tree, because the
+two are timed together. Clock gates are ``ICGx1`` behind ``scc_clock_gate``.
+
+Lane input hold
+---------------
+
+Each lane tree is local to its strip and is held to 200 ps of insertion at SS,
+mux included, well inside the 350 ps limit. The lane ports are timed against
+``rx_clk_i`` at the pin, so the launch latency, clock-to-output and board path
+are all inside the 0.25 ns minimum input delay, and the whole tree's insertion
+acts as positive skew on the capture side. Following *Setup and hold with
+skew and uncertainty* (section "Latency, skew and uncertainty"), hold at the
+input register needs
+
+    0.25 ns + 0.95 t_in >= 1.05 L + U_hold + t_hold,
+
+with t_in about 20 ps of input buffer and wire to the register at the pin, L
+the tree's insertion at SS, U_hold 10 ps, and 0.95 and 1.05 the early and late
+5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - tree at the limit
+     - tree as planned
+   * - data arrival, 0.25 + 0.95 x 0.02
+     - 269 ps
+     - 269 ps
+   * - capture edge, 1.05 L
+     - 368 ps (L = 350)
+     - 210 ps (L = 200)
+   * - hold uncertainty
+     - 10 ps
+     - 10 ps
+   * - slack before t_hold
+     - -109 ps
+     - +49 ps
+
+Hold closes without delay cells only while L stays under about 247 ps. Skew
+here trades hold for setup one for one, as *Setup and hold with skew and
+uncertainty* (section "Skew helps setup and hurts hold") and *Setup and hold
+time constraints: Worked examples* (cells D and J) show. Repairing the first
+column would need delay cells on all 536 lane inputs (*Worked examples*,
+cell G), so we shorten the tree instead. Unlike most hold checks, SS is the
+harder corner here, because the tree is slower there while the outside delay
+stays at 0.25 ns. Setup at these registers has about 2.2 ns of slack before
+the library setup time (4.0 ns period, 1.8 ns maximum input delay, 160 ps
+uncertainty).
+
+Power grid
+==========
+
+The rails follow the rows on M1. Straps run on M5 and M6 over the cells and
+over the SRAMs, where the M5 straps reach the macros' M4 supply pins. Narrow M7
+straps at a wide pitch join them to the M8 and M9 mesh, whose M9 straps are
+the block's supply pins. Signals use M1 to M7 only.
+
+The static drop target is 3% of the supply on each rail, 21 mV at 0.7 V, fed
+at the M9 pins, with 2 mW for each register file (2.9 mA) and 5 mW for each
+waveform bank (7.1 mA). A bank flush with the north edge and fed only from
+the channel below would carry its 7.1 mA up to 84 µm along M5, so the mesh
+continues over the macros and feeds them from above.
+
+Known weaknesses
+================
+
+These follow from the numbers above and are open.
+
+* A gap of two ``rx_valid_i`` cycles, which ``interface.rst`` allows, holds a
+  lane's write pointer for three lane cycles. At the nominal rate that is
+  12 ns, equal to the stop threshold. With the synchronizer's one-cycle
+  uncertainty and clock wander, a lane with such a gap can be taken for a
+  stopped one and dropped.
+* ``LOOP_SHIFT`` accepts values that make the loop unstable when a computation
+  takes its full time (11 and below at N = 79).
+* Every timing figure that involves the register files or the waveform banks
+  rests on their typical-only models and is an estimate.

@@ -1,0 +1,80 @@
+# ORFS design configuration for scc on asap7
+
+export SCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = scc
+export DESIGN_NICKNAME = scc
+export NUM_CORES       = 8
+
+# sources
+SCC_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(SCC_ROOT)/design.json'))['files']))")
+export VERILOG_FILES       = $(addprefix $(SCC_ROOT)/,$(SCC_RTL_FILES))
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = DIFF_TAPS $(DIFF_TAPS)
+DIFF_TAPS                 ?= 7
+export SDC_FILE            = $(SCC_ROOT)/flow/flow.sdc
+export SCC_SDC_FILE        = $(SCC_ROOT)/flow/flow.sdc
+
+# macros, typical views only
+SCC_MACROS              = fakeregfile_64x64 fakeram_256x128
+SCC_MACRO_LIBS          = $(foreach macro,$(SCC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS  = $(foreach macro,$(SCC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(SCC_MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# synthesis
+# The stock adder map and ABC's pass inside synth give slow arithmetic on asap7
+# at 1 GHz, so both are off and the flow's own ABC run maps for delay. LVT comes
+# first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT           = LVT RVT SLVT
+export CORNER                 = WC
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The synthesizer's quarter-wave sine table is a 15-bit constant array that
+# Yosys counts as a 1024-word memory before it becomes logic.
+export SYNTH_MEMORY_MAX_BITS  = 16384
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so flow.mk
+# passes this list on make's command line.
+SCC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# timing corners for repair, macros in both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+# The outline is derived in PRE_FLOORPLAN_TCL from the scan netlist, so none of
+# CORE_UTILIZATION, DIE_AREA and CORE_AREA is set here.
+export SCC_UTILIZATION      = 53
+export SCC_ASPECT_RATIO     = 2.5
+export SCC_CORE_MARGIN      = 2.16
+export SCC_MIN_CORE_HEIGHT  = 95
+export SCC_SCAN_CHAIN_LIMIT = 600
+export PRE_FLOORPLAN_TCL    = $(SCC_ROOT)/flow/scripts/floorplan_start.tcl
+export FOOTPRINT_TCL        = $(SCC_ROOT)/flow/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(SCC_ROOT)/flow/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(SCC_ROOT)/flow/scripts/regions.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(SCC_ROOT)/flow/scripts/pdn.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SCC_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(SCC_ROOT)/flow/scripts/supplies.tcl
+
+# routing, signals on M2 to M7, M8 and M9 for the grid
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,39 @@
+# ORFS flow targets for scc; every output goes to build/flow
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES     = 8
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on
+# make's command line. DFFHQx4 has no scan twin.
+SCC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SCC_FLOW = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(SCC_DONT_USE)"
+
+SCC_RESULTS = build/flow/results/asap7/scc/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts route final
+synth floorplan place cts route final:
+	$(SCC_FLOW) $@
+
+.PHONY: flow-clean
+flow-clean:
+	rm -rf build/flow/*/asap7/scc/$(FLOW_VARIANT)
+
+# checks on the placed design
+.PHONY: check-floorplan check-flow signoff-early
+check-floorplan:
+	SCC_FLOORPLAN_ODB=$(SCC_RESULTS)/2_1_floorplan.odb SCC_PLACED_ODB=$(SCC_RESULTS)/3_place.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-flow:
+	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_flow.tcl
+	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/shift.sdc openroad -no_init -exit scripts/check_flow.tcl
+
+signoff-early:
+	signoff run signoff/scc.toml --early $(SCC_RESULTS)/3_place.odb --out build/signoff-early

@@ -1,0 +1,17 @@
+# Flow constraints: the functional mode, with the scan controls left free and scan_clk added
+
+source $::env(SCC_ROOT)/constraints/func.sdc
+
+# Both scan controls are released so that the flow times and repairs the shift
+# paths too. Sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
+# tester clock through the clock muxes
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# scan_clk and the functional clocks never run together, because scan_mode
+# selects one of them at every clock mux.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {core_clk cfg_clk rx_clk_*}]

@@ -1,0 +1,850 @@
+#!/usr/bin/env python3
+"""Reference model of the Evaporite-SCC datapath and spur loop."""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+PERIOD = 2048
+WINDOW = 32
+WINDOWS = PERIOD // WINDOW
+HARMONICS = 8
+LANES = 8
+MULTIBLOCK = 32
+SAMPLE_PS = 125.0
+ERROR_UNITS_PER_SAMPLE = 2 ** 18
+AVERAGE_SHIFT = 10
+
+# a computation takes 64.1 periods and swaps at the next period start
+FILL_PERIODS = 65
+
+COEFFICIENTS = {
+    5: (10923, -1365),
+    7: (12288, -2458, 273),
+    9: (13107, -3277, 624, -59),
+    11: (13653, -3901, 975, -163, 13),
+}
+HIGHEST_PILOT = {5: 7, 7: 11, 9: 13, 11: 15}
+
+
+# tables
+
+def quarter_sine():
+    r = np.arange(PERIOD // 4 + 1)
+    return np.floor(32767.0 * np.sin(2.0 * np.pi * r / PERIOD) + 0.5).astype(np.int64)
+
+
+def sine_table():
+    quarter = quarter_sine()
+    q = np.arange(PERIOD)
+    folded = q % (PERIOD // 2)
+    index = np.where(folded <= PERIOD // 4, folded, PERIOD // 2 - folded)
+    return np.where(q < PERIOD // 2, quarter[index], -quarter[index])
+
+
+SIN = sine_table()
+COS = SIN[(np.arange(PERIOD) + PERIOD // 4) % PERIOD]
+SIN64 = SIN[::WINDOW].copy()
+COS64 = COS[::WINDOW].copy()
+
+
+def pilot_scale(m):
+    return int(np.floor(65536.0 / m + 0.5))
+
+
+# fixed-point helpers
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return np.clip(value, low, high)
+
+
+def saturate_int(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return min(max(value, low), high)
+
+
+# lane framing
+
+def stream_bit(block):
+    position = block % MULTIBLOCK
+    parity = (block // MULTIBLOCK) % 2
+    if position == MULTIBLOCK - 1:
+        return 1
+    if position == MULTIBLOCK - 2:
+        return parity
+    return 0
+
+
+def payload_bits(words):
+    """Bits of 64-bit payloads in time order, bit 63 first."""
+    shifts = np.arange(63, -1, -1, dtype=np.uint64)
+    words = np.asarray(words, dtype=np.uint64)
+    return ((words[:, None] >> shifts[None, :]) & np.uint64(1)).astype(np.uint8).reshape(-1)
+
+
+def bits_to_payloads(bits):
+    bits = bits.reshape(-1, 64).astype(np.uint64)
+    shifts = np.arange(63, -1, -1, dtype=np.uint64)
+    return (bits << shifts[None, :]).sum(axis=1, dtype=np.uint64)
+
+
+def scramble(plain, history=None):
+    """Self-synchronous 1 + x^39 + x^58 scrambler over a bit sequence."""
+    if history is None:
+        history = np.zeros(58, dtype=np.uint8)
+    out = np.concatenate([history[-58:], np.zeros(len(plain), dtype=np.uint8)])
+    for start in range(0, len(plain), 39):
+        stop = min(start + 39, len(plain))
+        t = np.arange(start, stop) + 58
+        out[t] = plain[start:stop] ^ out[t - 39] ^ out[t - 58]
+    return out[58:]
+
+
+def descramble(scrambled):
+    padded = np.concatenate([np.zeros(58, dtype=np.uint8), scrambled])
+    t = np.arange(len(scrambled)) + 58
+    return padded[t] ^ padded[t - 39] ^ padded[t - 58]
+
+
+def lane_payloads(samples, lane, blocks, filler):
+    """Plain payloads of one lane: block B holds word times 4B to 4B+3 of phase lane."""
+    phase = samples[lane::LANES][: 4 * blocks].reshape(blocks, 4)
+    codes = (phase // 16).astype(np.int64) & 0xFFF
+    words = np.zeros(blocks, dtype=np.uint64)
+    for w in range(4):
+        word = (codes[:, w] << 4) | filler[:, w]
+        words |= word.astype(np.uint64) << np.uint64(48 - 16 * w)
+    return words
+
+
+def encode_lane(samples, lane, blocks, rng):
+    """66-bit blocks (header in bits 65:64) of one lane, scrambled from a random state."""
+    filler = rng.integers(0, 16, size=(blocks, 4))
+    plain = payload_bits(lane_payloads(samples, lane, blocks, filler))
+    scrambled = bits_to_payloads(scramble(plain, rng.integers(0, 2, 58).astype(np.uint8)))
+    headers = [0b10 if stream_bit(b) else 0b01 for b in range(blocks)]
+    return [(h << 64) | int(p) for h, p in zip(headers, scrambled)]
+
+
+class LaneReceiver:
+    """Header check, descrambler and hunt, confirm and locked states of one lane."""
+
+    def __init__(self):
+        self.state = "hunt"
+        self.recent = []
+        self.block = 0
+        self.parity = 0
+        self.header_errors = 0
+        self.locked = False
+        self.history = np.zeros(58, dtype=np.uint8)
+        self.writes = []
+
+    def receive(self, block66):
+        header = block66 >> 64
+        scrambled = payload_bits([block66 & ((1 << 64) - 1)])
+        padded = np.concatenate([self.history, scrambled])
+        t = np.arange(64) + 58
+        plain = padded[t] ^ padded[t - 39] ^ padded[t - 58]
+        self.history = padded[-58:]
+        payload = int(bits_to_payloads(plain)[0])
+        header_ok = header in (0b01, 0b10)
+        bit = 1 if header == 0b10 else 0
+
+        if self.state == "hunt":
+            self.recent = (self.recent + [(header_ok, bit)])[-4:]
+            pattern = [b for _, b in self.recent]
+            if len(self.recent) == 4 and all(ok for ok, _ in self.recent) and pattern[0] == 0 \
+                    and pattern[2] == 1 and pattern[3] == 0:
+                self.state = "confirm"
+                self.parity = 1 - pattern[1]
+                self.block = 0
+                self.header_errors = 0
+                self.recent = []
+                self.writes.append((MULTIBLOCK * self.parity, payload))
+            return
+
+        self.block = (self.block + 1) % MULTIBLOCK
+        if self.block == 0:
+            self.parity ^= 1
+            self.header_errors = 0
+            if self.state == "confirmed":
+                self.state = "locked"
+                self.locked = True
+        if not header_ok:
+            self.header_errors += 1
+        lost = False
+        if self.block == MULTIBLOCK - 2 and (not header_ok or bit != self.parity):
+            lost = True
+        if self.block == MULTIBLOCK - 1 and (not header_ok or bit != 1):
+            lost = True
+        if self.state == "locked" and self.header_errors >= 4:
+            lost = True
+        if lost:
+            self.state = "hunt"
+            self.locked = False
+            self.recent = []
+            return
+        self.writes.append((MULTIBLOCK * self.parity + self.block, payload))
+        if self.state == "confirm" and self.block == MULTIBLOCK - 1:
+            self.state = "confirmed"
+
+    def pointer(self):
+        return (self.writes[-1][0] + 1) % 64 if self.writes else 0
+
+
+def align_lanes(lane_blocks, skew, start, header_error=None):
+    """Runs the lanes at block granularity and releases the buffers as the core does.
+
+    lane_blocks[i][B] arrives at lane i at time B + skew[i]; lane i leaves reset at stream block
+    start[i]. Returns the release time and the released sample stream.
+    """
+    receivers = [LaneReceiver() for _ in range(LANES)]
+    buffers = [dict() for _ in range(LANES)]
+    total = len(lane_blocks[0])
+    release = None
+    read_address = 0
+    stream = []
+    for time in range(total + max(skew)):
+        for i in range(LANES):
+            block = time - skew[i]
+            if block < start[i] or block >= total:
+                continue
+            word = lane_blocks[i][block]
+            if header_error is not None and header_error == (i, block):
+                word &= (1 << 64) - 1
+            before = len(receivers[i].writes)
+            receivers[i].receive(word)
+            for address, payload in receivers[i].writes[before:]:
+                buffers[i][address] = (payload, block)
+        if release is None:
+            ready = all(r.locked and 4 <= r.pointer() <= 31 for r in receivers)
+            if ready:
+                release = time
+        if release is not None and time > release:
+            # one block of every lane per block time, from address 0
+            entries = [buffers[i].get(read_address) for i in range(LANES)]
+            if any(e is None for e in entries):
+                raise RuntimeError("release read an unwritten entry")
+            blocks = [e[1] for e in entries]
+            if len(set(blocks)) != 1:
+                raise RuntimeError(f"lanes misaligned at address {read_address}: {blocks}")
+            words = [[(e[0] >> (48 - 16 * w)) & 0xFFFF for w in range(4)] for e in entries]
+            for w in range(4):
+                for i in range(LANES):
+                    value = words[i][w] & 0xFFF0
+                    stream.append(value - 0x10000 if value & 0x8000 else value)
+            read_address = (read_address + 1) % 64
+            if any((r.pointer() - read_address) % 64 < 1 for r in receivers):
+                break
+    return release, np.array(stream, dtype=np.int64), receivers
+
+
+# correction
+
+def differentiate(x, taps):
+    """d[n] of the corrector; samples before the first one and after the last are 0."""
+    half = taps // 2
+    padded = np.concatenate([np.zeros(half, dtype=np.int64), x, np.zeros(half, dtype=np.int64)])
+    n = len(x)
+    total = np.zeros(n, dtype=np.int64)
+    for k, c in enumerate(COEFFICIENTS[taps], start=1):
+        total += c * (padded[half + k: half + k + n] - padded[half - k: half - k + n])
+    return saturate((total + (1 << 13)) >> 14, 18)
+
+
+def correct(x, error, derivative):
+    product = (error.astype(np.int64) * derivative + (1 << 17)) >> 18
+    return saturate(x - product, 16)
+
+
+def differentiator_gain(taps, omega):
+    """Gain of the built differentiator relative to an ideal one at omega rad per sample."""
+    k = np.arange(1, taps // 2 + 1)
+    c = np.array(COEFFICIENTS[taps]) / 16384.0
+    return 2.0 * np.sum(c * np.sin(k * omega)) / omega
+
+
+# waveform
+
+def synthesize(harmonic_i, harmonic_q):
+    k = np.arange(PERIOD)
+    total = np.zeros(PERIOD, dtype=np.int64)
+    for h in range(1, HARMONICS + 1):
+        q = (h * (k - 16)) % PERIOD
+        total += int(harmonic_i[h - 1]) * COS[q] - int(harmonic_q[h - 1]) * SIN[q]
+    return saturate((total + (1 << 14)) >> 15, 16)
+
+
+def waveform_words(wave):
+    """Bank words: word a holds W[8a] to W[8a+7], phase p in bits 16p+15 to 16p."""
+    words = []
+    for a in range(PERIOD // LANES):
+        value = 0
+        for p in range(LANES):
+            value |= (int(wave[LANES * a + p]) & 0xFFFF) << (16 * p)
+        words.append(value)
+    return words
+
+
+# sideband accumulator
+
+class SidebandAccumulator:
+    def __init__(self):
+        self.acc_i = [0] * HARMONICS
+        self.acc_q = [0] * HARMONICS
+
+    def harmonics(self):
+        return [a >> 16 for a in self.acc_i], [a >> 16 for a in self.acc_q]
+
+    def write(self, h, value):
+        """HARMONIC register write: I in bits 15:0, Q in bits 31:16."""
+        low = value & 0xFFFF
+        high = (value >> 16) & 0xFFFF
+        self.acc_i[h] = (low - ((low & 0x8000) << 1)) << 16
+        self.acc_q[h] = (high - ((high & 0x8000) << 1)) << 16
+
+    def update(self, r, j, loop_shift):
+        for h in range(1, HARMONICS + 1):
+            q = (h * j) % WINDOWS
+            term_i = (r * int(COS64[q])) >> (loop_shift - 1)
+            term_q = (r * int(SIN64[q])) >> (loop_shift - 1)
+            self.acc_i[h - 1] = saturate_int(self.acc_i[h - 1] + term_i, 32)
+            self.acc_q[h - 1] = saturate_int(self.acc_q[h - 1] - term_q, 32)
+
+    def update_many(self, r, j, loop_shift):
+        """Same result as update() per window, without a Python loop where nothing saturates."""
+        if len(r) == 0:
+            return
+        r = np.asarray(r, dtype=np.int64)
+        h = np.arange(1, HARMONICS + 1)
+        q = (np.asarray(j)[:, None] * h[None, :]) % WINDOWS
+        term_i = (r[:, None] * COS64[q]) >> (loop_shift - 1)
+        term_q = -((r[:, None] * SIN64[q]) >> (loop_shift - 1))
+        path_i = np.array(self.acc_i)[None, :] + np.cumsum(term_i, axis=0)
+        path_q = np.array(self.acc_q)[None, :] + np.cumsum(term_q, axis=0)
+        limit = 1 << 31
+        if np.all(path_i >= -limit) and np.all(path_i < limit) and np.all(path_q >= -limit) \
+                and np.all(path_q < limit):
+            self.acc_i = [int(v) for v in path_i[-1]]
+            self.acc_q = [int(v) for v in path_q[-1]]
+            return
+        for value, window in zip(r, j):
+            self.update(int(value), int(window), loop_shift)
+
+
+# pilot estimator
+
+class PilotEstimator:
+    """Window sums, slow average restarted on a pilot change, phase and time error.
+
+    The exact fixed-point path is the RTL's; this is the algorithm, within the specification's
+    2% plus noise. pilot may be fractional (only the model can mix off the grid).
+    """
+
+    def __init__(self, pilot, rotate=True):
+        self.rotate = rotate
+        self.average = None
+        self.set_pilot(pilot)
+
+    def set_pilot(self, pilot):
+        self.pilot = pilot
+        self.average = None
+        self.settle = 0
+
+    def mix(self, y, first):
+        n = first + np.arange(len(y))
+        if float(self.pilot).is_integer():
+            k = (int(self.pilot) * n) % WINDOWS
+            re = y * COS64[k]
+            im = -y * SIN64[k]
+        else:
+            phase = 2.0 * np.pi * self.pilot * n / WINDOWS
+            re = y * np.floor(32767.0 * np.cos(phase) + 0.5)
+            im = -y * np.floor(32767.0 * np.sin(phase) + 0.5)
+        return re.reshape(-1, WINDOW).sum(axis=1) + 1j * im.reshape(-1, WINDOW).sum(axis=1)
+
+    def errors(self, y, first):
+        """Error samples of the windows in y; returns (r, window index, used by the loop)."""
+        z = self.mix(y, first)
+        count = len(z)
+        r = np.zeros(count, dtype=np.int64)
+        used = np.zeros(count, dtype=bool)
+        scale = 65536.0 / self.pilot if not float(self.pilot).is_integer() \
+            else pilot_scale(int(self.pilot))
+        turn = 65536.0 / (2.0 * np.pi)
+        alpha = 2.0 ** -AVERAGE_SHIFT
+        average = self.average
+        for index in range(count):
+            if average is None:
+                average = z[index]
+                self.settle = 0
+                continue
+            if self.rotate:
+                theta = np.angle(z[index] * np.conj(average))
+            else:
+                theta = np.angle(z[index])
+            theta16 = int(np.floor(theta * turn + 0.5))
+            theta16 = ((theta16 + 32768) % 65536) - 32768
+            r[index] = saturate_int(int(np.floor(theta16 * scale)) >> 8, 16)
+            average = average + (z[index] - average) * alpha
+            self.settle += 1
+            used[index] = self.settle > WINDOWS
+        self.average = average
+        window = ((first // WINDOW) + np.arange(count)) % WINDOWS
+        return r, window, used
+
+
+# synthetic ADC data
+
+class Scenario:
+    def __init__(self, **settings):
+        self.taps = 7
+        self.pilot = 4
+        self.pilot_level = 0.1
+        self.pilot_phase_deg = 30.0
+        self.tone_mhz = None
+        self.tone_level = 0.5
+        self.noise_lsb = 0.5
+        self.spur_ps = ((1, 1.5, 20.0), (2, 0.8, -60.0), (3, 0.5, 135.0), (5, 0.3, 10.0),
+                        (8, 0.2, -100.0))
+        self.loop_shift = 12
+        self.fills = 20
+        self.seed = 1
+        self.pilot_change = None
+        self.rotate = True
+        self.hold = True
+        self.__dict__.update(settings)
+        if self.tone_mhz is None:
+            # one null of the 32-sample sum below the pilot, off the harmonic grid
+            self.tone_mhz = 125.0 * self.pilot - 250.0 + 0.0731
+
+    def spur_samples(self, n):
+        tau = np.zeros(len(n))
+        for h, amplitude_ps, phase_deg in self.spur_ps:
+            tau += amplitude_ps / SAMPLE_PS * np.cos(2 * np.pi * h * n / PERIOD
+                                                     + np.radians(phase_deg))
+        return tau
+
+    def true_harmonics(self):
+        """Harmonics, in the units of W, that describe the spur exactly."""
+        hi = np.zeros(HARMONICS)
+        hq = np.zeros(HARMONICS)
+        for h, amplitude_ps, phase_deg in self.spur_ps:
+            amplitude = amplitude_ps / SAMPLE_PS * ERROR_UNITS_PER_SAMPLE
+            angle = np.radians(phase_deg) + 2 * np.pi * h * 16 / PERIOD
+            hi[h - 1] = amplitude * np.cos(angle) * 32768 / 32767
+            hq[h - 1] = amplitude * np.sin(angle) * 32768 / 32767
+        return hi, hq
+
+    def adc(self, count):
+        rng = np.random.default_rng(self.seed)
+        n = np.arange(count)
+        t = n + self.spur_samples(n)
+        pilot = np.full(count, float(self.pilot))
+        if self.pilot_change is not None:
+            pilot[self.pilot_change[0]:] = self.pilot_change[1]
+        # pilot phase at sample n, continuous across a frequency change
+        step = 2 * np.pi * pilot / WINDOWS
+        phase = np.cumsum(np.concatenate([[0.0], step[:-1]])) + step * (t - n)
+        s = self.pilot_level * np.cos(phase + np.radians(self.pilot_phase_deg))
+        s += self.tone_level * np.cos(2 * np.pi * self.tone_mhz / 8000.0 * t + 0.4)
+        s += rng.normal(0.0, self.noise_lsb / 2048.0, count)
+        codes = np.clip(np.floor(s * 2048.0 + 0.5), -2048, 2047).astype(np.int64)
+        return 16 * codes
+
+
+# measurement
+
+def tone_amplitude(signal, cycles_per_sample):
+    n = np.arange(len(signal))
+    a = [0.35875, 0.48829, 0.14128, 0.01168]
+    x = 2 * np.pi * n / len(signal)
+    window = a[0] - a[1] * np.cos(x) + a[2] * np.cos(2 * x) - a[3] * np.cos(3 * x)
+    return np.sum(window * signal * np.exp(-2j * np.pi * cycles_per_sample * n)) * 2 / np.sum(window)
+
+
+def sideband_level(signal, carrier):
+    """Largest spur sideband around the carrier, in dBc."""
+    n = np.arange(len(signal))
+    a0 = tone_amplitude(signal, carrier)
+    residual = signal - np.real(a0 * np.exp(2j * np.pi * carrier * n))
+    levels = []
+    for h in range(1, HARMONICS + 1):
+        for sign in (-1, 1):
+            a = tone_amplitude(residual, carrier + sign * h / PERIOD)
+            levels.append(abs(a) / abs(a0))
+    return 20 * np.log10(max(levels))
+
+
+# closed loop
+
+def run_loop(scenario, report=print):
+    """Simulates the loop for scenario.fills waveform computations."""
+    interval = FILL_PERIODS * PERIOD
+    total = scenario.fills * interval
+    x = scenario.adc(total + PERIOD)
+    derivative = differentiate(x, scenario.taps)[:total]
+    x = x[:total]
+
+    estimator = PilotEstimator(scenario.pilot, rotate=scenario.rotate)
+    accumulator = SidebandAccumulator()
+    active = None
+    snapshot = accumulator.harmonics()
+    history = []
+    probes = {}
+    y = np.zeros(total, dtype=np.int64)
+    for fill in range(scenario.fills):
+        first = fill * interval
+        stop = first + interval
+        error = np.zeros(interval, dtype=np.int64) if active is None \
+            else np.tile(active, FILL_PERIODS)
+        y[first:stop] = correct(x[first:stop], error, derivative[first:stop])
+
+        # a pilot change discards the window in flight and restarts the average
+        cuts = [first]
+        change = scenario.pilot_change
+        switch = None
+        if change is not None and first <= change[0] < stop:
+            switch = (change[0] // WINDOW) * WINDOW
+            hold_end = switch + WINDOW + (WINDOWS + 1) * WINDOW
+            watch_end = switch + WINDOW + 16 * PERIOD
+            cuts += [switch, switch + WINDOW, hold_end, watch_end]
+            probes["saturated"] = 0
+        cuts.append(stop)
+        for begin, end in zip(cuts[:-1], cuts[1:]):
+            if switch is not None and begin == switch:
+                probes["at change"] = accumulator.harmonics()
+                continue
+            if switch is not None and begin == switch + WINDOW:
+                if scenario.hold:
+                    estimator.set_pilot(change[1])
+                else:
+                    estimator.pilot = change[1]
+            r, window, used = estimator.errors(y[begin:end], begin)
+            if not scenario.hold:
+                used[:] = True
+            accumulator.update_many(r[used], window[used], scenario.loop_shift)
+            if switch is not None and end == hold_end:
+                probes["after hold"] = accumulator.harmonics()
+            if switch is not None and switch < begin < watch_end:
+                probes["saturated"] += int(np.sum(np.abs(r) >= 32767))
+
+        active = synthesize(*snapshot)
+        snapshot = accumulator.harmonics()
+        history.append((fill, [list(v) for v in snapshot]))
+    run_loop.probes = probes
+    return x, y, active, accumulator, history
+
+
+def harmonic_table(harmonic_i, harmonic_q, true_i=None, true_q=None):
+    lines = ["  h       I       Q" + ("    true I    true Q" if true_i is not None else "")]
+    for h in range(HARMONICS):
+        line = f"  {h + 1} {harmonic_i[h]:7d} {harmonic_q[h]:7d}"
+        if true_i is not None:
+            line += f" {true_i[h]:9.1f} {true_q[h]:9.1f}"
+        lines.append(line)
+    return "\n".join(lines)
+
+
+def residual_ps(scenario, wave, omega):
+    """Rms timing error left on a tone at omega, over one period, in ps."""
+    k = np.arange(PERIOD)
+    gain = differentiator_gain(scenario.taps, omega)
+    left = scenario.spur_samples(k) - gain * wave / ERROR_UNITS_PER_SAMPLE
+    left -= left.mean()
+    return np.sqrt(np.mean(left ** 2)) * SAMPLE_PS
+
+
+def summarize(scenario, x, y, wave, accumulator, label):
+    harmonic_i, harmonic_q = accumulator.harmonics()
+    true_i, true_q = scenario.true_harmonics()
+    pilot_omega = 2 * np.pi * scenario.pilot / WINDOWS
+    gain = differentiator_gain(scenario.taps, pilot_omega)
+    print(f"== {label}")
+    print(harmonic_table(harmonic_i, harmonic_q, true_i / gain, true_q / gain))
+    tone = scenario.tone_mhz / 8000.0
+    segment = slice(len(x) - 64 * PERIOD, len(x))
+    before = sideband_level(x[segment].astype(float), tone)
+    after = sideband_level(y[segment].astype(float), tone)
+    tone_omega = 2 * np.pi * tone
+    spur = residual_ps(scenario, np.zeros(PERIOD), tone_omega)
+    print(f"  spur rms {spur:.3f} ps; residual at the pilot "
+          f"{residual_ps(scenario, wave, pilot_omega):.4f} ps, at the tone "
+          f"{residual_ps(scenario, wave, tone_omega):.4f} ps")
+    print(f"  tone sidebands {before:.1f} dBc before, {after:.1f} dBc after, "
+          f"suppression {before - after:.1f} dB")
+    return before - after
+
+
+def convergence(history, scenario):
+    true_i, true_q = scenario.true_harmonics()
+    gain = differentiator_gain(scenario.taps, 2 * np.pi * scenario.pilot / WINDOWS)
+    target = np.concatenate([true_i, true_q]) / gain
+    rows = []
+    for fill, (hi, hq) in history:
+        error = np.concatenate([hi, hq]) - target
+        rows.append((fill, np.sqrt(np.mean(error ** 2))))
+    return rows
+
+
+# cases
+
+def case_loop(args):
+    scenario = Scenario(taps=args.taps, pilot=args.pilot, loop_shift=args.loop_shift,
+                        fills=args.fills, seed=args.seed, tone_mhz=args.tone_mhz,
+                        tone_level=args.tone_level)
+    x, y, wave, accumulator, history = run_loop(scenario)
+    print("fill  rms harmonic error (W units)")
+    for fill, error in convergence(history, scenario):
+        print(f"{fill:4d}  {error:9.2f}")
+    return summarize(scenario, x, y, wave, accumulator,
+                     f"closed loop, DIFF_TAPS {args.taps}, PILOT {args.pilot}, "
+                     f"LOOP_SHIFT {args.loop_shift}")
+
+
+def case_image(args):
+    """No spur: nothing may be learned at grid pilots, and an off-grid pilot shows why."""
+    worst = {}
+    for pilot, clean in ((4, True), (7, True), (4, False), (7, False), (8.0625, False)):
+        settings = dict(pilot=pilot, spur_ps=(), fills=6, taps=args.taps)
+        if clean:
+            settings.update(tone_level=0.0, noise_lsb=0.0)
+        _, _, _, accumulator, _ = run_loop(Scenario(**settings))
+        harmonic_i, harmonic_q = accumulator.harmonics()
+        largest = max(abs(v) for v in harmonic_i + harmonic_q)
+        h4 = np.hypot(harmonic_i[3], harmonic_q[3]) / ERROR_UNITS_PER_SAMPLE * SAMPLE_PS
+        worst[(pilot, clean)] = largest
+        label = "pilot alone" if clean else "with tone and noise"
+        print(f"  pilot {pilot * 125:8.3f} MHz, {label}: largest harmonic {largest} LSB, "
+              f"harmonic 4 {h4:.4f} ps")
+    return worst
+
+
+def case_phase(args):
+    """Pilot phase near 180 degrees against the mixer: the average rotation keeps it from wrapping."""
+    results = {}
+    for rotate in (True, False):
+        scenario = Scenario(pilot_phase_deg=179.8, rotate=rotate, fills=12, taps=args.taps)
+        _, _, wave, accumulator, history = run_loop(scenario)
+        error = convergence(history, scenario)[-1][1]
+        results[rotate] = error
+        label = "rotated about the average" if rotate else "absolute phase"
+        print(f"  {label}: rms harmonic error {error:.1f} W units after {scenario.fills} fills, "
+              f"residual {residual_ps(scenario, wave, 2 * np.pi * 4 / 64):.3f} ps")
+    return results
+
+
+def case_pilot_change(args):
+    """PILOT 4 to 6 while running: the loop holds and the average restarts."""
+    change_at = 6 * FILL_PERIODS * PERIOD + 5 * PERIOD + 100
+    results = {}
+    for hold in (True, False):
+        scenario = Scenario(pilot_change=(change_at, 6), hold=hold, fills=14, taps=args.taps)
+        _, _, wave, accumulator, history = run_loop(scenario)
+        probes = run_loop.probes
+        step = int(np.abs(np.array(probes["after hold"]) - np.array(probes["at change"])).max())
+        rows = convergence(history, scenario)
+        results[hold] = (step, probes["saturated"], rows[5][1], rows[-1][1])
+        label = "hold and restart" if hold else "no hold, no restart"
+        print(f"  {label}: harmonics move {step} LSB over the 65 windows after the change, "
+              f"{probes['saturated']} saturated error samples in the 16 periods after it; "
+              f"rms harmonic error {rows[5][1]:.1f} before, {rows[-1][1]:.1f} at the end")
+    return results
+
+
+def case_high_pilot(args):
+    """Pilot values above the highest for DIFF_TAPS: the loop settles on a waveform that is too large."""
+    print("  differentiator gain error (%) for DIFF_TAPS 5, 7, 9 and 11")
+    for m in range(1, 17):
+        omega = 2 * np.pi * m / WINDOWS
+        cells = "".join(f"{100 * (differentiator_gain(t, omega) - 1):7.2f}" for t in (5, 7, 9, 11))
+        print(f"  PILOT {m:2d} {cells}")
+    for t in (5, 7, 9, 11):
+        highest = max(m for m in range(1, 32)
+                      if abs(differentiator_gain(t, 2 * np.pi * m / WINDOWS) - 1) <= 0.01)
+        print(f"  DIFF_TAPS {t}: highest pilot within 1% is {highest}, "
+              f"the specification's table says {HIGHEST_PILOT[t]}")
+    results = {}
+    limit = HIGHEST_PILOT[args.taps]
+    for pilot in (limit, limit + 3):
+        scenario = Scenario(pilot=pilot, fills=16, taps=args.taps)
+        _, _, wave, accumulator, _ = run_loop(scenario)
+        harmonic_i, harmonic_q = accumulator.harmonics()
+        true_i, true_q = scenario.true_harmonics()
+        learned = np.hypot(harmonic_i, harmonic_q).sum()
+        true = np.hypot(true_i, true_q).sum()
+        ratio = learned / true
+        low_left = residual_ps(scenario, wave, 2 * np.pi * 250.0 / 8000.0)
+        results[pilot] = ratio
+        print(f"  PILOT {pilot}: learned/true harmonic size {ratio:.4f} "
+              f"(1/gain {1 / differentiator_gain(args.taps, 2 * np.pi * pilot / 64):.4f}), "
+              f"timing error left on a 250 MHz signal {low_left:.3f} ps "
+              f"of {residual_ps(scenario, np.zeros(PERIOD), 0.1):.3f} ps")
+    return results
+
+
+def case_gain(args):
+    """Loop shift against the 65-period update: 12 rings, 13 is fastest, 11 and below diverge."""
+    for shift in (11, 12, 13, 14):
+        scenario = Scenario(loop_shift=shift, fills=16, taps=args.taps)
+        _, _, _, _, history = run_loop(scenario)
+        rows = convergence(history, scenario)
+        trace = " ".join(f"{e:.0f}" for _, e in rows[::2])
+        print(f"  LOOP_SHIFT {shift}: rms harmonic error every second fill: {trace}")
+
+
+def case_framing(args):
+    rng = np.random.default_rng(args.seed)
+    periods = 12
+    samples = Scenario(seed=args.seed).adc(periods * PERIOD)
+    blocks = periods * PERIOD // (LANES * 4)
+    lane_blocks = [encode_lane(samples, i, blocks, rng) for i in range(LANES)]
+    runs = [
+        ("no skew, all lanes from block 0", [0] * LANES, [0] * LANES, None),
+        ("skew 0 to 16 blocks, random starts", list(rng.integers(0, 17, LANES)),
+         list(rng.integers(0, 64, LANES)), None),
+        ("lane 2 starts on block 31", [3, 0, 16, 5, 9, 1, 12, 7], [0, 5, 31, 2, 40, 9, 17, 60], None),
+        ("header error on block 30 while hunting", [0] * LANES, [0] * LANES, (3, 30)),
+    ]
+    failures = 0
+    for label, skew, start, error in runs:
+        release, stream, receivers = align_lanes(lane_blocks, skew, start, error)
+        first = None
+        if release is not None and len(stream):
+            for k in range(0, periods):
+                if np.array_equal(stream, samples[k * PERIOD: k * PERIOD + len(stream)] & ~15):
+                    first = k * PERIOD
+        ok = first is not None
+        failures += 0 if ok else 1
+        print(f"  {label}: release at block time {release}, {len(stream)} samples from sample "
+              f"{first} {'match' if ok else 'MISMATCH'}")
+    return failures
+
+
+def write_vectors(args):
+    """Expected values for unit and top-level testbenches, in tests/cases/."""
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(args.seed)
+
+    # waveform from harmonics
+    harmonic_i = [int(v) for v in rng.integers(-6000, 6000, HARMONICS)]
+    harmonic_q = [int(v) for v in rng.integers(-6000, 6000, HARMONICS)]
+    corner_i = [32767, -32768, 32767, -32768, 32767, -32768, 32767, -32768]
+    corner_q = [-32768, 32767, -32768, 32767, -32768, 32767, -32768, 32767]
+    with open(out / "loop_waveform.txt", "w") as f:
+        f.write("# I and Q per harmonic as two 16-bit hex values, then W[0] to W[2047]\n")
+        for hi, hq in ((harmonic_i, harmonic_q), (corner_i, corner_q)):
+            f.write(" ".join(f"{v & 0xFFFF:04x}" for v in hi) + "\n")
+            f.write(" ".join(f"{v & 0xFFFF:04x}" for v in hq) + "\n")
+            for value in synthesize(hi, hq):
+                f.write(f"{int(value) & 0xFFFF:04x}\n")
+
+    # accumulator from error samples
+    accumulator = SidebandAccumulator()
+    with open(out / "loop_accumulator.txt", "w") as f:
+        f.write("# per line: loop_shift r window, then I_h and Q_h (32-bit hex) after the update\n")
+        for count in range(600):
+            shift = int(rng.integers(1, 25)) if count % 50 else 1
+            r = int(rng.integers(-32768, 32768)) if count % 7 else int(rng.choice([-32768, 32767]))
+            window = int(rng.integers(0, 64))
+            accumulator.update(r, window, shift)
+            fields = [f"{shift}", f"{r & 0xFFFF:04x}", f"{window}"]
+            fields += [f"{a & 0xFFFFFFFF:08x}" for a in accumulator.acc_i + accumulator.acc_q]
+            f.write(" ".join(fields) + "\n")
+
+    # corrected stream from lane blocks and given harmonics, periodic input
+    scenario = Scenario(tone_mhz=8000.0 * 181 / PERIOD, noise_lsb=0.0, seed=args.seed)
+    samples = scenario.adc(PERIOD)
+    blocks = 8 * 64
+    stream = np.tile(samples, blocks * LANES * 4 // PERIOD)
+    lane_blocks = [encode_lane(stream, i, blocks, rng) for i in range(LANES)]
+    with open(out / "loop_lanes.txt", "w") as f:
+        f.write("# 66-bit blocks in hex, one line per block time, lane 0 first\n")
+        for b in range(blocks):
+            f.write(" ".join(f"{lane_blocks[i][b]:017x}" for i in range(LANES)) + "\n")
+    true_i, true_q = scenario.true_harmonics()
+    harmonic_i = [int(round(v)) for v in true_i]
+    harmonic_q = [int(round(v)) for v in true_q]
+    wave = synthesize(harmonic_i, harmonic_q)
+    for taps in COEFFICIENTS:
+        x = np.tile(samples, 3)
+        y = correct(x, np.tile(wave, 3), differentiate(np.tile(samples, 4), taps)[:3 * PERIOD])
+        with open(out / f"loop_stream_taps{taps}.txt", "w") as f:
+            f.write(f"# DIFF_TAPS {taps}; HARMONIC1 to 8 register values; then ddc_data words "
+                    "from the first after the release, with the waveform valid\n")
+            f.write(" ".join(f"{((q & 0xFFFF) << 16) | (i & 0xFFFF):08x}"
+                             for i, q in zip(harmonic_i, harmonic_q)) + "\n")
+            for t in range(3 * PERIOD // LANES):
+                word = 0
+                for p in range(LANES):
+                    word |= (int(y[LANES * t + p]) & 0xFFFF) << (16 * p)
+                f.write(f"{word:032x}\n")
+    print(f"wrote {out}/loop_waveform.txt, loop_accumulator.txt, loop_lanes.txt, "
+          f"loop_stream_taps*.txt")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", nargs="?", default="all",
+                        choices=["all", "loop", "image", "phase", "pilot-change", "high-pilot",
+                                 "gain", "framing", "vectors"])
+    parser.add_argument("--taps", type=int, default=7, choices=sorted(COEFFICIENTS))
+    parser.add_argument("--pilot", type=int, default=4)
+    parser.add_argument("--loop-shift", type=int, default=12)
+    parser.add_argument("--fills", type=int, default=20)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tone-mhz", type=float, default=None,
+                        help="second tone; default one null of the window sum below the pilot")
+    parser.add_argument("--tone-level", type=float, default=0.5)
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args(argv)
+
+    if args.case == "vectors":
+        write_vectors(args)
+        return 0
+    failed = []
+    if args.case in ("all", "framing"):
+        print("lane framing and release")
+        if case_framing(args):
+            failed.append("framing")
+    if args.case in ("all", "loop"):
+        if case_loop(args) < 40.0:
+            failed.append("loop")
+    if args.case in ("all", "image"):
+        print("image null, no spur")
+        worst = case_image(args)
+        if worst[(4, True)] or worst[(7, True)] or worst[(4, False)] > 32 \
+                or worst[(7, False)] > 32 or worst[(8.0625, False)] < 1000:
+            failed.append("image")
+    if args.case in ("all", "phase"):
+        print("pilot phase 179.8 degrees")
+        results = case_phase(args)
+        if results[True] > 20 or results[False] < 100:
+            failed.append("phase")
+    if args.case in ("all", "pilot-change"):
+        print("pilot change while running")
+        results = case_pilot_change(args)
+        if results[True][0] or results[True][1] or results[True][3] > 2 * results[True][2] + 5 \
+                or results[False][1] < 64:
+            failed.append("pilot-change")
+    if args.case in ("all", "high-pilot"):
+        print("pilot above the highest for DIFF_TAPS")
+        results = case_high_pilot(args)
+        limit = HIGHEST_PILOT[args.taps]
+        if abs(results[limit] - 1) > 0.01 or results[limit + 3] < 1.02:
+            failed.append("high-pilot")
+    if args.case in ("all", "gain"):
+        print("loop gain")
+        case_gain(args)
+    print("MODEL FAIL: " + ", ".join(failed) if failed else "MODEL PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

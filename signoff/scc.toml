@@ -1,0 +1,74 @@
+# Evaporite-SCC sign-off configuration, following the implementation
+
+include = "signoff/scc.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two in the same generator, edge-aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/scc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/scc/base/6_final.odb"
+gds = "build/flow/results/asap7/scc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's register file model has the wrong ports, and its RAM model ORs writes
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# In shift the tester drives the reset pins on scan_clk and scan_mode holds
+# every reset synchronizer's output inactive, so nothing crosses.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
+reason = "shift mode: reset pins are tester data on scan_clk, synchronizer outputs forced inactive by scan_mode"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
+reason = "asynchronous reset pins, each released through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.write_pointer_gray*"]
+to = ["g_lane[*].u_buffer.u_write_pointer_sync.*"]
+reason = "Gray-coded write pointer from rx_clk_i into core_clk, one bit changes per block"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.locked*"]
+to = ["g_lane[*].u_buffer.u_locked_sync.*"]
+reason = "lane lock flag from rx_clk_i into core_clk, a level held for many blocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aligner.g_lane[*].u_reader.read_pointer_gray*"]
+to = ["g_lane[*].u_buffer.u_read_pointer_sync.*"]
+reason = "Gray-coded read pointer from core_clk into rx_clk_i, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aligner.g_lane[*].u_reader.release_flag*", "u_aligner.g_lane[*].u_reader.relock_flag*"]
+to = ["g_lane[*].u_buffer.u_release_sync.*", "g_lane[*].u_buffer.u_relock_sync.*"]
+reason = "release and relock flags from core_clk into rx_clk_i, levels held for at least 32 core cycles"
+
+# scan flops, chains and their ports are added in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching are done on the placed database"
