@@ -1,3 +1,48 @@
 # Evaporite-SCC build
 
 include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/scc.toml
+
+.PHONY: help
+help:
+	@echo "ci bench function xcheck model place signoff handoff picture"
+
+# function checks, each with its own output folder
+.PHONY: bench function
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+# project's own checks
+.PHONY: xcheck xcheck-bad model
+xcheck:
+	scripts/xcheck.sh
+
+# the same check with every reset held off, which must fail
+xcheck-bad:
+	! scripts/xcheck.sh +skip_reset
+
+model:
+	python3 model/scc_model.py
+
+# layout picture of the placed design
+.PHONY: picture
+picture:
+	mkdir -p build/picture
+	echo "read_db $(SCC_RESULTS)/3_place.odb" > build/picture/def.tcl
+	echo "write_def build/picture/3_place.def" >> build/picture/def.tcl
+	openroad -no_init -exit build/picture/def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/3_place.def -rd png_file=build/picture/scc_placed.png
+
+# CI: function, flow through placement, early sign-off and the project's checks
+.PHONY: ci
+ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
+	@echo "ci: every step passed"
+
+# whole flow and sign-off, outside CI
+.PHONY: signoff
+signoff: final xcheck
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full

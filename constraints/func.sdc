@@ -54,8 +54,8 @@ set_output_delay {*}$register_clock -max 800 [get_ports s_axi_* -filter "directi
 set_output_delay {*}$register_clock -min 0 [get_ports s_axi_* -filter "direction == output"]
 
 # scan ports, against the clock of each chain: 0 to 7 the lanes, 8 the
-# register block, 9 to 23 the core
-for {set chain 0} {$chain < 24} {incr chain} {
+# register block, 9 to 31 the core
+for {set chain 0} {$chain < 32} {incr chain} {
   if {$chain < 8} {
     set chain_clock [at_mean_arrival rx_clk_$chain]
   } elseif {$chain == 8} {
@@ -67,6 +67,17 @@ for {set chain 0} {$chain < 24} {incr chain} {
   set_input_delay {*}$chain_clock -min 0 [get_ports scan_in\[$chain\]]
   set_output_delay {*}$chain_clock -max 800 [get_ports scan_out\[$chain\]]
   set_output_delay {*}$chain_clock -min 0 [get_ports scan_out\[$chain\]]
+}
+
+# OpenROAD's write_sdc drops the -to list of a set_max_delay that carries
+# -ignore_clock_latency, and the flow passes its constraints from stage to stage
+# through write_sdc. The flow's copy (flow/flow.sdc) therefore sets
+# scc_flow_copy and gets these bounds without the option. Sign-off reads them
+# with it.
+if {[info exists ::scc_flow_copy]} {
+  set latency_option {}
+} else {
+  set latency_option -ignore_clock_latency
 }
 
 # First synchronizer stages by name. An empty match would turn the exception
@@ -82,10 +93,10 @@ proc first_stages {pattern} {
 # Reset pins are asynchronous and reach only the first stage of their reset
 # synchronizer. The bound keeps the release within one core cycle of the pin,
 # and hold does not apply to an asynchronous input.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] \
+set_max_delay 1000 {*}$latency_option -from [get_ports core_rst_n] \
   -to [first_stages {u_core_reset_sync\.stage0.*/D}]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] \
+set_max_delay 1000 {*}$latency_option -from [get_ports cfg_rst_n] \
   -to [first_stages {u_cfg_reset_sync\.stage0.*/D}]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
@@ -95,17 +106,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set lane_stages [first_stages "g_lane\\\[$lane\\\]\\.u_buffer\\.u_(read_pointer|release|relock)_sync\\.stage0.*/D"]
 
   # lane reset pin, asynchronous, as above
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n_$lane] -to $reset_stage
+  set_max_delay 1000 {*}$latency_option -from [get_ports rx_rst_n_$lane] -to $reset_stage
   set_false_path -hold -from [get_ports rx_rst_n_$lane]
 
   # Gray write pointer and lock flag into the core's synchronizer. The lane
   # clock is asynchronous to core_clk, so the path is bounded rather than
   # timed, which also keeps the pointer bits within one core cycle of each other.
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to $core_stages
+  set_max_delay 1000 {*}$latency_option -from [get_clocks rx_clk_$lane] -to $core_stages
   set_false_path -hold -from [get_clocks rx_clk_$lane] -to $core_stages
 
   # Gray read pointer, release and relock flags into the lane's synchronizer,
   # bounded for the same reason.
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_stages
+  set_max_delay 1000 {*}$latency_option -from [get_clocks core_clk] -to $lane_stages
   set_false_path -hold -from [get_clocks core_clk] -to $lane_stages
 }

@@ -109,8 +109,8 @@ Pins
      - 129
    * - north
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``,
-       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[23:0]``,
-       ``scan_out[23:0]`` and the AXI4-Lite slave ``s_axi_*``
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[31:0]``,
+       ``scan_out[31:0]`` and the AXI4-Lite slave ``s_axi_*``
      - 153
 
 The block's outline is a 5:2 rectangle with its long side south, estimated at
@@ -178,7 +178,7 @@ been measured.
 Scan
 ====
 
-The block has full scan on 24 chains, each in one clock domain.
+The block has full scan on 32 chains, each in one clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ The block has full scan on 24 chains, each in one clock domain.
      - lane 0 to lane 7, ``rx_clk_0`` to ``rx_clk_7``
    * - 8
      - register block, ``cfg_clk``
-   * - 9 to 23
+   * - 9 to 31
      - core, ``core_clk``
 
 For shift, ``scan_mode`` and ``scan_en`` are both 1. ``scan_mode`` is static

@@ -73,11 +73,11 @@ Ports
      - in
      - ``scan_clk``
      - 1 shifts the scan chains
-   * - ``scan_in[23:0]``
+   * - ``scan_in[31:0]``
      - in
      - ``scan_clk``
      - scan chain inputs
-   * - ``scan_out[23:0]``
+   * - ``scan_out[31:0]``
      - out
      - ``scan_clk``
      - scan chain outputs
@@ -85,7 +85,7 @@ Ports
 In functional operation ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk``
 may be stopped. The scan chains are stitched in the layout, so ``scan_out`` is
 0 in the RTL and ``scan_in`` is not read there. Chains 0 to 7 hold lane 0 to 7,
-chain 8 the register block, and chains 9 to 23 the core.
+chain 8 the register block, and chains 9 to 31 the core.
 
 The AXI4-Lite port has the signals ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
@@ -393,8 +393,9 @@ written.
    * - 0x0C
      - ``LOOP_SHIFT``
      - 12
-     - bits 4:0, the loop gain 2^-LOOP_SHIFT, 1 to 24. A write of another
-       value is ignored
+     - bits 4:0, the loop gain 2^-LOOP_SHIFT, 12 to 24. A write of another
+       value is ignored. The loop is unstable at 11 and below, because the
+       waveform is refreshed only about every 65 spur periods
    * - 0x10
      - ``STATUS``
      - 0
@@ -526,7 +527,9 @@ in reset.
      - 16 cycles of ``core_clk``
      - the release drops, and the aligner, corrector, loop, harmonics, cycle
        counter and waveform valid bits are cleared. Lanes stay locked and are
-       released again once the core is out of reset.
+       released again once the core is out of reset. The sticky ``STATUS``
+       bits 16 to 18 are cleared by this reset and by the register reset,
+       and ``PILOT_REJECTED`` by the register reset only.
    * - ``cfg_rst_n``
      - 8 cycles of ``cfg_clk``
      - every register returns to its reset value, and any transfer in

@@ -9,7 +9,7 @@ into one stream of eight samples per core cycle, estimates the spur's timing
 error from an injected pilot tone, learns that error as eight complex harmonics
 in a slow loop, and subtracts the error times the signal's derivative from each
 sample. It is built in ASAP7 at a 1.0 GHz core clock as one flat level,
-``scc``, of about 50,000 placed cells and ten SRAMs. The receiver has four of
+``scc``, of about 78,000 placed cells and ten SRAMs. The receiver has four of
 these blocks, one per ADC.
 
 What can be seen at the ports and registers is specified in
@@ -40,81 +40,124 @@ pilot's phase over each window of 32 samples and converts it to a residual
 timing error. The sideband accumulator integrates that residual into eight
 harmonics, and the synthesizer turns them into a 2,048-point waveform in the
 idle one of two waveform banks. The banks swap at the start of a spur period.
-One pass round the loop takes a waveform computation, which is tens of
-microseconds, while the sample stream is never held up by it.
+One pass round the loop takes a waveform computation of 16,408 cycles, so with
+the loop enabled the applied waveform is refreshed every 65 spur periods
+(16.6 µs). The sample stream is never held up by it.
 
-``DIFF_TAPS`` sets the differentiator's length, odd from 5 to 11 and planned
-at 7. Throughput is eight samples per cycle at any length. The length moves
-the size most (about 3,000 cells for each added pair of taps) and sets the
-highest pilot frequency that the block accepts.
+``DIFF_TAPS`` sets the differentiator's length, odd from 5 to 11, and the
+block is built at 7. Throughput is eight samples per cycle at any length. The
+length sets the corrector's size and the highest pilot frequency that the
+block accepts.
 
 Units
 =====
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 50 14
+   :widths: 22 11 41 13 13
 
    * - unit
      - clock
      - function
-     - cells (estimate)
+     - cells, plan
+     - cells, mapped
    * - ``scc_lane_rx`` (x8)
      - ``rx_clk_i``
      - input registers, header check, descrambler, lock, buffer writer,
        overflow check
      - 700 each
+     - see below
    * - ``scc_elastic_buffer`` (x8)
      - both
      - ``fakeregfile_64x64`` wrapper, Gray pointers and synchronizers in both
        directions
      - 150 each
+     - see below
    * - ``scc_aligner``
      - ``core_clk``
      - release state machine, lane watch, eight readers, sample index, cycle
        counter
      - 2,000
+     - 3,291
    * - ``scc_corrector``
      - ``core_clk``
      - eight phase slices: differentiator, error product, subtraction,
        output register
      - 21,000 at 7 taps
+     - 19,969 at 7 taps
    * - ``scc_pilot_estimator``
      - ``core_clk``
-     - mixing to DC, 32-sample sums, slow average, CORDIC, phase to time
+     - window sums, phase rotation, slow average, CORDIC, phase to time
      - 12,000
+     - about 24,000
    * - ``scc_sideband_accumulator``
      - ``core_clk``
      - eight complex harmonics, loop gain
      - 4,000
+     - about 9,700
    * - ``scc_synthesizer``
      - ``core_clk``
      - computes the waveform into the idle bank
      - 4,000
+     - about 5,900
    * - ``scc_waveform_banks``
      - ``core_clk``
      - two ``fakeram_256x128`` wrappers, bank select, valid bits, swap
      - 300
+     - 965
    * - ``scc_registers``, ``scc_register_bridge``
      - ``cfg_clk``, ``core_clk``
      - AXI4-Lite slave and register map, commands and status to the core
      - 1,500
+     - see below
    * - clock muxes, clock gates, reset synchronizers
      - all
      - ``scc_clock_mux``, ``scc_clock_gate``, ``scc_reset_sync``,
        ``scc_sync``
      - 500
+     - see below
+   * - total
+     -
+     -
+     - about 52,000
+     - 79,954
 
-The total is about 52,000 cells. Synthesis counts the real figure, and
-``DIFF_TAPS`` is then chosen to come nearest 50,000 placed cells. SRAMs, clock
-gates and synchronizers sit behind the wrappers named above, so that no kit
-cell or macro is instantiated elsewhere in the RTL.
+The mapped figures are ASAP7 cell counts from the first synthesis run at
+``DIFF_TAPS`` = 7, macros excluded. The lanes, buffers, register block and
+clock and reset cells were not counted one by one and together take the
+remaining 16,000 or so. Placement then gave 77,981 cells. The loop
+(estimator, accumulator and synthesizer) is about twice its planned size and
+accounts for most of the growth. SRAMs, clock gates and synchronizers sit
+behind the wrappers named above, so that no kit cell or macro is instantiated
+elsewhere in the RTL.
+
+The corrector was mapped at every length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DIFF_TAPS
+     - 5
+     - 7
+     - 9
+     - 11
+   * - corrector cells
+     - 20,488
+     - 19,969
+     - 24,181
+     - 26,598
+
+Five taps is larger than seven, because the 5-tap coefficients need 14
+signed-digit rows in their shift-and-add trees against 11 for the 7-tap ones.
+We build at 7 taps, because it gives the smallest corrector and so the block
+nearest 50,000 cells, though no length comes close to that figure.
 
 Latency
 -------
 
 The main path has one register per stage and no stall. The cycle of the
-release is R.
+release is R, and each row gives the cycle in which the stage's register
+holds the first word.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +171,7 @@ release is R.
      - release register set, every reader issues its read of address 0
    * - R+1
      - buffer
-     - read data registered in the macro
+     - register-file output
    * - R+2
      - aligner
      - word register, in the lane strip
@@ -137,38 +180,41 @@ release is R.
      - sample register at the corrector slice, one 16-bit sample per phase
    * - R+4
      - corrector
-     - neighbour window, which needs the next word one cycle later
+     - next-word register, waveform read issued
    * - R+5
      - corrector
-     - pre-add, x[n+k] - x[n-k]
+     - window complete: previous, current and next word
    * - R+6
      - corrector
-     - constant products
+     - pair differences, x[n+k] - x[n-k]
    * - R+7
      - corrector
-     - sum, rounding and saturation of d[n]
+     - constant products in carry-save form
    * - R+8
      - corrector
-     - error times derivative, partial products and compression, with the
-       error word from the active bank
+     - derivative d[n] (upper 18 bits in carry-select), error word recoded
+       into radix-4 Booth digits
    * - R+9
      - corrector
-     - error times derivative, final adder
+     - product tree of error times derivative, with the sample added at
+       2^22 and the rounding and sign corrections, in carry-save form
    * - R+10
      - corrector
-     - subtraction, rounding and saturation
+     - sum of the upper 17 bits, carry out of the lower 18 bits
    * - R+11
      - corrector
-     - output register at the pins, ``ddc_valid`` high
+     - carry added, saturation, gating by valid: ``ddc_data`` and
+       ``ddc_valid`` at the pins and the estimator's copy
 
 That is 11 cycles against the limit of 12, one cycle in hand. The count does
 not depend on lane skew, because skew only decides when R happens. It does
 not depend on ``DIFF_TAPS`` either. The look-ahead is at most five samples
 (11 taps), which always lies in the next word, so one cycle of look-ahead
-serves every length. At 11 taps stage R+7 sums five products instead of three,
-and that stage is the first to check in synthesis at that length. The
-corrector issues the bank read early enough that the error word, registered
-at the macro's output, meets the derivative at stage R+8.
+serves every length. At 11 taps the carry-save sum of stage R+7 has five
+products instead of three. The waveform banks take 3 cycles from request to
+data (see `Synthesizer and waveform banks`_), so the read issued at R+4 gives
+the error word in R+7, in time for its Booth recoding. The testbench measured
+a latency of 11 in every release of every run.
 
 Lanes
 =====
@@ -177,21 +223,33 @@ Each receiver registers ``rx_data_i`` and ``rx_valid_i`` at the pins, checks
 the sync header, descrambles the payload and runs the lock state machine of
 ``interface.rst`` (Lock). The input registers are placed beside the pins,
 because lane input hold depends on a short path there (see `Clock trees`_).
-In confirm and locked it writes each block's plain payload to address
-32q + b. A gap in ``rx_valid_i`` stops the whole lane, and nothing advances.
+A block takes three lane edges to reach the buffer. The first loads the input
+register at the pin, the second loads the write registers, the write pointer
+and the lock state, and the third writes the macro.
 
-The write pointer is the next address to write. It jumps when the lane
-acquires and then advances by one per block. It leaves the lane as a Gray code
-from a register whose output goes straight to the synchronizer. The lock flag
-rises only when the pointer reaches address 0 or 32 after confirmation, so a
-lane that reports locked has written every block of its current multiblock.
+The write pointer is the next address to write. In hunt the lane keeps a
+history of the last four stream bits, and this history runs in every state.
+When it finds the acquiring pattern, the lane writes that block 0 at address
+32q and jumps the pointer to 32q + 1. From then on it writes block b of a
+multiblock of parity p at 32p + b and advances by one per block. A block that
+fails a marker check, and any block that arrives under a relock request, is
+not written. The pointer leaves the lane as a Gray code from a register whose
+output goes straight to the synchronizer. The lock flag rises only when the
+pointer reaches address 0 or 32 after confirmation, so a lane that reports
+locked has written every block of its current multiblock.
 
-The lane checks for overflow against the synchronized read pointer, and only
-once the synchronized release flag has been 1 for four consecutive lane
-cycles. The flag and the pointer cross through separate synchronizers and can
-resolve a cycle apart, and the read pointer is cleared while the release is
-down (see `Drop and re-release`_). A relock request from the core forces the
-lane to hunt and keeps it there while the request stays high.
+A gap in ``rx_valid_i`` holds the whole lane except the relock request, which
+acts in every lane cycle, gaps included. The interface allows gaps of one
+cycle only, which holds the pointer for two lane cycles (8 ns), well inside
+the core's stop threshold of 12 core cycles.
+
+The lane checks for overflow in confirm and locked only, against the
+synchronized read pointer, and only once the synchronized release flag has
+been 1 for four consecutive lane cycles. The flag and the pointer cross
+through separate synchronizers and can resolve a cycle apart, and the read
+pointer is cleared while the release is down (see `Drop and re-release`_). A
+relock request from the core forces the lane to hunt and keeps it there while
+the request stays high.
 
 Elastic buffers
 ===============
@@ -200,9 +258,10 @@ Each buffer is a ``fakeregfile_64x64``, written on ``rx_clk_i`` and read on
 ``core_clk``, with one 64-bit payload per entry, so it holds one multiblock
 pair. Read data is registered in the macro and appears in the cycle after the
 read. The kit's model of this macro has the wrong ports, so the project keeps
-its own in ``models/``. Both macro types have only a typical timing view, which the
-flow and sign-off derate by 10%, and every figure that rests on their timing
-is an estimate.
+its own in ``models/``. The lane drives the macro's ``wmask_in`` active high.
+Our models hold their read output while the macro is not enabled. Both macro
+types have only a typical timing view, which the flow and sign-off derate by
+10%, and every figure that rests on their timing is an estimate.
 
 Five signals cross each buffer, each through a two-stage synchronizer in the
 receiving domain.
@@ -264,6 +323,8 @@ synchronized write pointer lies in the release window of ``interface.rst``
 (Alignment and release). The AND of the eight flags is registered in the centre of the lane
 row and loads eight replicated release registers, one per strip, so the
 release reaches all eight readers in the same cycle over at most about 60 µm.
+The replicated registers carry ``(* keep *)`` so that synthesis does not merge
+them.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +338,9 @@ release reaches all eight readers in the same cycle over at most about 60 µm.
    * - PARK_CLEAR
      - Read pointer registers set to Gray 0, for 32 core cycles.
    * - ARMED
-     - Waits for every lane to be in the window. After 1,024 cycles with
-       every lane locked and no release, ``SKEW_ERROR`` is set.
+     - Waits for every lane to be in the window. ``SKEW_ERROR`` is set on the
+       1,024th cycle of waiting with every lane locked and no release, and
+       again every 1,024 cycles while that lasts.
    * - RELEASED
      - Readers run, ``ddc_valid`` follows after the pipeline. A drop returns
        to PARK_HOLD.
@@ -315,15 +377,25 @@ All eight readers read address 0 in the release cycle and then one word every
 four cycles. Each hands out one of the word's four samples per cycle, oldest
 first, with bits 3:0 cleared. The sample index counts words since the release,
 modulo 256, and travels with the data as the waveform address. The read pointer
-sent to the lane is the next address to read.
+sent to the lane is the next address to read. Its Gray register steps to
+Gray(address + 1) as each read is issued, holds while the core reset is low
+and in PARK_HOLD, and is written to 0 in every PARK_CLEAR cycle.
+
+The index of the corrected word that goes to the estimator comes from its own
+counter at the output rather than through the pipeline. ``RELEASE_CYCLE`` is
+stamped in the cycle in which the release register is 1 and was 0 before. The
+core cycle counter is split into two 16-bit halves with a registered carry,
+which keeps its increment inside one cycle.
 
 Drop and re-release
 -------------------
 
 The lane watch of ``interface.rst`` (Lane loss) runs on the per-strip
 registers. A stopped lane is one whose write pointer stands still while it is
-locked, which is the only sign of a stopped ``rx_clk_i`` that the core has. The
-core then holds a relock request to that lane until it sees the lane's lock
+locked, which is the only sign of a stopped ``rx_clk_i`` that the core has.
+The stop is declared on the 12th consecutive core cycle in which the
+synchronized write pointer has not moved. The watch runs in every aligner
+state while the lane is locked with no relock request. The core then holds a relock request to that lane until it sees the lane's lock
 flag fall. The lane is out until it locks afresh, so it can never rejoin with
 the samples it held when its clock stopped.
 
@@ -343,8 +415,13 @@ exact arithmetic of ``interface.rst`` (Correction). The neighbour window gives
 phase p the K samples on either side, wrapping into the next or previous
 word, so slice 7 needs phases 0 to K-1 of the next word from the far end of
 the corrector. The products by the constant coefficients are shift-and-add
-trees, and the error product is split over two stages. While the
-release is down the corrector clears its in-flight valid bits, and the output
+trees of signed digits kept in carry-save form, and the derivative's upper
+18 bits use a carry-select adder. The error product uses radix-4 Booth digits
+of the error word, and its partial products are reduced together with the
+sample (placed at 2^22), the rounding constant and the sign corrections. The
+final addition is split over two cycles, the upper 17 bits with the carry
+out of the lower 18 bits first and that carry in the output stage, which also
+saturates. While the release is down the corrector clears its in-flight valid bits, and the output
 register holds 0 whenever ``ddc_valid`` is 0.
 
 Differentiator accuracy
@@ -383,11 +460,14 @@ true error. That gives the highest pilot values in ``interface.rst``
      - 0.9862 (16)
 
 For example, at 7 taps and a pilot value of 28 (3.5 GHz), g is 0.30, and the
-loop would settle on a waveform 3.4 times too large. Rounding the coefficients
+loop would settle on a waveform 3.4 times too large. Nearer the limit the
+error is smaller but still over 1%. In the reference model a pilot value of
+14 at 7 taps learns harmonics 3.1% too large. Rounding the coefficients
 to 14 bits moves the low-frequency gain by at most 0.04%.
 
-The 18-bit derivative holds the largest value that 16-bit inputs can give at
-11 taps (about 74,800), so its saturation does not act on real samples. The
+The largest derivative that 16-bit inputs can give is about 74,800 (11 taps),
+which fits 18 bits, so the saturation of ``interface.rst`` can never act and
+none is built. The
 error times the derivative is at most about 9,400 output units at full scale,
 and the final subtraction saturates to 16 bits.
 
@@ -396,37 +476,74 @@ Pilot estimator
 
 The estimator is placed in the north-west, so it takes the corrected stream
 through a few pipeline registers. It mixes each corrected sample with
-exp(-j 2 pi m n / 64). Per cycle, the eight samples are multiplied by the
-constants exp(-j 2 pi m p / 64), summed, and rotated by one NCO value
-exp(-j 2 pi m 8t / 64). Constants and NCO come from one 64-entry table indexed
-by ``PILOT`` in every cycle, so they follow the register through a core reset
-and change together on a write. Four cycles give one window of 32 samples.
+exp(-j 2 pi m n / 64) and sums the 32 samples of a window, which arrive as
+four words in consecutive cycles. We do this per phase. The four samples of
+phase p are first combined with the word rotations exp(-j 2 pi m 8t / 64),
+which are eighth roots of unity and need no multiplier. For an odd pilot the
+odd words need a further 45 degrees, and their 1/sqrt(2) is taken as
+181/256. Each phase's sum is then rotated by exp(-j 2 pi m p / 64) from an
+8-bit twiddle table, two phases per cycle, and the eight results are added
+into the window's phasor Z. The tables are indexed by ``PILOT`` in every
+cycle, so they follow the register through a core reset and change together
+on a write.
 
-After mixing, the pilot's image lies at -2 w_p, which is a multiple of
-2 pi / 32 for every legal ``PILOT``, so it falls on a null of the 32-sample sum
-and does not fold onto the harmonic bins.
+A window whose four words are not consecutive, because of a gap or a drop, or
+which sees a change of ``PILOT``, is discarded. After mixing, the pilot's
+image lies at -2 w_p, which is a multiple of 2 pi / 32 for every legal
+``PILOT``, so it falls on a null of the 32-sample sum and does not fold onto
+the harmonic bins. In the reference model a pilot alone, with no spur, leaves
+all eight harmonics at 0.
 
-Each window's phasor Z is rotated by the conjugate of a slow average A before
-the CORDIC, so the phase is measured about its mean and does not wrap at
-+-pi. A follows Z with a time constant of 1,024 windows. It restarts at A = Z
-on the first complete window after a core reset or a change of ``PILOT``, and
-the loop holds for one spur period after that (``LOOP_SETTLING``). The offset
-that the restart leaves in A is the spur's phase in that one window. A
-constant offset cancels in every harmonic over a whole period, and its slow
-decay leaks about 2% of it into harmonic 1, which the loop then removes.
+A slow average A follows Z with a time constant of 1,024 windows, kept with
+10 fraction bits. One vectoring CORDIC, 14 iterations on 22 bits, takes the
+angle of A in the window's last cycle and that of Z in the next. Their
+difference is the phase about the mean, so it does not wrap at +-pi even
+when the pilot sits near 180 degrees from the mixer's reference. The
+difference, 16 bits per turn, is clamped to +-4,095 (22.5 degrees) and
+becomes a time error in units of 2^-18 samples by a product with
+round(65536 / m) from a 31-entry table, a shift by 8 and saturation to 16
+bits. About 32 cycles pass from the last word of a window to the error
+sample, which leaves with its window number j, taken from the sample index
+that travels with the data.
 
-The phase, 16 bits per turn, becomes a time error in units of 2^-18 samples
-by a product with round(65536 / m) from a 31-entry table and a shift by 8.
-Each window gives one error sample with its window number j, taken from the
-sample index that travels with the data.
+A restarts at A = Z on the first complete window after a core reset or a
+change of ``PILOT``. That window and the 64 after it are held, and the 65th
+is the first that reaches the accumulator (``LOOP_SETTLING`` is 1 until
+then). The offset that the restart leaves in A is the spur's phase in that
+one window. A constant offset cancels in every harmonic over a whole period,
+and its slow decay leaks about 2% of it into harmonic 1, which the loop then
+removes.
+
+``PILOT_LEVEL`` is the CORDIC's magnitude of A, shifted down by 3. It is
+about 1.63 times the pilot's amplitude in 16-bit sample units, so a pilot at
+-20 dBFS (amplitude 3,277) reads about 5,340.
+
+Input signal
+------------
+
+The 32-sample window passes signals near the pilot, so the block needs the
+following of its input:
+
+* The pilot must stand clear of other signals near it in frequency. In the
+  reference model a -6 dBFS tone at 703 MHz with a -20 dBFS pilot at 500 MHz
+  saturates the error samples, and the sideband suppression falls to 1.9 dB.
+  Tones on a null of the window, a multiple of 250 MHz away from the pilot,
+  are rejected, as is the 1.25 GHz second tone of the testbench's workload.
+  The margin needed elsewhere has not been derived.
+* The input must carry noise. With a noise-free periodic stimulus the ADC's
+  quantization error is itself periodic and the loop learns it as spur. The
+  model figures below use 0.5 LSB of noise.
 
 Sideband accumulator
 ====================
 
 The accumulator holds I_h and Q_h for h = 1 to 8 in 32-bit saturating
 registers and updates them on each error sample as ``interface.rst`` (Loop)
-gives. There is one error sample every four cycles and 16 updates to make, so
-the updates can share a few multipliers over those cycles.
+gives, with the harmonics as the upper 16 bits. A window is accepted when its
+error sample arrives while ``LOOP_EN`` is 1 and the loop is not settling. Its
+16 products are spread over the four cycles before the next window can
+arrive, two harmonics per cycle, and the harmonics change about 8 cycles
+after the error sample. Updates in flight when ``LOOP_EN`` falls are dropped.
 
 Harmonic index offset
 ---------------------
@@ -451,7 +568,8 @@ Synthesizer and waveform banks
 Each bank is a ``fakeram_256x128``. Word a holds W[8a] to W[8a+7], phase p in
 bits 16p+15 to 16p, so the corrector reads one word per cycle at the sample
 index. The active bank is read every cycle while released and the idle one is
-written by the synthesizer.
+written by the synthesizer. The bank wrapper registers the macro's input pins
+and its read data, so a read returns 3 cycles after its request.
 
 A computation starts from a snapshot of the harmonics when the loop is
 enabled or a ``FILL`` is pending, and never while a swap is waiting. It
@@ -461,6 +579,18 @@ then happens when the corrector reads address 0, or at once if the banks are
 not being read, so a period never mixes two waveforms. A core reset clears
 both valid bits, and the corrector uses an error of zero while the active bank
 is not valid.
+
+The points 16 + d and 16 - d share their table values, because the cosine is
+even and the sine odd about the window centre. One multiplier and one
+quarter-wave table therefore serve both. In each cycle one product, I_h COS or
+Q_h SIN, is added to the rising point's sum and to the falling point's sum
+with the sign that each needs. The 16 products of a pair take 16 cycles, and
+the 1,025 steps from d = 0 to d = 1,024 take 16,400. The words are written as
+they complete, 2 to 129 on the rising side interleaved with 1, 0 and 255 down
+to 130 on the falling side. ``fill_done`` follows the last write by two
+cycles, so that the bank has stored the word before a swap. With the pipeline
+a computation takes 16,408 cycles from ``fill_start`` to ``fill_done``,
+against the 20,000 of ``interface.rst``.
 
 Loop gain and stability
 =======================
@@ -473,52 +603,77 @@ where E_h is the spur's harmonic, c_h the applied one, a_h the window's gain
 above, g_m the measurement's gain (within 2%) and g_p the differentiator's
 gain at the pilot (within 1%). The product of the last three is at most 1.03.
 
-The applied waveform changes only at a swap. Let N be the number of spur
-periods (256 core cycles each) from one swap to the next, which is the
-computation time rounded up to a period. At the 20,000-cycle bound of
-``interface.rst``, N is 79. A computation starts from the harmonics at one
-swap and is applied from the next, so between swaps the error x = E - c
-follows
+The applied waveform changes only at a swap. A computation of 16,408 cycles
+is 64.1 spur periods of 256 cycles, and its swap waits for the start of the
+next period, so with ``LOOP_EN`` set the waveform is refreshed every N = 65
+spur periods. A computation starts from the harmonics at one swap and is
+applied from the next, so between swaps the error x = E - c follows
 
-    x[i+1] = x[i] - K x[i-1],  K = N x 2^(5 - LOOP_SHIFT) x 1.03.
+    x[i+1] = x[i] - K x[i-1],  K = N x 2^(5 - LOOP_SHIFT) x g,
 
-The poles are the roots of z^2 - z + K. The loop is stable for K < 1, does
-not overshoot for K <= 1/4, and settles fastest near K = 1/4, that is at
-``LOOP_SHIFT`` near 7 + log2(N).
+with g the gain product above, about 1. The poles are the roots of
+z^2 - z + K. The loop is stable for K < 1, does not overshoot for K <= 1/4,
+and settles fastest near K = 1/4, that is at ``LOOP_SHIFT`` near
+7 + log2(N) = 13. The table is worked at g = 1.
 
 .. list-table::
    :header-rows: 1
 
    * - LOOP_SHIFT
-     - K at N = 79
+     - K at N = 65
      - largest pole, magnitude
-     - swaps to 1%
+     - refreshes to 1%
      - behaviour
    * - 11
-     - 1.27
-     - 1.13
+     - 1.02
+     - 1.01
      -
-     - unstable
+     - unstable, refused by the register
    * - 12 (reset value)
-     - 0.64
-     - 0.80
-     - 20
+     - 0.51
+     - 0.71
+     - 14
      - stable, rings
    * - 13
-     - 0.32
-     - 0.56
-     - 8
-     - slight overshoot
+     - 0.25
+     - 0.50
+     - 7
+     - fastest, close to critical damping
    * - 14
-     - 0.16
-     - 0.80
-     - 21
+     - 0.13
+     - 0.85
+     - 29
      - no overshoot
 
-One swap is 79 x 256 ns, about 20 µs, so at the reset value the loop settles to
-1% in about 0.4 ms. A faster synthesizer lowers N and moves the stable range
-down by one ``LOOP_SHIFT`` step for each halving. The measured computation
-time sets N once the synthesizer is built.
+One refresh is 65 x 256 ns, 16.6 µs, so at the reset value the loop settles
+to 1% in about 0.23 ms and at 13 in about 0.12 ms. ``LOOP_SHIFT`` accepts 12
+to 24 only. At 11 the pole sits on the unit circle within the gain tolerance,
+and the reference model diverges there and below.
+
+The reference model (``model/scc_model.py``, 7 taps, pilot value 4 at
+-20 dBFS, a second tone at -6 dBFS and 0.5 LSB of noise) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - result
+   * - sideband suppression at ``LOOP_SHIFT`` 12
+     - 43.3 dB
+   * - sideband suppression at ``LOOP_SHIFT`` 13
+     - 46.0 dB
+   * - pilot alone, no spur
+     - no harmonic learned
+   * - pilot at 179.8 degrees from the mixer's reference
+     - converges (the absolute phase, without the average, fails)
+   * - pilot off the grid, 1,007.8125 MHz
+     - 2.23 ps learned at harmonic 4
+   * - pilot value 14 at 7 taps
+     - harmonics 3.1% too large
+
+The testbench's workload, with the spur on harmonics 1, 3 and 6, ends with the
+sidebands 32.9 dB lower.
 
 Registers
 =========
@@ -605,7 +760,7 @@ PARK_CLEAR before it can release.
 Scan
 ====
 
-Every functional flop is on one of 24 chains, and each chain stays in one
+Every functional flop is on one of 32 chains, and each chain stays in one
 clock domain, so no lockup latches are needed. The chain-to-domain map is in
 ``interface.rst`` (Ports). Chains are stitched by location after placement
 with at most about 600 flops each. ASAP7's scan flop has only QN, so each

@@ -9,12 +9,14 @@ export NUM_CORES       = 8
 
 # sources
 SCC_RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(SCC_ROOT)/design.json'))['files']))")
-export VERILOG_FILES       = $(addprefix $(SCC_ROOT)/,$(SCC_RTL_FILES))
-export SYNTH_HDL_FRONTEND  = slang
-export VERILOG_TOP_PARAMS  = DIFF_TAPS $(DIFF_TAPS)
-DIFF_TAPS                 ?= 7
-export SDC_FILE            = $(SCC_ROOT)/flow/flow.sdc
-export SCC_SDC_FILE        = $(SCC_ROOT)/flow/flow.sdc
+DIFF_TAPS     ?= 7
+export VERILOG_FILES      = $(addprefix $(SCC_ROOT)/,$(SCC_RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = DIFF_TAPS $(DIFF_TAPS)
+export SDC_FILE           = $(SCC_ROOT)/flow/flow.sdc
+
+# ORFS unsets SDC_FILE before the clock tree step, where the SDC is read again
+export SCC_SDC_FILE       = $(SCC_ROOT)/flow/flow.sdc
 
 # macros, typical views only
 SCC_MACROS              = fakeregfile_64x64 fakeram_256x128
@@ -36,10 +38,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The synthesizer's quarter-wave sine table is a 15-bit constant array that
 # Yosys counts as a 1024-word memory before it becomes logic.
 export SYNTH_MEMORY_MAX_BITS  = 16384
-
-# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so flow.mk
-# passes this list on make's command line.
-SCC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # timing corners for repair, macros in both
 export CORNERS        = slow fast
@@ -72,6 +70,10 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(SCC_ROOT)/flow/scripts/scan_stitch.tcl
+# improve_placement ignores regions and moves pilot estimator cells out of
+# their fence (DPL-0008), so detailed placement stops after legalization.
+export ENABLE_DPO             = 0
+export PRE_DETAIL_PLACE_TCL   = $(SCC_ROOT)/flow/scripts/region_members.tcl
 export POST_DETAIL_PLACE_TCL  = $(SCC_ROOT)/flow/scripts/supplies.tcl
 
 # routing, signals on M2 to M7, M8 and M9 for the grid

@@ -26,7 +26,7 @@ flow-clean:
 	rm -rf build/flow/*/asap7/scc/$(FLOW_VARIANT)
 
 # checks on the placed design
-.PHONY: check-floorplan check-flow signoff-early
+.PHONY: check-floorplan check-flow signoff-early timing-placed
 check-floorplan:
 	SCC_FLOORPLAN_ODB=$(SCC_RESULTS)/2_1_floorplan.odb SCC_PLACED_ODB=$(SCC_RESULTS)/3_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
@@ -37,3 +37,9 @@ check-flow:
 
 signoff-early:
 	signoff run signoff/scc.toml --early $(SCC_RESULTS)/3_place.odb --out build/signoff-early
+
+timing-placed:
+	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/func.sdc SCC_REPORT=build/flow/reports/asap7/scc/$(FLOW_VARIANT)/placed_func.rpt \
+	  openroad -no_init -exit flow/scripts/placed_timing.tcl
+	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/shift.sdc SCC_REPORT=build/flow/reports/asap7/scc/$(FLOW_VARIANT)/placed_shift.rpt \
+	  openroad -no_init -exit flow/scripts/placed_timing.tcl

@@ -1,5 +1,6 @@
 # Flow constraints: the functional mode, with the scan controls left free and scan_clk added
 
+set ::scc_flow_copy 1
 source $::env(SCC_ROOT)/constraints/func.sdc
 
 # Both scan controls are released so that the flow times and repairs the shift

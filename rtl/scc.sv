@@ -367,6 +367,7 @@ module scc
   scc_register_bridge u_bridge (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .cfg_reset_n          (cfg_reset_n),
     .cfg_fill_toggle      (cfg_fill_toggle),
     .cfg_clear_toggle     (cfg_clear_toggle),
     .cfg_clear_mask       (cfg_clear_mask),

@@ -85,6 +85,7 @@ module scc_lane_reader
 
   // The Gray pointer has no reset and holds while rst_n is low, so that a core reset never moves it
   // in the cycle in which the release flag falls and the lane may still compare against it.
+  (* keep *)
   logic [POINTER_BITS-1:0] gray_q;
 
   always_ff @(posedge clk) begin

@@ -161,15 +161,23 @@ module scc_lane_rx
     end
   end
 
+  // The Gray register's top bit equals the pointer's, and synthesis would
+  // merge the two, so the synchronizer would sample a register that also feeds
+  // logic. keep holds it apart as the crossing's own launch register.
+  (* keep *)
+  logic [POINTER_BITS-1:0] pointer_gray;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-      write_pointer_gray <= '0;
+      pointer_gray <= '0;
     end else begin
       pointer <= pointer_next;
-      write_pointer_gray <= pointer_next ^ (pointer_next >> 1);
+      pointer_gray <= pointer_next ^ (pointer_next >> 1);
     end
   end
+
+  assign write_pointer_gray = pointer_gray;
 
   // buffer write registers
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 package scc_pkg;
 
   localparam int LANES = 8;
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 32;
 
   // word and buffer sizes
   localparam int BLOCK_BITS = 64;

@@ -4,6 +4,7 @@ module scc_register_bridge
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             cfg_reset_n,
   input  logic             cfg_fill_toggle,
   input  logic             cfg_clear_toggle,
   input  logic [31:0]      cfg_clear_mask,
@@ -28,6 +29,7 @@ module scc_register_bridge
   localparam int STATUS_SKEW_ERROR = 16;
   localparam int STATUS_RELEASE_DROPPED = 17;
   localparam int STATUS_LANE_STOPPED = 18;
+  localparam int CLEAR_LATENCY = 3;
 
   // toggle detection
   logic fill_seen;
@@ -58,20 +60,37 @@ module scc_register_bridge
   assign harmonic_write_index = cfg_harmonic_index;
   assign harmonic_write_data = cfg_harmonic_data;
 
-  // sticky bits, a set wins over a clear
-  logic skew_error;
-  logic release_dropped;
-  logic lane_stopped;
+  // Sticky bits are core state, so a core reset alone clears them. They are also held clear while
+  // the register block is in reset, because STATUS must read its reset value after a register
+  // reset alone. cfg_reset_n is taken without a synchronizer, as cfg_clk and core_clk are
+  // synchronous and edge-aligned.
+  logic [2:0] sticky;
+  logic [2:0] sticky_set;
+  logic [2:0] sticky_clear;
+  logic [CLEAR_LATENCY-1:0][2:0] set_delayed;
+  logic [2:0] set_recent;
 
+  assign sticky_set = {lane_stopped_set, release_dropped_set, skew_error_set};
+
+  // A clear arrives three core cycles after its write was accepted. Sets from those cycles and from
+  // the last core cycle of the acceptance are kept, so the clear removes only what a read accepted
+  // in the same cycle returns, and a set in the same cycle as the clear wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skew_error <= 1'b0;
-      release_dropped <= 1'b0;
-      lane_stopped <= 1'b0;
+      set_delayed <= '0;
     end else begin
-      skew_error <= skew_error_set | (skew_error & ~(clear_request & cfg_clear_mask[STATUS_SKEW_ERROR]));
-      release_dropped <= release_dropped_set | (release_dropped & ~(clear_request & cfg_clear_mask[STATUS_RELEASE_DROPPED]));
-      lane_stopped <= lane_stopped_set | (lane_stopped & ~(clear_request & cfg_clear_mask[STATUS_LANE_STOPPED]));
+      set_delayed <= {set_delayed[CLEAR_LATENCY-2:0], sticky_set};
+    end
+  end
+
+  assign set_recent = set_delayed[0] | set_delayed[1] | set_delayed[2];
+  assign sticky_clear = {3{clear_request}} & cfg_clear_mask[STATUS_LANE_STOPPED:STATUS_SKEW_ERROR] & ~set_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cfg_reset_n) begin
+      sticky <= '0;
+    end else begin
+      sticky <= sticky_set | (sticky & ~sticky_clear);
     end
   end
 
@@ -86,6 +105,6 @@ module scc_register_bridge
     end
   end
 
-  assign status = {13'd0, lane_stopped, release_dropped, skew_error, 4'd0, live};
+  assign status = {13'd0, sticky, 4'd0, live};
 
 endmodule

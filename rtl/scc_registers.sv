@@ -62,13 +62,15 @@ module scc_registers
   localparam logic [4:0] PILOT_RESET = 5'd4;
   localparam logic [4:0] PILOT_HIGHEST = (DIFF_TAPS == 5) ? 5'd7 : (DIFF_TAPS == 7) ? 5'd11 : (DIFF_TAPS == 9) ? 5'd13 : 5'd15;
   localparam logic [4:0] LOOP_SHIFT_RESET = 5'd12;
+  localparam logic [4:0] LOOP_SHIFT_LOWEST = 5'd12;
   localparam logic [4:0] LOOP_SHIFT_HIGHEST = 5'd24;
   localparam int CONTROL_FILL = 8;
   localparam int STATUS_PILOT_REJECTED = 19;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
 
   // Handshake outputs are registers gated by the synchronized reset, so that they fall in the
-  // first cycle of a reset rather than one cycle later.
+  // first cycle of a reset. The readies reset to their idle value 1, so that an access is
+  // accepted in the first cycle out of reset.
   logic address_ready;
   logic data_ready;
   logic response_valid;
@@ -105,8 +107,8 @@ module scc_registers
       write_word <= '0;
       write_value <= '0;
       write_strobe <= '0;
-      address_ready <= 1'b0;
-      data_ready <= 1'b0;
+      address_ready <= 1'b1;
+      data_ready <= 1'b1;
       response_valid <= 1'b0;
       s_axi_bresp <= RESPONSE_OKAY;
     end else begin
@@ -148,7 +150,9 @@ module scc_registers
   assign write_harmonic = write_perform & (write_word[5:3] == 3'b001);
   assign fill_command = write_control & write_strobe[1] & write_value[CONTROL_FILL];
   assign pilot_in_range = (write_value[4:0] != 5'd0) & (write_value[4:0] <= PILOT_HIGHEST);
-  assign loop_shift_in_range = (write_value[4:0] != 5'd0) & (write_value[4:0] <= LOOP_SHIFT_HIGHEST);
+  // Shifts below 12 are refused, because a new waveform is applied only about every 65 spur
+  // periods and the loop is unstable with a larger gain.
+  assign loop_shift_in_range = (write_value[4:0] >= LOOP_SHIFT_LOWEST) & (write_value[4:0] <= LOOP_SHIFT_HIGHEST);
 
   // A write that gets SLVERR changes nothing, including the LOOP_EN bit of a FILL write.
   assign write_error = ~core_reset_n & (write_harmonic | fill_command);
@@ -253,7 +257,7 @@ module scc_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ready <= 1'b0;
+      read_ready <= 1'b1;
       read_valid <= 1'b0;
       s_axi_rdata <= '0;
     end else begin

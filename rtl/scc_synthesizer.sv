@@ -1,9 +1,10 @@
 // Computes the 2,048-point error waveform from a snapshot of the eight harmonics into the idle bank.
 // Points 16 + d and 16 - d share their table values (cosine even, sine odd about the window centre),
-// so one multiplier and one quarter-wave table serve both: every cycle one product I_h COS or Q_h SIN
-// is added to the rising point's sum and to the falling point's sum with the signs that each needs.
-// A computation takes 1,025 x 16 cycles plus the pipeline. fill_done follows the last fill_write
-// by two cycles, so a bank that registers its write inputs has stored the word before the swap.
+// so one multiplier and one quarter-wave table serve both. Every cycle gives one product I_h COS or
+// Q_h SIN, and the cosine and sine products of a point pair are summed apart, so that the rising point
+// takes their difference and the falling point their sum. A computation takes 1,025 x 16 cycles plus
+// the pipeline. fill_done follows the last fill_write by two cycles, so that the bank, which registers
+// its write inputs, has stored the word before the swap.
 module scc_synthesizer
   import scc_pkg::*;
 (
@@ -32,7 +33,7 @@ module scc_synthesizer
   logic issuing;
   logic start;
   logic final_write;
-  logic [1:0] done_delay;
+  logic done_delay;
 
   assign start = !running && !swap_pending && (loop_enable || request_pending);
   assign busy = request_pending || running || swap_pending;
@@ -42,7 +43,7 @@ module scc_synthesizer
       request_pending <= 1'b0;
       running <= 1'b0;
       fill_start <= 1'b0;
-      done_delay <= '0;
+      done_delay <= 1'b0;
       fill_done <= 1'b0;
     end else begin
       if (start) begin
@@ -56,8 +57,8 @@ module scc_synthesizer
         running <= 1'b0;
       end
       fill_start <= start;
-      done_delay <= {done_delay[0], final_write};
-      fill_done <= done_delay[1];
+      done_delay <= final_write;
+      fill_done <= done_delay;
     end
   end
 
@@ -127,51 +128,48 @@ module scc_synthesizer
   assign table_phase = sine_term ? phase : phase + 11'd512;
   assign fold_address = table_phase[9] ? 10'd512 - 10'(table_phase[8:0]) : 10'(table_phase[8:0]);
 
-  // the table's sign goes on the harmonic, 17 bits so that -(-32768) fits
-  logic [16:0] operand;
-
-  assign operand = 17'(signed'(sine_term ? snapshot_q[harmonic] : snapshot_i[harmonic]));
-
   logic        read_valid;
   logic [9:0]  read_address;
-  logic        read_sine;
   logic        read_first;
   logic        read_last;
   logic [10:0] read_point;
-  logic [16:0] read_operand;
+  logic [15:0] read_operand;
+  logic        read_negate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_address <= '0;
-      read_sine <= 1'b0;
       read_first <= 1'b0;
       read_last <= 1'b0;
       read_point <= '0;
       read_operand <= '0;
+      read_negate <= 1'b0;
     end else begin
       read_valid <= issuing;
       read_address <= fold_address;
-      read_sine <= sine_term;
       read_first <= harmonic == 3'd0 && !sine_term;
       read_last <= harmonic == 3'd7 && sine_term;
       read_point <= point;
-      read_operand <= table_phase[10] ? -operand : operand;
+      read_operand <= sine_term ? snapshot_q[harmonic] : snapshot_i[harmonic];
+      read_negate <= table_phase[10];
     end
   end
 
-  // quarter-wave table
+  // quarter-wave table; the table's sign goes on the harmonic, 17 bits so that -(-32768) fits
   logic [14:0] table_value;
+  logic [16:0] operand;
 
   scc_sine_table u_sine_table (
     .address (read_address),
     .value   (table_value)
   );
 
+  assign operand = 17'(signed'(read_operand));
+
   logic        multiply_valid;
   logic [16:0] multiply_operand;
   logic [15:0] multiply_table;
-  logic        multiply_sine;
   logic        multiply_first;
   logic        multiply_last;
   logic [10:0] multiply_point;
@@ -181,15 +179,13 @@ module scc_synthesizer
       multiply_valid <= 1'b0;
       multiply_operand <= '0;
       multiply_table <= '0;
-      multiply_sine <= 1'b0;
       multiply_first <= 1'b0;
       multiply_last <= 1'b0;
       multiply_point <= '0;
     end else begin
       multiply_valid <= read_valid;
-      multiply_operand <= read_operand;
+      multiply_operand <= read_negate ? -operand : operand;
       multiply_table <= {1'b0, table_value};
-      multiply_sine <= read_sine;
       multiply_first <= read_first;
       multiply_last <= read_last;
       multiply_point <= read_point;
@@ -211,7 +207,6 @@ module scc_synthesizer
   );
 
   logic [1:0]  product_valid;
-  logic [1:0]  product_sine;
   logic [1:0]  product_first;
   logic [1:0]  product_last;
   logic [10:0] product_point [2];
@@ -219,14 +214,12 @@ module scc_synthesizer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= '0;
-      product_sine <= '0;
       product_first <= '0;
       product_last <= '0;
       product_point[0] <= '0;
       product_point[1] <= '0;
     end else begin
       product_valid <= {product_valid[0], multiply_valid};
-      product_sine <= {product_sine[0], multiply_sine};
       product_first <= {product_first[0], multiply_first};
       product_last <= {product_last[0], multiply_last};
       product_point[0] <= multiply_point;
@@ -234,112 +227,86 @@ module scc_synthesizer
     end
   end
 
-  // The harmonic carries the table's sign into the product. The rising point 16 + d takes I COS - Q SIN,
-  // the falling point 16 - d takes I COS + Q SIN.
-  // Both sums start from the rounding constant 2^14. Each sum is added in two halves, the upper half
-  // one cycle later with the lower half's carry, to keep the 36-bit carry out of one cycle.
-  localparam int LOW_BITS = 18;
-  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+  // Cosine and sine sums. Terms alternate between the two, so the sum being extended always sits in
+  // the second register of a pair that swaps every cycle, and the adder runs between plain registers.
+  // The cosine sum starts from the rounding constant 2^14, the sine sum from 0. Each sum is taken out
+  // in the cycle after its last term, when the start value for the next point replaces it.
+  logic                       term_first;
+  logic                       term_last;
+  logic signed [SUM_BITS-1:0] newest_sum;
+  logic signed [SUM_BITS-1:0] other_sum;
+  logic signed [SUM_BITS-1:0] cosine_sum;
+  logic                       sums_ready;
+  logic [10:0]                ready_point;
 
-  logic [SUM_BITS-1:0]  product_wide;
-  logic                 rising_subtract;
-  logic [SUM_BITS-1:0]  rising_operand;
-  logic [SUM_BITS-1:0]  falling_operand;
-  logic [LOW_BITS-1:0]  rising_low;
-  logic [LOW_BITS-1:0]  falling_low;
-  logic [LOW_BITS:0]    rising_low_next;
-  logic [LOW_BITS:0]    falling_low_next;
-  logic                 rising_carry;
-  logic                 falling_carry;
-  logic [HIGH_BITS-1:0] rising_high_operand;
-  logic [HIGH_BITS-1:0] falling_high_operand;
-  logic                 high_valid;
-  logic                 high_first;
-  logic                 high_last;
-  logic [10:0]          high_point;
-  logic [LOW_BITS-1:0]  rising_low_final;
-  logic [LOW_BITS-1:0]  falling_low_final;
-  logic [HIGH_BITS-1:0] rising_high;
-  logic [HIGH_BITS-1:0] falling_high;
-  logic                 sums_complete;
-  logic [10:0]          sums_point;
-
-  assign product_wide = SUM_BITS'(product);
-  assign rising_subtract = product_sine[1];
-  assign rising_operand = product_wide ^ {SUM_BITS{rising_subtract}};
-  assign falling_operand = product_wide;
-  assign rising_low_next = (LOW_BITS + 1)'(product_first[1] ? LOW_BITS'(1 << 14) : rising_low)
-                         + (LOW_BITS + 1)'(rising_operand[LOW_BITS-1:0]) + (LOW_BITS + 1)'(rising_subtract);
-  assign falling_low_next = (LOW_BITS + 1)'(product_first[1] ? LOW_BITS'(1 << 14) : falling_low)
-                          + (LOW_BITS + 1)'(falling_operand[LOW_BITS-1:0]);
+  assign term_first = product_valid[1] && product_first[1];
+  assign term_last = product_valid[1] && product_last[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rising_low <= '0;
-      falling_low <= '0;
-      rising_carry <= 1'b0;
-      falling_carry <= 1'b0;
-      rising_high_operand <= '0;
-      falling_high_operand <= '0;
-      high_valid <= 1'b0;
-      high_first <= 1'b0;
-      high_last <= 1'b0;
-      high_point <= '0;
+      newest_sum <= '0;
+      other_sum <= SUM_BITS'(1 << 14);
+      cosine_sum <= '0;
+      sums_ready <= 1'b0;
+      ready_point <= '0;
     end else begin
-      if (product_valid[1]) begin
-        rising_low <= rising_low_next[LOW_BITS-1:0];
-        falling_low <= falling_low_next[LOW_BITS-1:0];
+      newest_sum <= other_sum + SUM_BITS'(product);
+      if (term_first) begin
+        other_sum <= '0;
+      end else if (term_last || !product_valid[1]) begin
+        other_sum <= SUM_BITS'(1 << 14);
+      end else begin
+        other_sum <= newest_sum;
       end
-      rising_carry <= rising_low_next[LOW_BITS];
-      falling_carry <= falling_low_next[LOW_BITS];
-      rising_high_operand <= rising_operand[SUM_BITS-1:LOW_BITS];
-      falling_high_operand <= falling_operand[SUM_BITS-1:LOW_BITS];
-      high_valid <= product_valid[1];
-      high_first <= product_first[1];
-      high_last <= product_valid[1] && product_last[1];
-      high_point <= product_point[1];
+      if (term_last) begin
+        cosine_sum <= newest_sum;
+      end
+      sums_ready <= term_last;
+      ready_point <= product_point[1];
     end
   end
 
+  // the rising point 16 + d takes I COS - Q SIN, the falling point 16 - d takes I COS + Q SIN
+  localparam int KEPT_BITS = SUM_BITS - 15;
+
+  logic                       sums_complete;
+  logic [10:0]                sums_point;
+  logic signed [SUM_BITS-1:0] rising_difference;
+  logic signed [SUM_BITS-1:0] falling_total;
+  logic [KEPT_BITS-1:0]       rising_sum;
+  logic [KEPT_BITS-1:0]       falling_sum;
+
+  assign rising_difference = cosine_sum - newest_sum;
+  assign falling_total = cosine_sum + newest_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rising_high <= '0;
-      falling_high <= '0;
-      rising_low_final <= '0;
-      falling_low_final <= '0;
       sums_complete <= 1'b0;
       sums_point <= '0;
+      rising_sum <= '0;
+      falling_sum <= '0;
     end else begin
-      if (high_valid) begin
-        rising_high <= (high_first ? '0 : rising_high) + rising_high_operand + HIGH_BITS'(rising_carry);
-        falling_high <= (high_first ? '0 : falling_high) + falling_high_operand + HIGH_BITS'(falling_carry);
-      end
-      rising_low_final <= rising_low;
-      falling_low_final <= falling_low;
-      sums_complete <= high_last;
-      sums_point <= high_point;
+      sums_complete <= sums_ready;
+      sums_point <= ready_point;
+      rising_sum <= rising_difference[SUM_BITS-1:15];
+      falling_sum <= falling_total[SUM_BITS-1:15];
     end
   end
-
-  logic signed [SUM_BITS-1:0] rising_sum;
-  logic signed [SUM_BITS-1:0] falling_sum;
-
-  assign rising_sum = {rising_high, rising_low_final};
-  assign falling_sum = {falling_high, falling_low_final};
 
   // rounding shift and saturation
   logic [15:0] rising_point_value;
   logic [15:0] falling_point_value;
 
-  assign rising_point_value = (rising_sum[SUM_BITS-1:30] == {(SUM_BITS - 30){rising_sum[30]}})
-                            ? rising_sum[30:15]
-                            : (rising_sum[SUM_BITS-1] ? 16'h8000 : 16'h7fff);
-  assign falling_point_value = (falling_sum[SUM_BITS-1:30] == {(SUM_BITS - 30){falling_sum[30]}})
-                             ? falling_sum[30:15]
-                             : (falling_sum[SUM_BITS-1] ? 16'h8000 : 16'h7fff);
+  assign rising_point_value = (rising_sum[KEPT_BITS-1:15] == {(KEPT_BITS - 15){rising_sum[15]}})
+                            ? rising_sum[15:0]
+                            : (rising_sum[KEPT_BITS-1] ? 16'h8000 : 16'h7fff);
+  assign falling_point_value = (falling_sum[KEPT_BITS-1:15] == {(KEPT_BITS - 15){falling_sum[15]}})
+                             ? falling_sum[15:0]
+                             : (falling_sum[KEPT_BITS-1] ? 16'h8000 : 16'h7fff);
 
   // Word assembly. The rising point 16 + d fills elements 0 to 7 of word 2 + d/8 in order, the
   // falling point 16 - d fills elements 7 down to 1 of word 1 - d/8 and then element 0 with d + 8.
+  // The bank registers the word, its address and the write, so they leave here unregistered.
   logic rising_active;
   logic falling_active;
   logic rising_write;
@@ -357,7 +324,6 @@ module scc_synthesizer
 
   logic         rising_clock;
   logic         falling_clock;
-  logic         word_clock;
   logic [111:0] rising_elements;
   logic [111:0] falling_elements;
 
@@ -373,13 +339,6 @@ module scc_synthesizer
     .enable    (falling_shift || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (falling_clock)
-  );
-
-  scc_clock_gate u_word_gate (
-    .clk       (clk),
-    .enable    (rising_write || falling_write || !rst_n),
-    .scan_en   (scan_en),
-    .clk_gated (word_clock)
   );
 
   always_ff @(posedge rising_clock) begin
@@ -398,25 +357,9 @@ module scc_synthesizer
     end
   end
 
-  always_ff @(posedge word_clock) begin
-    if (!rst_n) begin
-      fill_word <= '0;
-      fill_address <= '0;
-    end else if (rising_write) begin
-      fill_word <= {rising_point_value, rising_elements};
-      fill_address <= 8'd2 + sums_point[10:3];
-    end else begin
-      fill_word <= {falling_elements, falling_point_value};
-      fill_address <= 8'd2 - sums_point[10:3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_write <= 1'b0;
-    end else begin
-      fill_write <= rising_write || falling_write;
-    end
-  end
+  assign fill_write = rising_write || falling_write;
+  assign fill_word = rising_write ? {rising_point_value, rising_elements}
+                                  : {falling_elements, falling_point_value};
+  assign fill_address = rising_write ? 8'd2 + sums_point[10:3] : 8'd2 - sums_point[10:3];
 
 endmodule

@@ -154,6 +154,25 @@ if {[llength $banks] == 2} {
   expect {$blocked} "channel between the banks has a soft blockage"
 }
 
+# pilot estimator in the north band of the west half
+set pilot_region [$block findRegion pilot_estimator]
+if {$pilot_region eq "NULL"} {
+  fail "pilot estimator has no region"
+} else {
+  set box [lindex [$pilot_region getBoundaries] 0]
+  expect {[$box xMax] <= $centre && [$box yMax] == $core_top} "pilot estimator region lies in the north band of the west half"
+  set outside 0
+  foreach group [$pilot_region getGroups] {
+    foreach inst [$group getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+  }
+  expect {$outside == 0} "$outside pilot estimator cells outside their region"
+}
+
 # keep-outs: no standard cell within a macro's halo
 set intruders 0
 foreach inst [$block getInsts] {
@@ -368,7 +387,7 @@ expect {$plain == 0} "$plain flip-flops without scan"
 set limit [setting $settings SCC_SCAN_CHAIN_LIMIT]
 set on_chain 0
 set roots {}
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < 32} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set order {}
   set visited [dict create]

@@ -57,7 +57,11 @@ set clock_and_reset_ports [lmap {match name} $design_ports {set name}]
 set reset_ports [lmap {match name} [regexp -all -inline {"port":\s*"([^"]+)",\s*"active"} $design] {set name}]
 
 proc reached_only_from {pin ports} {
-  set starts [get_fanin -to [get_pins $pin] -startpoints_only -flat]
+  set sink [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+  if {![llength $sink]} {
+    return 0
+  }
+  set starts [get_fanin -to $sink -startpoints_only -flat]
   if {![llength $starts]} {
     return 0
   }
@@ -73,6 +77,9 @@ proc reached_only_from {pin ports} {
 # through an ICG whose SE is held at 1, as in shift, so the registers behind one
 # are untimed here although sign-off times them.
 proc behind_clock_gate {pin} {
+  if {[string first / $pin] < 0} {
+    return 0
+  }
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
   set iterm [$inst findITerm CLK]
   for {set depth 0} {$iterm ne "NULL" && $depth < 32} {incr depth} {
@@ -102,7 +109,11 @@ proc behind_clock_gate {pin} {
 }
 
 proc launched_behind_clock_gate {pin} {
-  set starts [get_fanin -to [get_pins $pin] -startpoints_only -flat]
+  set sink [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+  if {![llength $sink]} {
+    return 0
+  }
+  set starts [get_fanin -to $sink -startpoints_only -flat]
   if {![llength $starts]} {
     return 0
   }

@@ -154,8 +154,9 @@ module scc_tb;
   localparam int INJECT_HEADER_11 = 2;
   localparam int INJECT_FLIP_BIT = 3;
 
-  // with a gain of 1/4 per computation the loop is within 1.1% of the spur after nine computations
-  localparam int CONVERGE_COMPUTATIONS = 9;
+  // Loop runs preload this fraction of the spur, so that a few computations show convergence. The preload
+  // alone lowers the sidebands by only 18 dB, so the 20 dB check still needs the loop.
+  localparam real PRELOAD_FRACTION = 0.875;
 
   // run settings
   string test_name = "workload";
@@ -177,8 +178,8 @@ module scc_tb;
   logic cfg_rst_n = 1'b0;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [23:0] scan_in = '0;
-  wire [23:0] scan_out;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
 
   logic rx_clk [LANES];
   logic rx_rst_n [LANES];
@@ -1915,9 +1916,9 @@ module scc_tb;
     real best;
     int shift;
     periods = real'(fill_ps) / real'(core_period_ps) / real'(PAIR_WORDS);
-    shift = 1;
+    shift = 12;
     best = 1.0e9;
-    for (int candidate = 1; candidate <= 24; candidate++) begin
+    for (int candidate = 12; candidate <= 24; candidate++) begin
       real gain;
       real distance;
       gain = periods * 32.0 / real'(longint'(1) << candidate);
@@ -1946,24 +1947,140 @@ module scc_tb;
     return largest;
   endfunction
 
-  // learned harmonics against the applied spur, scaled by the differentiator's gain at the pilot
-  task automatic check_harmonics(int pilot, real tolerance, string what);
-    int values_i [8];
-    int values_q [8];
+  // Loop model. Each spur period adds 32 r / 2^LOOP_SHIFT of the residual to every harmonic, and a computation
+  // applies the harmonics of its start when it swaps. The cases take the gain 3% either way, for the 2% allowed in
+  // the measured error, and the swaps about a period either way. A check accepts anything between them.
+  localparam int MODEL_CASES = 27;
+  real model_learned [MODEL_CASES][16];
+  real model_applied [MODEL_CASES][16];
+  real model_snapshot [MODEL_CASES][16];
+  real model_scale [MODEL_CASES];
+  longint model_next_swap_ps [MODEL_CASES];
+  longint model_interval_ps [MODEL_CASES];
+  real model_target [16];
+  real model_rate = 0.0;
+  int model_shift = 13;
+  longint model_time_ps = 0;
+  bit model_hold = 1'b0;
+
+  // the spur in harmonic units is the applied one over the differentiator's gain at the pilot
+  function automatic void model_pilot(int pilot);
     real gain;
-    read_harmonics(values_i, values_q);
     gain = diff_gain(diff_taps, 2.0 * PI * real'(pilot) / 64.0);
     for (int h = 0; h < 8; h++) begin
-      real expected_i;
-      real expected_q;
-      expected_i = spur_on ? spur_i[h] / gain : 0.0;
-      expected_q = spur_on ? spur_q[h] / gain : 0.0;
-      $display("%s: harmonic %0d learned I %6d Q %6d, applied spur I %8.1f Q %8.1f", what, h + 1, values_i[h],
-               values_q[h], expected_i, expected_q);
-      if (magnitude(real'(values_i[h]) - expected_i) > tolerance || magnitude(real'(values_q[h]) - expected_q) > tolerance)
-        fail($sformatf("%s: harmonic %0d is I %0d Q %0d, expected I %0.1f Q %0.1f within %0.0f", what, h + 1,
-                       values_i[h], values_q[h], expected_i, expected_q, tolerance));
+      model_target[h] = spur_on ? spur_i[h] / gain : 0.0;
+      model_target[8 + h] = spur_on ? spur_q[h] / gain : 0.0;
     end
+    model_rate = gain * 32.0 / real'(longint'(1) << model_shift) / real'(PAIR_WORDS * core_period_ps);
+  endfunction
+
+  function automatic longint swap_spread_ps();
+    return longint'(PAIR_WORDS + 50) * core_period_ps;
+  endfunction
+
+  function automatic void model_start(int values_i [8], int values_q [8], int shift, int pilot, longint start_ps,
+                                      longint first_swap_early_ps, longint first_swap_late_ps, longint interval_ps,
+                                      bit hold);
+    model_shift = shift;
+    model_pilot(pilot);
+    model_time_ps = start_ps;
+    model_hold = hold;
+    for (int c = 0; c < MODEL_CASES; c++) begin
+      model_scale[c] = 0.97 + 0.03 * real'(c % 3);
+      model_interval_ps[c] = interval_ps + longint'((c / 3) % 3 - 1) * swap_spread_ps();
+      model_next_swap_ps[c] = first_swap_early_ps + (first_swap_late_ps - first_swap_early_ps) * longint'(c / 9) / 2;
+      for (int h = 0; h < 8; h++) begin
+        model_learned[c][h] = real'(values_i[h]);
+        model_learned[c][8 + h] = real'(values_q[h]);
+      end
+      model_applied[c] = model_learned[c];
+      model_snapshot[c] = model_learned[c];
+    end
+  endfunction
+
+  function automatic void model_advance(longint to_ps);
+    if (to_ps <= model_time_ps)
+      return;
+    for (int c = 0; c < MODEL_CASES; c++) begin
+      longint time_ps;
+      time_ps = model_time_ps;
+      while (time_ps < to_ps) begin
+        longint until_ps;
+        until_ps = (model_next_swap_ps[c] < to_ps) ? model_next_swap_ps[c] : to_ps;
+        if (!model_hold)
+          for (int k = 0; k < 16; k++)
+            model_learned[c][k] += model_rate * model_scale[c] * real'(until_ps - time_ps)
+                                   * (model_target[k] - model_applied[c][k]);
+        time_ps = until_ps;
+        if (time_ps == model_next_swap_ps[c]) begin
+          model_applied[c] = model_snapshot[c];
+          model_snapshot[c] = model_learned[c];
+          model_next_swap_ps[c] += model_interval_ps[c];
+        end
+      end
+    end
+    model_time_ps = to_ps;
+  endfunction
+
+  // the loop holds while LOOP_SETTLING is 1, and the swaps go on
+  function automatic void model_set_hold(longint time_ps, bit hold);
+    model_advance(time_ps);
+    model_hold = hold;
+  endfunction
+
+  function automatic void model_set_pilot(longint time_ps, int pilot);
+    model_advance(time_ps);
+    model_pilot(pilot);
+  endfunction
+
+  function automatic void model_bounds(inout real low [16], inout real high [16], input bit first);
+    for (int k = 0; k < 16; k++)
+      for (int c = 0; c < MODEL_CASES; c++) begin
+        if ((first && c == 0) || model_learned[c][k] < low[k])
+          low[k] = model_learned[c][k];
+        if ((first && c == 0) || model_learned[c][k] > high[k])
+          high[k] = model_learned[c][k];
+      end
+  endfunction
+
+  // learned harmonics against the model, over the time that the reads take
+  task automatic check_learned(string what);
+    int values_i [8];
+    int values_q [8];
+    real low [16];
+    real high [16];
+    real tolerance;
+    model_advance($time);
+    model_bounds(low, high, 1'b1);
+    read_harmonics(values_i, values_q);
+    model_advance($time);
+    model_bounds(low, high, 1'b0);
+    tolerance = 0.02 * spur_largest() + 100.0;
+    for (int h = 0; h < 8; h++) begin
+      $display("%s: harmonic %0d learned I %6d Q %6d, loop model I %8.1f to %8.1f Q %8.1f to %8.1f", what, h + 1,
+               values_i[h], values_q[h], low[h], high[h], low[8 + h], high[8 + h]);
+      if (real'(values_i[h]) < low[h] - tolerance || real'(values_i[h]) > high[h] + tolerance
+          || real'(values_q[h]) < low[8 + h] - tolerance || real'(values_q[h]) > high[8 + h] + tolerance)
+        fail($sformatf("%s: harmonic %0d is I %0d Q %0d, the loop model gives I %0.1f to %0.1f and Q %0.1f to %0.1f, within %0.0f",
+                       what, h + 1, values_i[h], values_q[h], low[h], high[h], low[8 + h], high[8 + h], tolerance));
+    end
+  endtask
+
+  // harmonics at the preload fraction of the spur, written and computed with the loop off
+  task automatic preload_harmonics(int pilot, output longint fill_ps);
+    model_shift = 13;
+    model_pilot(pilot);
+    for (int h = 0; h < 8; h++) begin
+      shadow_i[h] = int'(round_real(PRELOAD_FRACTION * model_target[h]));
+      shadow_q[h] = int'(round_real(PRELOAD_FRACTION * model_target[8 + h]));
+    end
+    write_shadow_harmonics();
+    fill_and_wait(fill_ps);
+  endtask
+
+  task automatic wait_until(longint time_ps);
+    if (time_ps > $time)
+      #(time_ps - $time);
   endtask
 
   task automatic set_loop(bit enable);
@@ -1971,16 +2088,12 @@ module scc_tb;
     write_register(ADDR_CONTROL, enable ? CONTROL_LOOP_EN : 32'h0);
   endtask
 
-  // a zero waveform, to learn how long one computation and its swap take
-  task automatic measure_fill_time(output longint fill_ps);
-    fill_and_wait(fill_ps);
-  endtask
-
   // sustained workload at 64 ns of lane skew, the loop on a spur with the pilot and a second tone
 
   task automatic test_workload();
     bit released;
     longint fill_ps;
+    longint loop_on_ps;
     int shift;
     real before_power;
     real before_rms;
@@ -1992,25 +2105,28 @@ module scc_tb;
     if (!released)
       return;
 
-    // spur before correction, while the output is exactly the input
+    // spur before correction, while the preload is computed and the output is exactly the input
     fork
       measure_sidebands(4, before_power, before_rms);
-      measure_fill_time(fill_ps);
+      preload_harmonics(tone_index[0], fill_ps);
     join
     $display("before correction: spur sidebands %0.4f LSB^2, residual %0.3f LSB rms", before_power, before_rms);
     shift = choose_loop_shift(fill_ps);
     write_register(ADDR_LOOP_SHIFT, 32'(shift));
     expect_register(ADDR_LOOP_SHIFT, 32'(shift), 32'h1F, "LOOP_SHIFT");
     expect_status(32'h0, 32'h1 << BIT_LOOP_SETTLING, "LOOP_SETTLING before the loop starts");
-    $display("%0d words matched the transmitted samples exactly before correction", words_exact);
+    $display("%0d words matched the transmitted samples exactly before the loop started", words_exact);
     if (words_exact < 2 * PAIR_WORDS)
-      fail("too few words were checked exactly before correction");
+      fail("too few words were checked exactly before the loop started");
 
-    // loop on
+    // loop on, three computations, the last one applying half of the preload's error
     check_mode = MODE_BOUNDED;
     set_loop(1'b1);
-    wait_ps(CONVERGE_COMPUTATIONS * fill_ps + 64'd2_000_000);
-    check_harmonics(tone_index[0], 0.02 * spur_largest() + 100.0, "workload");
+    loop_on_ps = write_accept_ps;
+    model_start(shadow_i, shadow_q, shift, tone_index[0], loop_on_ps, loop_on_ps + fill_ps - swap_spread_ps(),
+                loop_on_ps + fill_ps + swap_spread_ps(), fill_ps, 1'b0);
+    wait_until(loop_on_ps + 3 * fill_ps + 64'd2_000_000);
+    check_learned("workload");
     measure_sidebands(4, after_power, after_rms);
     reduction = 10.0 * $log10(before_power / (after_power > 1.0e-12 ? after_power : 1.0e-12));
     $display("after correction: spur sidebands %0.4f LSB^2, residual %0.3f LSB rms, reduction %0.1f dB", after_power,
@@ -2063,8 +2179,11 @@ module scc_tb;
       return;
     wait_core_cycles(200);
 
-    // software harmonics and one computation
-    random_harmonics(12000);
+    // full-scale software harmonics and one computation, saturating the waveform and the output
+    for (int h = 0; h < 8; h++) begin
+      shadow_i[h] = (h % 2 == 0) ? 32767 : -32768;
+      shadow_q[h] = (h % 3 == 0) ? -32768 : 32767;
+    end
     write_shadow_harmonics();
     expect_harmonics_shadow("HARMONIC read back");
     fill_and_wait(single_ps);
@@ -2087,11 +2206,9 @@ module scc_tb;
     wait_core_cycles(300);
     if (wave_queue.size() != 0)
       fail("the computation's waveform did not reach the output");
-    fill_and_wait(busy_ps);
 
-    // FILL during a computation: one more computation, with the harmonics at its start
-    random_harmonics(12000);
-    write_shadow_harmonics();
+    // FILL during a computation: one more computation, with the harmonics at its start. The first one uses the
+    // harmonics written during the computation above.
     expect_waveform();
     wave_d = wave_queue[wave_queue.size() - 1];
     write_register(ADDR_CONTROL, CONTROL_FILL);
@@ -2116,16 +2233,8 @@ module scc_tb;
     wait_core_cycles(300);
     if (wave_current != wave_e || wave_queue.size() != 0)
       fail("the merged computation did not use the harmonics at its start");
-    wait_ps(single_ps + 64'd1_000_000);
+    wait_core_cycles(2000);
     expect_status(32'h0000_0200, 32'h0000_0A00, "no third computation after merged FILL commands");
-
-    // saturating waveform and output
-    for (int h = 0; h < 8; h++) begin
-      shadow_i[h] = (h % 2 == 0) ? 32767 : -32768;
-      shadow_q[h] = (h % 3 == 0) ? -32768 : 32767;
-    end
-    write_shadow_harmonics();
-    fill_and_wait(busy_ps);
     wait_core_cycles(600);
     expect_status(32'h0000_01FF, 32'h000F_01FF, "STATUS at the end");
     if (drop_count != 0)
@@ -2197,7 +2306,7 @@ module scc_tb;
     if (!released)
       return;
     write_register(ADDR_PILOT, 32'd6);
-    write_register(ADDR_LOOP_SHIFT, 32'd9);
+    write_register(ADDR_LOOP_SHIFT, 32'd20);
     random_harmonics(12000);
     write_shadow_harmonics();
     fill_and_wait(busy_ps);
@@ -2233,7 +2342,7 @@ module scc_tb;
       expect_harmonics_shadow("harmonics after a core reset");
       expect_status(32'h0000_0400, 32'h0000_0E00, "STATUS after a core reset");
       expect_register(ADDR_PILOT, 32'd6, 32'h1F, "PILOT after a core reset");
-      expect_register(ADDR_LOOP_SHIFT, 32'd9, 32'h1F, "LOOP_SHIFT after a core reset");
+      expect_register(ADDR_LOOP_SHIFT, 32'd20, 32'h1F, "LOOP_SHIFT after a core reset");
       check_core_cycles("after a core reset");
       wait_core_cycles(30);
       expect_status(32'h0000_00FF, 32'h0000_00FF, "lanes stay locked through a core reset");
@@ -2328,13 +2437,14 @@ module scc_tb;
 
   task automatic cfg_reset_pulse();
     @(posedge cfg_clk);
-    #(core_period_ps * 7 / 10);
-    cfg_rst_n = 1'b0;
+    #(DRIVE_DELAY_PS);
     s_axi_arvalid = 1'b0;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
+    #(core_period_ps * 7 / 10 - DRIVE_DELAY_PS);
+    cfg_rst_n = 1'b0;
     loop_enabled = 1'b0;
     repeat (8) @(posedge cfg_clk);
     #(core_period_ps * 7 / 10);
@@ -2357,7 +2467,7 @@ module scc_tb;
     write_shadow_harmonics();
     fill_and_wait(busy_ps);
     write_register(ADDR_PILOT, 32'd6);
-    write_register(ADDR_LOOP_SHIFT, 32'd7);
+    write_register(ADDR_LOOP_SHIFT, 32'd18);
     write_register(ADDR_PILOT, 32'd0);
     expect_register(ADDR_PILOT, 32'd6, 32'h1F, "PILOT after a refused value");
     lane_reset_pulse(2, 8);
@@ -2391,7 +2501,7 @@ module scc_tb;
       fail("the transfers meant to be in progress at the register reset were not accepted");
     repeat (3) @(posedge cfg_clk);
     cfg_reset_pulse();
-    access_after_cfg_reset(ADDR_ID, value, ADDR_LOOP_SHIFT, 32'd9);
+    access_after_cfg_reset(ADDR_ID, value, ADDR_LOOP_SHIFT, 32'd21);
     if (value[31:8] !== 24'h53_4301)
       fail($sformatf("ID read in the first cycle after the register reset gives 0x%08h", value));
     read_busy = 1'b0;
@@ -2400,7 +2510,7 @@ module scc_tb;
     // registers back to their reset values, the core untouched
     expect_register(ADDR_CONTROL, 32'h0, CONTROL_LOOP_EN | CONTROL_FILL, "CONTROL after the register reset");
     expect_register(ADDR_PILOT, 32'd4, 32'h1F, "PILOT after the register reset");
-    expect_register(ADDR_LOOP_SHIFT, 32'd9, 32'h1F, "LOOP_SHIFT written in the first cycle after the register reset");
+    expect_register(ADDR_LOOP_SHIFT, 32'd21, 32'h1F, "LOOP_SHIFT written in the first cycle after the register reset");
     expect_status(32'h0000_07FF, 32'h000F_0FFF, "STATUS after the register reset");
     expect_harmonics_shadow("harmonics after the register reset");
     wait_status(BIT_LOOP_SETTLING, 1'b0, 2000.0, "settling after PILOT returned to its reset value", seen);
@@ -2423,7 +2533,7 @@ module scc_tb;
         1: write_register(ADDR_CONTROL, CONTROL_FILL | (loop_enabled ? CONTROL_LOOP_EN : 32'h0));
         2: set_loop(!loop_enabled);
         3: write_register(ADDR_PILOT, 32'(random_range(1, highest_pilot(diff_taps))));
-        4: write_register(ADDR_LOOP_SHIFT, 32'(random_range(1, 24)));
+        4: write_register(ADDR_LOOP_SHIFT, 32'(random_range(0, 31)));
         5: write_register(ADDR_STATUS, 32'h000F_0000);
         6: read_register(ADDR_HARMONIC + 8'(4 * random_range(0, 7)), value);
         default: read_status(value);
@@ -2445,6 +2555,9 @@ module scc_tb;
     endcase
   endtask
 
+  // The resets fall at any point of a cycle, but the AXI master changes only at its drive slot, where the
+  // transfer in progress sees the register reset and ends. Dropping a ready here, after the sample slot, would
+  // count a handshake that the block does not see.
   task automatic all_resets_pulse();
     releases_at_reset = release_count;
     core_rst_n = 1'b0;
@@ -2453,11 +2566,6 @@ module scc_tb;
       rx_rst_n[lane] = 1'b0;
       model_reset(lane);
     end
-    s_axi_arvalid = 1'b0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-    s_axi_rready = 1'b0;
     loop_enabled = 1'b0;
     shadow_clear();
     core_reset_expected();
@@ -2486,6 +2594,8 @@ module scc_tb;
     for (int variant = 0; variant < 18; variant++) begin
       longint offset;
       random_activity(real'(random_range(300, 700)));
+
+      // offset of the resets within a cycle, never on one of its edges
       offset = longint'(random_range(1, 9)) * core_period_ps / 10;
       if (offset == core_period_ps / 2)
         offset = offset + core_period_ps / 10;
@@ -2498,7 +2608,7 @@ module scc_tb;
                     variant < 4 ? CONTROL_FILL : 32'h7FFF_8000, 4'hF, response);
           begin
             @(write_accepted);
-            #(longint'(variant % 4) * core_period_ps + offset % core_period_ps);
+            #(longint'(variant % 4) * core_period_ps + offset - DRIVE_DELAY_PS);
             all_resets_pulse();
           end
         join
@@ -2520,18 +2630,18 @@ module scc_tb;
           read_status(value);
           begin
             @(read_accepted);
-            #(longint'(variant - 16) * core_period_ps + offset % core_period_ps);
+            #(longint'(variant - 16) * core_period_ps + offset - DRIVE_DELAY_PS);
             all_resets_pulse();
           end
         join
       end
       wait (cfg_rst_n == 1'b1);
-      access_after_cfg_reset(ADDR_STATUS, value, ADDR_LOOP_SHIFT, 32'd5);
+      access_after_cfg_reset(ADDR_STATUS, value, ADDR_LOOP_SHIFT, 32'd17);
       wait (core_rst_n == 1'b1);
       wait_core_cycles(4);
       expect_register(ADDR_CONTROL, 32'h0, CONTROL_LOOP_EN | CONTROL_FILL, "CONTROL after every reset");
       expect_register(ADDR_PILOT, 32'd4, 32'h1F, "PILOT after every reset");
-      expect_register(ADDR_LOOP_SHIFT, 32'd5, 32'h1F, "LOOP_SHIFT written in the first cycle after every reset");
+      expect_register(ADDR_LOOP_SHIFT, 32'd17, 32'h1F, "LOOP_SHIFT written in the first cycle after every reset");
       expect_status(32'h0, 32'h000F_0B00, "STATUS after every reset");
       for (int h = 0; h < 8; h++)
         expect_register(ADDR_HARMONIC + 8'(4 * h), 32'h0, 32'hFFFF_FFFF, "harmonics after every reset");
@@ -2851,7 +2961,7 @@ module scc_tb;
     wait_core_cycles(300);
   endtask
 
-  // the loop at a pilot near 180 degrees, again after a core reset, then a PILOT write while it runs
+  // the loop running at pilot 4, a PILOT write to the pilot near 180 degrees, then a core reset alone
 
   task automatic wait_settled(string what);
     bit seen;
@@ -2860,19 +2970,21 @@ module scc_tb;
 
   task automatic test_loop_restart();
     bit released;
-    bit seen;
     longint fill_ps;
+    longint loop_on_ps;
+    longint reset_end_ps;
+    longint settled_ps;
     int shift;
     int second;
     int held_i [8];
     int held_q [8];
     int values_i [8];
     int values_q [8];
+    int zeros [8];
     real before_power;
     real before_rms;
     real after_power;
     real after_rms;
-    real tolerance;
     logic [31:0] status;
     start_up();
     second = tone_index[1];
@@ -2881,22 +2993,50 @@ module scc_tb;
       return;
     fork
       measure_sidebands(4, before_power, before_rms);
-      measure_fill_time(fill_ps);
+      preload_harmonics(4, fill_ps);
     join
     shift = choose_loop_shift(fill_ps);
     write_register(ADDR_LOOP_SHIFT, 32'(shift));
-    tolerance = 0.02 * spur_largest() + 100.0;
 
-    // the second tone as the pilot, 179.8 degrees from the NCO
-    write_register(ADDR_PILOT, 32'(second));
-    expect_status(32'h400, 32'h400, "LOOP_SETTLING after a PILOT write");
-    wait_settled("settling at the new pilot");
+    // loop on at pilot 4
     check_mode = MODE_BOUNDED;
     set_loop(1'b1);
-    wait_ps(CONVERGE_COMPUTATIONS * fill_ps + 64'd2_000_000);
-    check_harmonics(second, tolerance, "pilot near 180 degrees");
+    loop_on_ps = write_accept_ps;
+    model_start(shadow_i, shadow_q, shift, 4, loop_on_ps, loop_on_ps + fill_ps - swap_spread_ps(),
+                loop_on_ps + fill_ps + swap_spread_ps(), fill_ps, 1'b0);
+    wait_until(loop_on_ps + fill_ps + fill_ps / 2);
+    check_learned("pilot 4");
 
-    // core reset alone clears harmonics and waveform, then the loop learns again
+    // PILOT write while the harmonics still move, the second tone as the pilot 179.8 degrees from the NCO
+    write_register(ADDR_PILOT, 32'(second));
+    model_set_pilot(write_accept_ps, second);
+    model_set_hold(write_accept_ps, 1'b1);
+    read_status(status);
+    if (!status[BIT_LOOP_SETTLING])
+      fail("LOOP_SETTLING reads 0 right after a PILOT write while the loop runs");
+
+    // Reading the harmonics takes eight accesses, so the loop may resume during them. Only values read before a
+    // STATUS read that still shows LOOP_SETTLING are judged.
+    read_harmonics(held_i, held_q);
+    read_status(status);
+    while (status[BIT_LOOP_SETTLING]) begin
+      read_harmonics(values_i, values_q);
+      read_status(status);
+      if (status[BIT_LOOP_SETTLING] && (values_i != held_i || values_q != held_q))
+        fail("the harmonics changed while the loop was settling after a PILOT write");
+    end
+    model_set_hold(read_accept_ps, 1'b0);
+    wait_until(loop_on_ps + 2 * fill_ps + fill_ps / 4);
+    check_learned("pilot near 180 degrees, one computation after the PILOT write");
+    wait_until(loop_on_ps + 3 * fill_ps + 64'd2_000_000);
+    check_learned("pilot near 180 degrees, two computations after the PILOT write");
+    measure_sidebands(4, after_power, after_rms);
+    $display("sidebands %0.4f LSB^2 before correction, %0.4f LSB^2 after the PILOT write (%0.1f dB)", before_power,
+             after_power, 10.0 * $log10(before_power / (after_power > 1.0e-12 ? after_power : 1.0e-12)));
+    if (after_power * 100.0 > before_power)
+      fail("spur sidebands not reduced by 20 dB after the PILOT write");
+
+    // core reset alone clears harmonics and waveform, then the loop learns again from zero
     shadow_clear();
     @(posedge core_clk);
     #(core_period_ps * 3 / 10);
@@ -2907,6 +3047,7 @@ module scc_tb;
     #(core_period_ps * 3 / 10);
     core_rst_n = 1'b1;
     wait (core_sync1 == 1'b1);
+    reset_end_ps = $time;
     read_harmonics(values_i, values_q);
     for (int h = 0; h < 8; h++)
       if (values_i[h] != 0 || values_q[h] != 0)
@@ -2917,32 +3058,15 @@ module scc_tb;
     if (!released)
       return;
     wait_settled("settling after the core reset");
+    settled_ps = read_accept_ps;
     check_mode = MODE_BOUNDED;
-    wait_ps(CONVERGE_COMPUTATIONS * fill_ps + 64'd2_000_000);
-    check_harmonics(second, tolerance, "after a core reset");
-
-    // PILOT write while the loop runs, harmonics held until the loop has settled
-    write_register(ADDR_PILOT, 32'd4);
-    read_status(status);
-    if (!status[BIT_LOOP_SETTLING])
-      fail("LOOP_SETTLING reads 0 right after a PILOT write while the loop runs");
-    read_harmonics(held_i, held_q);
-    read_status(status);
-    while (status[BIT_LOOP_SETTLING]) begin
-      read_harmonics(values_i, values_q);
-      if (values_i != held_i || values_q != held_q)
-        fail("the harmonics changed while the loop was settling after a PILOT write");
-      read_status(status);
-    end
-    for (int step = 0; step < 6; step++) begin
-      wait_ps(fill_ps / 2);
-      check_harmonics(4, tolerance, $sformatf("after the PILOT write, step %0d", step));
-    end
-    measure_sidebands(4, after_power, after_rms);
-    $display("sidebands %0.4f LSB^2 before correction, %0.4f LSB^2 at the end (%0.1f dB)", before_power, after_power,
-             10.0 * $log10(before_power / (after_power > 1.0e-12 ? after_power : 1.0e-12)));
-    if (after_power * 100.0 > before_power)
-      fail("spur sidebands not reduced by 20 dB after the PILOT write");
+    foreach (zeros[h])
+      zeros[h] = 0;
+    model_start(zeros, zeros, shift, second, reset_end_ps, reset_end_ps + fill_ps - swap_spread_ps(),
+                settled_ps + fill_ps + swap_spread_ps(), fill_ps, 1'b1);
+    model_set_hold(settled_ps, 1'b0);
+    wait_until(settled_ps + 4 * fill_ps + 64'd2_000_000);
+    check_learned("after a core reset");
     if (drop_count != 0 && release_count != 2)
       fail("the release dropped outside the core reset");
   endtask
@@ -2961,8 +3085,6 @@ module scc_tb;
 
   task automatic test_no_spur();
     bit released;
-    longint fill_ps;
-    int shift;
     int second;
     int highest;
     logic [31:0] level_first;
@@ -2975,14 +3097,15 @@ module scc_tb;
     wait_release_since(0, 3000.0, released);
     if (!released)
       return;
-    measure_fill_time(fill_ps);
-    shift = choose_loop_shift(fill_ps);
-    write_register(ADDR_LOOP_SHIFT, 32'(shift));
+
+    // The highest accepted gain makes a false harmonic grow fastest. Over the 24,000 cycles at each pilot it
+    // reaches about three quarters of the false error.
+    write_register(ADDR_LOOP_SHIFT, 32'd12);
     wait_settled("settling at power-up");
     check_mode = MODE_BOUNDED;
     set_loop(1'b1);
-    for (int step = 0; step < 4; step++) begin
-      wait_ps(fill_ps);
+    for (int step = 0; step < 2; step++) begin
+      wait_core_cycles(12000);
       check_quiet(4, $sformatf("pilot 4, step %0d", step));
     end
     read_register(ADDR_PILOT_LEVEL, level_first);
@@ -3001,16 +3124,17 @@ module scc_tb;
                   "PILOT_REJECTED after 0 and 31");
     clear_status(BIT_PILOT_REJECTED);
     write_register(ADDR_LOOP_SHIFT, 32'd0);
+    write_register(ADDR_LOOP_SHIFT, 32'd11);
     write_register(ADDR_LOOP_SHIFT, 32'd25);
     write_register(ADDR_LOOP_SHIFT, 32'd31);
-    expect_register(ADDR_LOOP_SHIFT, 32'(shift), 32'h1F, "LOOP_SHIFT after values outside 1 to 24");
+    expect_register(ADDR_LOOP_SHIFT, 32'd12, 32'h1F, "LOOP_SHIFT after values outside 12 to 24");
 
     // the second grid pilot
     write_register(ADDR_PILOT, 32'(second));
     expect_status(32'h400, 32'h400, "LOOP_SETTLING after a PILOT write");
     wait_settled("settling at the second pilot");
-    for (int step = 0; step < 4; step++) begin
-      wait_ps(fill_ps);
+    for (int step = 0; step < 2; step++) begin
+      wait_core_cycles(12000);
       check_quiet(second, $sformatf("pilot %0d, step %0d", second, step));
     end
     read_register(ADDR_PILOT_LEVEL, level_second);
@@ -3139,6 +3263,8 @@ module scc_tb;
     longint reference;
     longint accepted;
     int orders [6][3] = '{'{0, 0, 0}, '{0, 1, 0}, '{0, 3, 2}, '{1, 0, 0}, '{3, 0, 4}, '{2, 2, 1}};
+    int shift_writes [8] = '{24, 25, 31, 12, 11, 1, 0, 23};
+    int shift_now;
     start_up();
     wait_release_since(0, 3000.0, released);
     if (!released)
@@ -3160,8 +3286,9 @@ module scc_tb;
 
     // address and data in either order, and a slow response channel
     foreach (orders[index]) begin
-      axi_write(ADDR_LOOP_SHIFT, 32'(5 + index), 4'hF, response, orders[index][0], orders[index][1], orders[index][2]);
-      expect_register(ADDR_LOOP_SHIFT, 32'(5 + index), 32'h1F, $sformatf("LOOP_SHIFT written with order %0d", index));
+      axi_write(ADDR_LOOP_SHIFT, 32'(14 + index), 4'hF, response, orders[index][0], orders[index][1],
+                orders[index][2]);
+      expect_register(ADDR_LOOP_SHIFT, 32'(14 + index), 32'h1F, $sformatf("LOOP_SHIFT written with order %0d", index));
     end
 
     // read data held for a slow master, with the value of the handshake cycle
@@ -3172,11 +3299,11 @@ module scc_tb;
       fail($sformatf("CORE_CYCLES read held for 12 cycles gives %0d, the handshake was in cycle %0d", value, accepted));
 
     // byte strobes
-    write_register(ADDR_LOOP_SHIFT, 32'd11, 4'b0000);
-    write_register(ADDR_LOOP_SHIFT, 32'd11, 4'b1110);
-    expect_register(ADDR_LOOP_SHIFT, 32'd10, 32'h1F, "LOOP_SHIFT after writes without byte 0");
-    write_register(ADDR_LOOP_SHIFT, 32'd11, 4'b0001);
-    expect_register(ADDR_LOOP_SHIFT, 32'd11, 32'h1F, "LOOP_SHIFT after a write of byte 0");
+    write_register(ADDR_LOOP_SHIFT, 32'd22, 4'b0000);
+    write_register(ADDR_LOOP_SHIFT, 32'd22, 4'b1110);
+    expect_register(ADDR_LOOP_SHIFT, 32'd19, 32'h1F, "LOOP_SHIFT after writes without byte 0");
+    write_register(ADDR_LOOP_SHIFT, 32'd22, 4'b0001);
+    expect_register(ADDR_LOOP_SHIFT, 32'd22, 32'h1F, "LOOP_SHIFT after a write of byte 0");
     write_register(ADDR_HARMONIC, 32'h1234_5678);
     write_register(ADDR_HARMONIC, 32'hAAAA_BBBB, 4'b0011);
     write_register(ADDR_HARMONIC, 32'hCCDD_EEFF, 4'b0100);
@@ -3191,8 +3318,19 @@ module scc_tb;
     write_register(ADDR_STATUS, 32'h1 << BIT_PILOT_REJECTED, 4'b0100);
     expect_status(32'h0, 32'h1 << BIT_PILOT_REJECTED, "PILOT_REJECTED after its clear");
 
+    // LOOP_SHIFT takes 12 to 24, and ignores other values without setting PILOT_REJECTED
+    shift_now = 22;
+    foreach (shift_writes[index]) begin
+      if (shift_writes[index] >= 12 && shift_writes[index] <= 24)
+        shift_now = shift_writes[index];
+      write_register(ADDR_LOOP_SHIFT, 32'(shift_writes[index]));
+      expect_register(ADDR_LOOP_SHIFT, 32'(shift_now), 32'h1F,
+                      $sformatf("LOOP_SHIFT after a write of %0d", shift_writes[index]));
+    end
+    expect_status(32'h0, 32'h1 << BIT_PILOT_REJECTED, "PILOT_REJECTED after refused LOOP_SHIFT values");
+
     // a read and a write of one register in the same cycle
-    read_write_same_cycle(ADDR_LOOP_SHIFT, 32'd11, 32'd13, 32'h1F, "LOOP_SHIFT");
+    read_write_same_cycle(ADDR_LOOP_SHIFT, 32'd23, 32'd13, 32'h1F, "LOOP_SHIFT");
     read_write_same_cycle(ADDR_PILOT, 32'd4, 32'd6, 32'h1F, "PILOT");
     read_write_same_cycle(ADDR_HARMONIC + 8'h04, 32'h0, 32'h0BAD_F00D, 32'hFFFF_FFFF, "HARMONIC2");
     shadow_update(1, 32'h0BAD_F00D, 4'hF);

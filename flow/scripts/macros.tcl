@@ -22,15 +22,11 @@ proc place_macro_at {inst x y} {
 }
 
 proc macros_of {block master_name} {
-  set found {}
+  set named {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found $inst
+      lappend named [list [$inst getName] $inst]
     }
-  }
-  set named {}
-  foreach inst $found {
-    lappend named [list [$inst getName] $inst]
   }
   return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
 }

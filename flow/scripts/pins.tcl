@@ -65,8 +65,9 @@ for {set bit 127} {$bit >= 0} {incr bit -1} {
   lappend ddc "ddc_data\[$bit\]"
 }
 lappend ddc ddc_valid
-set bank_width [expr {2 * 16.72 + 8.0}]
-lappend south {*}[spread $ddc [expr {$centre + 4.0}] [expr {$core_right - $bank_width - 4.0}]]
+set bank_width [$block dbuToMicrons [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set banks_east [expr {$core_right - 2 * $bank_width - 12.0}]
+lappend south {*}[spread $ddc [expr {$centre + 4.0}] $banks_east]
 place_edge south $south
 
 # north: lane chains above their strips, clocks and resets at the centre,
@@ -76,12 +77,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set strip_centre [expr {$core_left + ($lane + 0.5) * $strip_width}]
   lappend north "scan_in\[$lane\]" [expr {$strip_centre - 1.0}] "scan_out\[$lane\]" [expr {$strip_centre + 1.0}]
 }
-for {set chain 9} {$chain < 24} {incr chain} {
-  set slice_centre [expr {$core_left + ($chain - 9 + 0.5) * $core_width / 15}]
+for {set chain 9} {$chain < 32} {incr chain} {
+  set slice_centre [expr {$core_left + ($chain - 9 + 0.5) * $core_width / 23}]
   lappend north "scan_in\[$chain\]" [expr {$slice_centre - 0.5}] "scan_out\[$chain\]" [expr {$slice_centre + 0.5}]
 }
 set controls {scan_mode scan_en scan_clk core_rst_n core_clk cfg_clk cfg_rst_n}
-lappend north {*}[spread $controls [expr {$centre - 3 * $pin_spacing * 4}] [expr {$centre + 3 * $pin_spacing * 4}]]
+set control_spacing [expr {4 * $pin_spacing}]
+lappend north {*}[spread $controls [expr {$centre - 3 * $control_spacing}] [expr {$centre + 3 * $control_spacing}]]
 set axi {}
 foreach port [$block getBTerms] {
   if {[string match s_axi_* [$port getName]]} {

@@ -22,8 +22,5 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
-foreach clock [all_clocks] {
-  puts "[get_name $clock]"
-}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

@@ -120,7 +120,7 @@ foreach inst $first_stages {
 }
 utl::info FLW 941 "scan: [llength $flops] flops, [llength $first_stages] read a port or another domain, [dict size $follower] synchronizer pairs"
 
-# chains: 0 to 7 the lanes, 8 the register block, 9 to 23 the core in slices from west to east
+# chains: 0 to 7 the lanes, 8 the register block, 9 to 31 the core in slices from west to east
 set members [dict create]
 foreach inst $flops {
   if {[lsearch -exact $followers $inst] < 0} {
@@ -133,8 +133,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 dict set chains 8 [dict get $members register]
 set core [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} [dict get $members core]]
-set slice [expr {double([llength $core]) / 15}]
-for {set index 0} {$index < 15} {incr index} {
+set slice [expr {double([llength $core]) / 23}]
+for {set index 0} {$index < 23} {incr index} {
   set from [expr {round($index * $slice)}]
   set to [expr {round(($index + 1) * $slice) - 1}]
   dict set chains [expr {9 + $index}] [lrange $core $from $to]

@@ -21,7 +21,7 @@ module scc_xcheck_tb;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
   wire s_axi_rvalid;
-  wire [23:0] scan_out;
+  wire [31:0] scan_out;
 
   always #0.5 core_clk = ~core_clk;
   always #1.0 cfg_clk = ~cfg_clk;
@@ -37,7 +37,7 @@ module scc_xcheck_tb;
 
   scc dut (
     .core_clk (core_clk), .core_rst_n (core_rst_n), .cfg_clk (cfg_clk), .cfg_rst_n (cfg_rst_n),
-    .scan_clk (scan_clk), .scan_mode (1'b0), .scan_en (1'b0), .scan_in (24'h0), .scan_out (scan_out),
+    .scan_clk (scan_clk), .scan_mode (1'b0), .scan_en (1'b0), .scan_in (32'h0), .scan_out (scan_out),
     .rx_clk_0 (rx_clk[0]), .rx_rst_n_0 (rx_rst_n[0]), .rx_data_0 (66'h0), .rx_valid_0 (1'b0),
     .rx_clk_1 (rx_clk[1]), .rx_rst_n_1 (rx_rst_n[1]), .rx_data_1 (66'h0), .rx_valid_1 (1'b0),
     .rx_clk_2 (rx_clk[2]), .rx_rst_n_2 (rx_rst_n[2]), .rx_data_2 (66'h0), .rx_valid_2 (1'b0),

@@ -1,0 +1,37 @@
+====
+Runs
+====
+
+One row for each run of the flow. Figures are at SS with 5% OCV; a dash means
+the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - placement
+     - -32.2
+     - -910
+     - -9.6 (ideal clocks)
+     - -
+     - -
+     - 15,263 (synthesis, with macros)
+     - ``r01_first_placement.rst``
+   * - r02
+     - placement
+     - -60.3
+     - -557
+     - -10.9 (ideal clocks)
+     - -
+     - -
+     - 15,341 (synthesis, with macros)
+     - ``r02_placement_32_chains.rst``
