@@ -3,24 +3,29 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before design work.
-The reviewers worked concrete cases through it and recomputed its budgets,
-and each fault that they could show is a row below, R1 to R15. A second
-review, of this specification, found S1 to S4. The fixes are in
-``specification.rst`` and ``interface.rst``.
+The review worked concrete cases through it and recomputed its budgets, and
+each fault that it could show is a row below, R1 to R15. A second review, of
+the specification, found S1 to S4. The fixes are in ``specification.rst`` and
+``interface.rst``.
 
-Tests are runs of the top-level testbench, named by their ``+test=`` argument.
-Layout findings are covered by records under ``runs/`` and by sign-off
-checks. None of these tests or runs has been run yet.
+Tests are runs of the top-level testbench, named by their ``+test=``
+argument, as listed in ``tb/runs.list``. All twelve runs (``all_resets`` with
+seeds 1 and 2) pass on the current RTL, so every finding that a run covers
+has been checked. Layout findings are covered by records under ``runs/`` and
+by sign-off checks. The block has so far been placed once
+(``runs/r01_first_placement.rst``) and has no clock tree, routing, IR
+analysis or sign-off run, so R7, R8, R9 and R15 are still unchecked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 31 8 26 20 10
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - status
    * - R1
      - A lane that leaves reset on block 31 never sees block 30, guesses the
        multiblock parity wrong and writes 32 entries off. With enough skew the
@@ -30,8 +35,9 @@ checks. None of these tests or runs has been run yet.
      - Acquire only on a complete 0, p, 1, 0 stream pattern with valid
        headers, confirm on the next multiblock's opposite parity, and drop
        lock when block 30 or 31 disagrees.
-     - ``+test=lock``, with each lane starting at each block of a multiblock,
+     - ``lock``, with each lane starting at each block of a multiblock,
        block 31 and a header error on block 30 included
+     - passes
    * - R2
      - A lane clock stops, and the lane's lock and overflow logic stop with
        it. The core keeps a locked lane with a frozen pointer and replays
@@ -39,7 +45,9 @@ checks. None of these tests or runs has been run yet.
      - serious
      - The core drops a lane whose occupancy falls below 2 blocks or whose
        synchronized pointer stands still for 12 core cycles.
-     - ``+test=stop_clock``
+     - ``lane_fault``, lane clocks stopped for 400 ns and 24 ns, and the
+       underflow of a lane running 5% slow
+     - passes
    * - R3
      - After a core reset alone the pilot constants are cleared while
        ``PILOT`` keeps its value, so the estimator sees no pilot until the
@@ -47,7 +55,9 @@ checks. None of these tests or runs has been run yet.
      - serious
      - ``PILOT`` is on a 125 MHz grid, and the NCO and constants come from a
        table indexed by it in every cycle.
-     - ``+test=core_reset``, which checks that the loop converges again
+     - ``loop_restart``, which checks that the loop learns again after a
+       core reset alone
+     - passes
    * - R4
      - A core reset alone ends while the lanes are locked. The release fires
        within cycles and the corrector applies an old, half-written or
@@ -56,8 +66,9 @@ checks. None of these tests or runs has been run yet.
      - Each bank has a valid bit, cleared by a core reset and set when a fill
        completes. The corrector uses an error of zero while the active bank
        is not valid.
-     - ``+test=core_reset`` and ``+test=all_resets``, output checked against
-       the model from the first valid sample and from a random start
+     - ``core_reset``, output checked against the model from the first
+       valid sample
+     - passes
    * - R5
      - With the pilot near 180 degrees against the NCO, a 1 ps spur makes the
        measured phase jump by a full turn, and the loop learns a false error
@@ -65,15 +76,18 @@ checks. None of these tests or runs has been run yet.
      - serious
      - Each window's phasor is rotated by the conjugate of its slow average
        before the CORDIC.
-     - ``+test=loop_cases``, pilot phase near 180 degrees
+     - ``loop_restart``, pilot 179.8 degrees from the mixer's reference
+     - passes
    * - R6
      - A pilot off the 125 MHz grid (1,007.8125 MHz) puts its mixing image
        beside a null of the 32-sample sum, and the loop learns 1.36 ps of
        false error at harmonic 4.
      - serious
-     - ``PILOT`` is a multiple of 125 MHz, so the image falls on a null.
-     - ``+test=loop_cases``, two grid frequencies with no spur and no
-       harmonic learned
+     - ``PILOT`` is a multiple of 125 MHz, so the image falls on a null. The
+       reference model now gives 2.23 ps for the off-grid case.
+     - ``no_spur``, two grid pilots with no spur and no harmonic learned,
+       and ``workload`` with a second tone
+     - passes
    * - R7
      - With lane trees at the 350 ps limit, all 536 lane input registers
        miss hold by about 109 ps at SS.
@@ -81,6 +95,7 @@ checks. None of these tests or runs has been run yet.
      - Each lane tree is held to 200 ps of insertion at SS, mux included.
      - ``runs/`` record of the first clock tree, insertion per lane at SS and
        FF, and sign-off ``timing`` hold on ``rx_data_*`` and ``rx_valid_*``
+     - not run, no clock tree yet
    * - R8
      - With the pilot estimator in the east half, the cells there need about
        5,730 µm² beside the banks, 62% local utilization against 22% in the
@@ -88,8 +103,11 @@ checks. None of these tests or runs has been run yet.
      - serious
      - The estimator moves to the north band of the west half, fed by a
        pipelined copy of the corrected stream.
-     - ``runs/`` record of the first placement, density and congestion maps,
-       and sign-off ``placement``
+     - ``runs/`` record of a placement with density and congestion maps,
+       and sign-off ``placement``. The first placement (r01) put the
+       estimator in the north band of the west half, but recorded no density
+       per half or congestion map.
+     - not run
    * - R9
      - A bank flush with the north edge, fed only by M5 from the channel
        below, carries 7.1 mA per rail up to 84 µm and drops far more than
@@ -98,14 +116,16 @@ checks. None of these tests or runs has been run yet.
      - The M5 to M9 mesh continues over the macros.
      - sign-off ``ir`` with the macro powers of the limits, and the
        ``runs/`` record with the voltage map near the banks
+     - not run, no IR analysis yet
    * - R10
      - A lane locks at pointer 1 and raises its flag at 4. The release then
        reads address 0, which that lane never wrote.
      - serious
      - The lock flag rises only when the pointer reaches address 0 or 32
        after confirmation.
-     - ``+test=lock``, a lane locking just after a multiblock start while the
+     - ``lock``, a lane locking just after a multiblock start while the
        others are locked
+     - passes
    * - R11
      - At re-release a reader jumps from, say, address 45 to 0, flipping
        several Gray bits at once, and a lane can sample a false overflow.
@@ -113,20 +133,25 @@ checks. None of these tests or runs has been run yet.
      - Readers are parked while the release is down, and lanes ignore the
        read pointer until the synchronized release flag rises. S4 makes the
        order exact.
-     - ``+test=lane_reset``, repeated re-release
+     - ``lane_reset``, eight re-releases in random lane order
+     - passes
    * - R12
      - Beyond about 27 blocks of skew no window exists, and the release waits
        with nothing reported.
      - minor
      - ``SKEW_ERROR`` is set after 1,024 cycles with every lane locked and
        no release.
-     - ``+test=overflow``, 30 blocks of skew and a read of ``SKEW_ERROR``
+     - ``lane_fault``, skew beyond the window and a read of ``SKEW_ERROR``,
+       and the overflow of a lane running 5% fast
+     - passes
    * - R13
      - Each error sample is indexed at the start of its 32-sample window,
        which misplaces harmonic 8 by 22 degrees.
      - minor
      - The index is aligned to the window's centre, an offset of 16 samples.
-     - ``+test=loop_cases`` and the model's comparison of the learned phases
+     - ``workload`` and ``loop_restart``, learned harmonics compared with
+       the loop model
+     - passes
    * - R14
      - After a ``PILOT`` write the NCO step, constants and scale change in
        different cycles, and windows measured with a mix of them reach the
@@ -134,7 +159,8 @@ checks. None of these tests or runs has been run yet.
      - minor
      - All three switch in the same cycle, and the loop holds for one spur
        period. S3 makes the hold exact.
-     - ``+test=loop_cases``, ``PILOT`` written while the loop runs
+     - ``loop_restart``, ``PILOT`` written while the loop runs
+     - passes
    * - R15
      - The case took a 0 ns minimum delay on the north edge against the pin
        and a 350 ps tree, so AXI and scan inputs would miss hold by 0.35 ns.
@@ -143,6 +169,7 @@ checks. None of these tests or runs has been run yet.
        hold needs only about 35 ps of path delay, which hold repair adds.
      - sign-off ``timing``, hold in ``func`` and ``shift`` and the port
        budgets on ``s_axi_*`` and ``scan_*``
+     - not run, no sign-off yet
    * - S1
      - With a high pilot value (28 at 7 taps) the differentiator's gain at
        the pilot is 0.30, so the loop settles on a waveform 3.4 times too
@@ -150,22 +177,25 @@ checks. None of these tests or runs has been run yet.
      - serious
      - ``PILOT`` accepts only values at which the differentiator's gain is
        within 1%, 1 to 11 at 7 taps, and sets ``PILOT_REJECTED`` for others.
-     - ``+test=axi`` for the refused value, ``+test=loop_cases`` for the
-       correction of a second tone
+     - ``no_spur`` for the refused values, ``workload`` for the correction of
+       a second tone
+     - passes
    * - S2
      - After a lane clock stops and returns, the buffers could release with
        that lane's stale samples.
      - serious
      - A stopped lane gets a relock request held until its lock flag falls,
        and is out until it locks afresh.
-     - ``+test=stop_clock``
+     - ``lane_fault``, a stopped lane that returns
+     - passes
    * - S3
      - After a ``PILOT`` change the loop resumes while the slow average still
        holds the old pilot's phase, so its first updates are large and wrong.
      - minor
      - The average restarts on the first complete window with the new pilot,
        and the loop holds for one spur period after it.
-     - ``+test=loop_cases``
+     - ``loop_restart``
+     - passes
    * - S4
      - After a drop or a core reset a lane can sample the read pointer's jump
        to 0 before it sees the release flag fall, and report a false
@@ -174,4 +204,5 @@ checks. None of these tests or runs has been run yet.
      - The release flag falls first. The read pointer is held for 32 core
        cycles, then cleared, and 32 more cycles pass before a release. The
        lanes qualify the flag for four lane cycles.
-     - ``+test=lane_reset``, ``+test=core_reset``, ``+test=all_resets``
+     - ``lane_reset``, ``core_reset`` and ``all_resets``
+     - passes

@@ -48,7 +48,7 @@ The lane clocks are crossed by synchronizers inside the block and need no
 relation to anything. A lane clock may stop, and the block then takes that
 lane out of the stream (``interface.rst``, Lane loss).
 
-The block was timed with these uncertainties, from
+The block's constraints use these uncertainties, from
 ``signoff/scc.limits.toml``.
 
 .. list-table::
@@ -113,9 +113,11 @@ Pins
        ``scan_out[31:0]`` and the AXI4-Lite slave ``s_axi_*``
      - 153
 
-The block's outline is a 5:2 rectangle with its long side south, estimated at
-245 by 98 µm until synthesis counts the cells (``specification.rst``,
-Floorplan). The LEF gives the final figure and each pin's place.
+The block's outline is a 5:2 rectangle with its long side south. The first
+placed run gave a die of 281.07 by 115.02 µm around a core of 276.75 by
+110.70 µm, sized for 53% starting utilization (``specification.rst``,
+Floorplan). The outline follows the cell count, so it can still change, and
+the LEF gives the final figure and each pin's place.
 
 Port timing
 ===========
@@ -204,7 +206,8 @@ In functional operation both pins must be 0.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+The Makefile builds these views from the routed database. The block has not
+been routed yet, so none of them exists.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +241,16 @@ models, derated by 10%, and is an estimate.
 Status
 ======
 
-Sign-off has not yet been run. No figure in these notes is measured, and
-every target of ``signoff/scc.limits.toml`` and of the specification is still
-open, along with the project's own checks: the scan shift simulation, the
-four-state reset simulation, the Gray bus skew per bus, insertion delay and
-skew per domain, starting utilization and the SLVT share.
+The block has been synthesized and placed once, at ``DIFF_TAPS`` = 7, with
+77,981 placed cells, a starting utilization of 52.9% and 5.7% SLVT cells. It
+has no clock tree and no routing, and the full sign-off has not been run. The
+early sign-off check on the placed database gave SIGNOFF PARTIAL. Timed with
+the block's own constraints after placement, with ideal clocks at SS, the
+``func`` mode missed setup by up to 32 ps in the pilot estimator and sideband
+accumulator. That placement had 15 core scan chains of 633 to 648 flops each,
+over the limit of about 600, so the core now has 23 chains and the block 32.
+No figure in these notes is signed off. Every target of
+``signoff/scc.limits.toml`` and of the specification is still open, along
+with the project's own checks: the scan shift simulation, the four-state
+reset simulation, the Gray bus skew per bus, insertion delay and skew per
+domain, and the SLVT share of the final netlist.

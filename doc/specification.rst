@@ -89,17 +89,17 @@ Units
      - ``core_clk``
      - window sums, phase rotation, slow average, CORDIC, phase to time
      - 12,000
-     - about 24,000
+     - 20,288
    * - ``scc_sideband_accumulator``
      - ``core_clk``
      - eight complex harmonics, loop gain
      - 4,000
-     - about 9,700
+     - 10,597
    * - ``scc_synthesizer``
      - ``core_clk``
      - computes the waveform into the idle bank
      - 4,000
-     - about 5,900
+     - 5,637
    * - ``scc_waveform_banks``
      - ``core_clk``
      - two ``fakeram_256x128`` wrappers, bank select, valid bits, swap
@@ -122,10 +122,11 @@ Units
      - about 52,000
      - 79,954
 
-The mapped figures are ASAP7 cell counts from the first synthesis run at
-``DIFF_TAPS`` = 7, macros excluded. The lanes, buffers, register block and
-clock and reset cells were not counted one by one and together take the
-remaining 16,000 or so. Placement then gave 77,981 cells. The loop
+The mapped figures are ASAP7 cell counts from unit synthesis at
+``DIFF_TAPS`` = 7, macros excluded; the loop's three units are counted after
+their second pipelining pass, and the total is the first flow run's. The lanes, buffers, register block and
+clock and reset cells and the top level were not counted one by one and
+together take the remaining 16,000 or so. Placement then gave 77,981 cells. The loop
 (estimator, accumulator and synthesizer) is about twice its planned size and
 accounts for most of the growth. SRAMs, clock gates and synchronizers sit
 behind the wrappers named above, so that no kit cell or macro is instantiated
@@ -241,7 +242,8 @@ locked has written every block of its current multiblock.
 A gap in ``rx_valid_i`` holds the whole lane except the relock request, which
 acts in every lane cycle, gaps included. The interface allows gaps of one
 cycle only, which holds the pointer for two lane cycles (8 ns), well inside
-the core's stop threshold of 12 core cycles.
+the core's stop threshold of 12 core cycles. The testbench's ``lock`` run
+checks that such gaps leave the release up.
 
 The lane checks for overflow in confirm and locked only, against the
 synchronized read pointer, and only once the synchronized release flag has
@@ -477,8 +479,8 @@ Pilot estimator
 The estimator is placed in the north-west, so it takes the corrected stream
 through a few pipeline registers. It mixes each corrected sample with
 exp(-j 2 pi m n / 64) and sums the 32 samples of a window, which arrive as
-four words in consecutive cycles. We do this per phase. The four samples of
-phase p are first combined with the word rotations exp(-j 2 pi m 8t / 64),
+four words in consecutive cycles. We do this per phase, and phases p and 8-p are taken as a pair, which halves
+the real products. The four samples of phase p are first combined with the word rotations exp(-j 2 pi m 8t / 64),
 which are eighth roots of unity and need no multiplier. For an odd pilot the
 odd words need a further 45 degrees, and their 1/sqrt(2) is taken as
 181/256. Each phase's sum is then rotated by exp(-j 2 pi m p / 64) from an
@@ -495,18 +497,22 @@ the harmonic bins. In the reference model a pilot alone, with no spur, leaves
 all eight harmonics at 0.
 
 A slow average A follows Z with a time constant of 1,024 windows, kept with
-10 fraction bits. One vectoring CORDIC, 14 iterations on 22 bits, takes the
-angle of A in the window's last cycle and that of Z in the next. Their
+10 fraction bits and updated over three cycles. Z and A are normalised to 16
+bits and go through one vectoring CORDIC of 14 iterations, folded into seven
+stages that each vector passes twice, so the CORDIC takes a new vector every
+other cycle. It keeps y as a sign and a magnitude, so no adder needs a steered
+inversion, and its worst angle error is 2.6 steps of the 16-bit angle. Their
 difference is the phase about the mean, so it does not wrap at +-pi even
 when the pilot sits near 180 degrees from the mixer's reference. The
 difference, 16 bits per turn, is clamped to +-4,095 (22.5 degrees) and
 becomes a time error in units of 2^-18 samples by a product with
-round(65536 / m) from a 31-entry table, a shift by 8 and saturation to 16
-bits. About 32 cycles pass from the last word of a window to the error
+round(65536 / m) from a 31-entry table, done as a three-cycle shift-add, a
+shift by 8 and saturation to 16 bits. About 40 cycles pass from the last word of a window to the error
 sample, which leaves with its window number j, taken from the sample index
 that travels with the data.
 
-A restarts at A = Z on the first complete window after a core reset or a
+Windows still in the pipeline when ``PILOT`` changes are dropped, because
+they were measured with the old pilot. A restarts at A = Z on the first complete window after a core reset or a
 change of ``PILOT``. That window and the 64 after it are held, and the 65th
 is the first that reaches the accumulator (``LOOP_SETTLING`` is 1 until
 then). The offset that the restart leaves in A is the spur's phase in that
@@ -533,6 +539,9 @@ following of its input:
 * The input must carry noise. With a noise-free periodic stimulus the ADC's
   quantization error is itself periodic and the loop learns it as spur. The
   model figures below use 0.5 LSB of noise.
+* The pilot must lie exactly on its 125 MHz grid. An external pilot at
+  1,007.8125 MHz puts its image beside a null of the window, and the model
+  learns 2.23 ps of false error at harmonic 4.
 
 Sideband accumulator
 ====================
@@ -683,15 +692,58 @@ The register block runs on ``cfg_clk`` and holds the map of ``interface.rst``
 aligned edges, so the two domains are timed together and need no
 synchronizers. Every path between them has 1 ns, the smaller period. The core
 reads ``LOOP_EN``, ``PILOT`` and ``LOOP_SHIFT`` directly. ``PILOT`` is checked
-against the highest value for the built ``DIFF_TAPS`` before it is written.
+against the highest value for the built ``DIFF_TAPS`` before it is written,
+and ``LOOP_SHIFT`` accepts 12 to 24 only.
+
+Bus timing
+----------
+
+The ready signals reset to their idle value of 1, gated by the synchronized
+reset, so an access in the first cycle out of reset is accepted in that
+cycle. The slave holds one write and one read outstanding. A write takes
+effect one cycle after both its address and its data are held, and
+``s_axi_bvalid`` rises a cycle later. Address bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - register
+     - write detail
+   * - ``PILOT``, ``LOOP_SHIFT``
+     - Only bits 4:0 are looked at, and the write needs the strobe of byte 0.
+   * - ``HARMONICn``
+     - Bytes that are not written keep the current value. Both halves are
+       reloaded from the register and lose the 16 fraction bits of their
+       accumulators.
+   * - any
+     - A write answered with SLVERR changes nothing, so a refused ``FILL``
+       write does not change ``LOOP_EN`` either.
+
+Commands to the core
+--------------------
 
 Commands cross to the core as toggles: ``FILL``, a ``STATUS`` clear with its
 mask, and a ``HARMONIC`` write with its index and data held stable. The bridge
 in the core domain turns each toggle change into a one-cycle pulse, keeps the
-sticky status bits, and assembles ``STATUS``. Note that a reset on either side
-must not look like a command. While either reset is asserted, the bridge's
-copy of each toggle must follow the toggle, or a core reset alone would replay
-the last ``FILL`` or ``HARMONIC`` write when it ends.
+sticky status bits, and assembles ``STATUS``. A reset on either side must not
+look like a command, so the toggles on both sides are reset by the core reset.
+The cfg-domain toggles take ``core_rst_n``'s synchronized reset over a timed
+synchronous path. A register reset alone therefore never changes a toggle,
+and a core reset alone never replays a command. A ``FILL`` or ``HARMONIC``
+write accepted on the very edge on which the core reset asserts gets OKAY and
+is lost with the rest of the core state.
+
+The sticky bits 16 to 18 of ``STATUS`` are core state in the bridge. They are
+cleared by a core reset and held clear while the register block is in reset,
+for which the bridge takes the synchronized cfg reset directly, which is safe
+because the clocks are synchronous. ``PILOT_REJECTED`` (bit 19) lives in the
+register block and only the register reset clears it.
+
+A ``STATUS`` clear reaches the sticky bits three core cycles after the write
+is accepted. The bridge keeps a three-cycle history of the bits set in that
+time, so that the clear removes exactly what a read accepted in the same cycle
+as the write returned. A bit set after that read survives the clear.
 
 Clocks and resets
 =================
@@ -749,8 +801,7 @@ these needs:
      - 13 core cycles
    * - ``cfg_rst_n``
      - 2 cycles through the synchronizer and 1 to clear the registers and
-       drop the handshake in progress. The bridge's toggle copies follow in
-       the same cycle.
+       drop the handshake in progress
      - 3 cfg cycles
 
 Each minimum in ``interface.rst`` leaves at least three cycles in hand over
@@ -777,7 +828,10 @@ Outline
 -------
 
 The core is a 5:2 rectangle with its long side south, sized for 53% starting
-utilization of the scan netlist's cells and the macros.
+utilization of the scan netlist's cells and the macros. The flow measures the
+cell area after scan replacement and derives the outline from it, rounding
+the height to whole rows of 0.27 µm and the width to sites of 0.054 µm. A
+margin of 2.16 µm on each side gives the die.
 
 .. list-table::
    :header-rows: 1
@@ -798,40 +852,40 @@ utilization of the scan netlist's cells and the macros.
      -
      -
      - 4,681.6
-   * - standard cells of the scan netlist, estimate
-     - about 52,000
-     -
-     - 8,000
-   * - total
-     -
-     -
-     - 12,681.6
 
-The core area is 12,681.6 / 0.53 = 23,928 µm². A 5:2 rectangle of that area
-is sqrt(23,928 / 2.5) = 97.8 µm high and 2.5 x 97.8 = 244.6 µm wide. We round
-this to 245 by 98 µm (363 rows of 0.27 µm), which gives 52.8%. These figures
-are an estimate until synthesis counts the cells.
+The plan estimated 8,000 µm² of standard cells and a core of 245 by 98 µm.
+The first placed run gave the figures below. Its cell area is worked back from
+the outline and the utilization.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - estimate
-     - measured
+     - first placed run
+   * - cells after synthesis
+     - about 52,000
+     - 79,954
+   * - cells placed
+     -
+     - 77,981
    * - cell area of the scan netlist
      - 8,000 µm²
-     - not yet measured
+     - about 11,500 µm²
    * - core outline
      - 245 x 98 µm
-     - not yet measured
+     - 276.75 x 110.70 µm (410 rows)
+   * - die outline
+     -
+     - 281.07 x 115.02 µm
    * - starting utilization
      - 52.8%
-     - not yet measured
+     - 52.9%
 
-The waveform banks are 84 µm tall, which leaves a channel of 14 µm below them
-at this height. A cell area under about 7,300 µm² would bring the core under
-95 µm and the channel under 11 µm, and the floorplan is then rechecked
-before placement.
+For example, the core's 30,636 µm² at 52.9% holds 16,207 µm², of which
+4,682 µm² are macros. The waveform banks are 84 µm tall, which leaves a
+channel of 26.7 µm below them. The flow stops if the core comes out under
+95 µm high, because the corrector's output rows need the channel.
 
 Regions
 -------
@@ -872,9 +926,11 @@ M1 to M4, so M5 to M7 signals may cross them. The macros are placed by query
 in the floorplan script, with halos, and with soft blockages over the channels
 so that the placer leaves them to routing.
 
-With the cell estimates above, about 0.154 µm² per cell, the halves come out
+With the plan's cell estimates, about 0.154 µm² per cell, the halves came out
 as follows. The register block and accumulator sit across the centre and are
-split evenly.
+split evenly. These are planning figures. The loop has since grown to about
+twice its estimate, most of it in the north band, and the placed density of
+each half has not been reported yet.
 
 .. list-table::
    :header-rows: 1
@@ -892,8 +948,8 @@ split evenly.
      - 4,315
      - 47%
 
-The whole core is at 41% of its free area. Moving the estimator west is what
-keeps the east half from 62%.
+At the plan's sizes the whole core was at 41% of its free area. Moving the
+estimator west is what keeps the east half from 62%.
 
 Pins
 ----
@@ -994,14 +1050,24 @@ continues over the macros and feeds them from above.
 Known weaknesses
 ================
 
-These follow from the numbers above and are open.
+These follow from the numbers above and from the reference model, and are
+open.
 
-* A gap of two ``rx_valid_i`` cycles, which ``interface.rst`` allows, holds a
-  lane's write pointer for three lane cycles. At the nominal rate that is
-  12 ns, equal to the stop threshold. With the synchronizer's one-cycle
-  uncertainty and clock wander, a lane with such a gap can be taken for a
-  stopped one and dropped.
-* ``LOOP_SHIFT`` accepts values that make the loop unstable when a computation
-  takes its full time (11 and below at N = 79).
+* The block is about 78,000 placed cells against the estimate of 50,000. The
+  loop is about twice its planned size, and no ``DIFF_TAPS`` brings the total
+  near the estimate.
+* The margin that the pilot needs over signals near it (see `Input signal`_)
+  has not been derived, so the block gives no figure that a system can check
+  its frequency plan against.
+* A noise-free periodic input is learned as spur through its quantization
+  error.
+* At its reset value of 12 the loop rings and reaches 43.3 dB of suppression
+  in the model, against 46.0 dB at 13. Software has to write 13 to get the
+  fastest loop.
+* A ``FILL`` or ``HARMONIC`` write accepted on the edge on which the core reset
+  asserts gets OKAY and is lost, whereas a write during the reset gets
+  SLVERR.
+* In the first placed run the estimator and the accumulator missed setup by
+  up to 32 ps at SS, before any clock tree.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.

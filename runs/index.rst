@@ -35,3 +35,12 @@ the run did not reach the stage that gives the figure.
      - -
      - 15,341 (synthesis, with macros)
      - ``r02_placement_32_chains.rst``
+   * - r03
+     - placement
+     - -24.2
+     - -127
+     - -8.9 (ideal clocks)
+     - -
+     - -
+     - 14,716 (synthesis, with macros)
+     - ``r03_loop_pipelining.rst``

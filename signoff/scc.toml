@@ -3,6 +3,10 @@
 include = "signoff/scc.limits.toml"
 design = "design.json"
 
+# The mutant check proves a surviving mutant harmless within a time-out, and
+# proofs on this 80,000-cell design need longer than the default.
+patience = 3
+
 # cfg_clk is core_clk divided by two in the same generator, edge-aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 

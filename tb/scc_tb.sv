@@ -2172,6 +2172,7 @@ module scc_tb;
     longint start_ps;
     int wave_d;
     int wave_e;
+    int drops;
     logic [31:0] status;
     start_up();
     wait_release_since(0, 3000.0, released);
@@ -2226,6 +2227,15 @@ module scc_tb;
       fail("the first of the merged computations did not reach the output");
     random_harmonics(12000);
     write_shadow_harmonics();
+
+    // Bank 1 is active and the merged computation fills bank 0. A lane reset takes the stream down for
+    // part of it, and the words written meanwhile must still reach the output exactly.
+    drops = drop_count;
+    lane_reset_pulse(5, 8);
+    wait_release(2500.0, released);
+    if (drop_count == drops)
+      fail("lane 5 reset during a computation: the release did not drop");
+    clear_status(BIT_RELEASE_DROPPED);
     wait_fill_idle(start_ps, 2 * single_ps + 64'd21_000_000, "merged FILL commands", busy_ps);
     if (busy_ps > 2 * single_ps + 64'd1_000_000)
       fail($sformatf("merged FILL commands kept FILL_BUSY for %0.0f ns, more than two computations of %0.0f ns",
@@ -2237,8 +2247,8 @@ module scc_tb;
     expect_status(32'h0000_0200, 32'h0000_0A00, "no third computation after merged FILL commands");
     wait_core_cycles(600);
     expect_status(32'h0000_01FF, 32'h000F_01FF, "STATUS at the end");
-    if (drop_count != 0)
-      fail("the release dropped at zero skew");
+    if (drop_count != 1)
+      fail($sformatf("the release dropped %0d times at zero skew, once expected for the lane reset", drop_count));
   endtask
 
   // each lane reset alone in traffic, with a waveform applied
@@ -3083,12 +3093,17 @@ module scc_tb;
                        values_q[h], pilot));
   endtask
 
+  // PILOT_LEVEL is proportional to the pilot's amplitude at every pilot value and phase. The specification gives
+  // no accuracy for it, so we allow 1%, half of what it allows the measured error.
+  localparam real LEVEL_TOLERANCE = 0.01;
+
   task automatic test_no_spur();
     bit released;
     int second;
     int highest;
     logic [31:0] level_first;
     logic [31:0] level_second;
+    logic [31:0] level_third;
     logic [31:0] status;
     real ratio;
     start_up();
@@ -3141,9 +3156,22 @@ module scc_tb;
     ratio = real'(level_first[15:0]) / (level_second[15:0] == 0 ? 1.0 : real'(level_second[15:0]));
     $display("PILOT_LEVEL %0d at pilot 4 (amplitude %0.0f), %0d at pilot %0d (amplitude %0.0f)", level_first[15:0],
              tone_amplitude[0], level_second[15:0], second, tone_amplitude[1]);
-    if (magnitude(ratio - tone_amplitude[0] / tone_amplitude[1]) > 0.1 * tone_amplitude[0] / tone_amplitude[1])
-      fail($sformatf("PILOT_LEVEL ratio %0.3f between the pilots, their amplitudes are in ratio %0.3f", ratio,
+    if (magnitude(ratio - tone_amplitude[0] / tone_amplitude[1])
+        > LEVEL_TOLERANCE * tone_amplitude[0] / tone_amplitude[1])
+      fail($sformatf("PILOT_LEVEL ratio %0.4f between the pilots, their amplitudes are in ratio %0.4f", ratio,
                      tone_amplitude[0] / tone_amplitude[1]));
+
+    // pilot 4 again, a quarter turn later, with the loop off so that the phase step teaches it nothing
+    set_loop(1'b0);
+    tone_phase[0] = tone_phase[0] + PI / 2.0;
+    wait_ns(1500.0);
+    write_register(ADDR_PILOT, 32'd4);
+    wait_settled("settling at pilot 4 a quarter turn later");
+    read_register(ADDR_PILOT_LEVEL, level_third);
+    ratio = real'(level_third[15:0]) / (level_first[15:0] == 0 ? 1.0 : real'(level_first[15:0]));
+    $display("PILOT_LEVEL %0d at pilot 4 a quarter turn later, %0.4f of the first", level_third[15:0], ratio);
+    if (magnitude(ratio - 1.0) > LEVEL_TOLERANCE)
+      fail($sformatf("PILOT_LEVEL changed by a factor %0.4f with the pilot's phase alone", ratio));
     if (drop_count != 0)
       fail("the release dropped");
   endtask

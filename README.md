@@ -16,24 +16,24 @@ routing and sign-off are still to come. See [Open items](#open-items).
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT: the bench from `make bench`, the
-layout figures from run r02 (`runs/r02_placement_32_chains.rst`), which stops
+Figures come from commit 43cf229: the bench from `make bench`, the
+layout figures from run r03 (`runs/r03_loop_pipelining.rst`), which stops
 after placement. A target whose check needs a routed design is not yet measured.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
 | release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release of all 12 runs (0 and 64 ns skew) | bench |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | -60.3 ps WNS, -557 ps TNS (func); 0 (shift) | r02, placed, ideal clocks |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | -24.2 ps WNS, -127 ps TNS (func), only at scan chain ends; 0 (shift) | r03, placed, ideal clocks |
 | hold at SS and FF, both modes | no violation | not measured (no clock tree yet) | |
 | clock skew, every domain | at most 80 ps | not measured | |
 | insertion delay, core and lane trees | at most 350 ps | not measured | |
 | Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | 1.0 ns bound set on every bit; spread not measured | `constraints/func.sdc` |
-| outline | 5:2, long side south, 53% starting utilization | die 281.77 x 115.29 um (core 5:2), 52.9% | r02 |
+| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um (core 5:2), 53.0% | r03 |
 | signal layers | M1 to M7, M8 and M9 for power | M7 set as the top routing layer; not routed yet | `flow/config.mk` |
 | static IR drop | within 3% per rail | not measured | |
-| SLVT share | at most 32% of cells | 6.2% | r02 |
-| size | about 50,000 placed cells | 77,804 placed (80,466 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r02 |
+| SLVT share | at most 32% of cells | 8.5% | r03 |
+| size | about 50,000 placed cells | 72,764 placed (76,036 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r03 |
 
 ## Layout of the repository
 
@@ -73,4 +73,26 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Open items
 
-OPEN_ITEMS
+Closed so far (commit of this README): the specification (`doc/specification.rst`, `doc/interface.rst`,
+`doc/integration.rst`), the review table (`doc/design_review.rst`), the
+reference model, the whole RTL at full size, the twelve-run testbench (every run
+passes), the constraints for `func` and `shift`, the flow through placement on
+the designed floorplan with scan chains stitched per domain, and early sign-off
+of the placed database (SIGNOFF PARTIAL, nothing failing).
+
+Open:
+
+| item | state |
+|---|---|
+| mutants | 25 of 30 drawn mutants caught against the bar of 26 (control mutants 15 of 20, bar 14, pass); listed in `signoff/pending` with each survivor's reason |
+| placed setup timing | -24 ps WNS at SS in r03, only on paths from the last flop of a core scan chain to its `scan_out` pin, left to the repair after the clock tree |
+| size | 76,036 cells after synthesis against the plan's 50,000: the loop (estimator 20,300, accumulator 10,600, synthesizer 5,600) is about twice its planned size |
+| clock trees, routing, GDS | not run yet |
+| full `signoff run` in both modes | not run yet, so nothing is signed off |
+| project scripts still to write | scan shift simulation through every chain, Gray pointer skew report per bus at SS and FF, insertion delay and skew per domain, latency at worst skew on the netlist |
+| coverage and RTL freeze | not yet |
+
+The project's own scripts that exist: `scripts/xcheck.sh` (four-state Icarus
+simulation, no control output unknown after reset; seen to fail with
+`make xcheck-bad`), `scripts/check_floorplan.tcl` and `scripts/check_flow.tcl`
+(floorplan, scan and flow settings; seen to fail on bad copies).
