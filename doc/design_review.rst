@@ -4,16 +4,16 @@ Design review
 
 The architecture was reviewed against the requirements before design work.
 The review worked concrete cases through it and recomputed its budgets, and
-each fault that it could show is a row below, R1 to R15. A second review, of
-the specification, found S1 to S4. The fixes are in ``specification.rst`` and
+each fault that it could show is a row below, R1 to R15. A second review of
+the plan found S1 to S4. The fixes are in ``specification.rst`` and
 ``interface.rst``.
 
 Tests are runs of the top-level testbench, named by their ``+test=``
 argument, as listed in ``tb/runs.list``. All twelve runs (``all_resets`` with
 seeds 1 and 2) pass on the current RTL, so every finding that a run covers
 has been checked. Layout findings are covered by records under ``runs/`` and
-by sign-off checks. The block has so far been placed once
-(``runs/r01_first_placement.rst``) and has no clock tree, routing, IR
+by sign-off checks. The block has so far been placed three times
+(``runs/r01_first_placement.rst`` to ``runs/r03_loop_pipelining.rst``) and has no clock tree, routing, IR
 analysis or sign-off run, so R7, R8, R9 and R15 are still unchecked.
 
 .. list-table::

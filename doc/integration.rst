@@ -241,16 +241,16 @@ models, derated by 10%, and is an estimate.
 Status
 ======
 
-The block has been synthesized and placed once, at ``DIFF_TAPS`` = 7, with
-77,981 placed cells, a starting utilization of 52.9% and 5.7% SLVT cells. It
-has no clock tree and no routing, and the full sign-off has not been run. The
-early sign-off check on the placed database gave SIGNOFF PARTIAL. Timed with
-the block's own constraints after placement, with ideal clocks at SS, the
-``func`` mode missed setup by up to 32 ps in the pilot estimator and sideband
-accumulator. That placement had 15 core scan chains of 633 to 648 flops each,
-over the limit of about 600, so the core now has 23 chains and the block 32.
+The block has been synthesized and placed three times at ``DIFF_TAPS`` = 7.
+The latest run (``runs/r03_loop_pipelining.rst``) has 72,764 placed cells,
+a die of 275.67 by 112.86 um, a starting utilization of 53.0% and 8.5% SLVT
+cells, and 32 scan chains of at most 600 flops. It has no clock tree and no
+routing, and the full sign-off has not been run. The early sign-off check on
+the placed database gave SIGNOFF PARTIAL. Timed with the block's own
+constraints after placement, with ideal clocks at SS, ``func`` misses setup
+by up to 24 ps, only on paths from the last flop of a core scan chain to its
+``scan_out`` pin.
 No figure in these notes is signed off. Every target of
 ``signoff/scc.limits.toml`` and of the specification is still open, along
-with the project's own checks: the scan shift simulation, the four-state
-reset simulation, the Gray bus skew per bus, insertion delay and skew per
+with the project's own checks: the scan shift simulation, the Gray bus skew per bus, insertion delay and skew per
 domain, and the SLVT share of the final netlist.

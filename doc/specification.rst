@@ -1067,7 +1067,9 @@ open.
 * A ``FILL`` or ``HARMONIC`` write accepted on the edge on which the core reset
   asserts gets OKAY and is lost, whereas a write during the reset gets
   SLVERR.
-* In the first placed run the estimator and the accumulator missed setup by
-  up to 32 ps at SS, before any clock tree.
+* In the first two placed runs the estimator and the accumulator missed setup
+  by up to 60 ps at SS. After their second pipelining pass (run r03) only the
+  paths from scan chain ends to ``scan_out`` miss, by up to 24 ps, before any
+  clock tree.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.

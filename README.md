@@ -16,7 +16,7 @@ routing and sign-off are still to come. See [Open items](#open-items).
 
 ## Targets and results
 
-Figures come from commit 43cf229: the bench from `make bench`, the
+Figures come from commit c1fcae7: the bench from `make bench`, the
 layout figures from run r03 (`runs/r03_loop_pipelining.rst`), which stops
 after placement. A target whose check needs a routed design is not yet measured.
 
@@ -73,7 +73,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Open items
 
-Closed so far (commit of this README): the specification (`doc/specification.rst`, `doc/interface.rst`,
+Closed so far: the specification (`doc/specification.rst`, `doc/interface.rst`,
 `doc/integration.rst`), the review table (`doc/design_review.rst`), the
 reference model, the whole RTL at full size, the twelve-run testbench (every run
 passes), the constraints for `func` and `shift`, the flow through placement on
