@@ -1,6 +1,7 @@
 # Evaporite-SCC build
 
 include flow/flow.mk
+include scripts/physical.mk
 
 SIGNOFF_CONFIG = signoff/scc.toml
 
@@ -28,6 +29,16 @@ xcheck-bad:
 model:
 	python3 model/scc_model.py
 
+# scan shift simulation of the routed design, and the same with chain 5
+# broken, which must fail at that chain's scan_out
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	scripts/scan_shift.sh $(SCC_RESULTS)/6_final.odb $(SCC_RESULTS)/scan_chains.tsv
+
+scan-shift-bad:
+	! scripts/scan_shift.sh --break 5 $(SCC_RESULTS)/6_final.odb $(SCC_RESULTS)/scan_chains.tsv
+	grep -q "^SCAN SHIFT FAIL: .*misses at scan_out 1," build/scanwork/6_final-break5/scan_shift.rpt
+
 # layout picture of the placed design
 .PHONY: picture
 picture:
@@ -42,7 +53,12 @@ picture:
 ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
 	@echo "ci: every step passed"
 
-# whole flow and sign-off, outside CI
+# whole flow and sign-off, outside CI. The project's own reports run after
+# sign-off, which writes the parasitics that they read, and whatever fails is
+# reported at the end.
 .PHONY: signoff
-signoff: final xcheck
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
+	exit $$status

@@ -69,11 +69,13 @@ for {set chain 0} {$chain < 32} {incr chain} {
   set_output_delay {*}$chain_clock -min 0 [get_ports scan_out\[$chain\]]
 }
 
-# OpenROAD's write_sdc drops the -to list of a set_max_delay that carries
-# -ignore_clock_latency, and the flow passes its constraints from stage to stage
-# through write_sdc. The flow's copy (flow/flow.sdc) therefore sets
-# scc_flow_copy and gets these bounds without the option. Sign-off reads them
-# with it.
+# The flow passes its constraints from stage to stage through write_sdc. A
+# flop whose master is swapped (scan replacement, resizing) gets new pins, and
+# an exception then loses its -to list and is written as one on every path of
+# the clock. The flow's copy (flow/flow.sdc) sets scc_flow_copy, names the
+# synchronizer cells instead of their D pins, and leaves out
+# -ignore_clock_latency, which only tightens the bound. Sign-off reads the
+# pins with the option.
 if {[info exists ::scc_flow_copy]} {
   set latency_option {}
 } else {
@@ -86,6 +88,9 @@ proc first_stages {pattern} {
   set pins [get_pins -regexp $pattern]
   if {![llength $pins]} {
     error "no synchronizer stage matches $pattern"
+  }
+  if {[info exists ::scc_flow_copy]} {
+    return [get_cells -of_objects $pins]
   }
   return $pins
 }

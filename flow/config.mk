@@ -43,7 +43,7 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
@@ -80,3 +80,19 @@ export POST_DETAIL_PLACE_TCL  = $(SCC_ROOT)/flow/scripts/supplies.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(SCC_ROOT)/flow/scripts/supplies.tcl
+
+# The SDC's port delays hang on a reference pin behind the clock muxes, where
+# the metrics' report_checks -from does not end.
+export SKIP_REPORT_METRICS   = 1
+
+# clock tree
+# The hooks build the core_clk trunk, list the nets for the tree builder,
+# hang the SRAMs on the register tree, balance gates and cfg_clk, then read
+# the SDC again for repair against the built tree.
+export PRE_CTS_TCL            = $(SCC_ROOT)/flow/scripts/clock_trunk.tcl
+export POST_CTS_TCL           = $(SCC_ROOT)/flow/scripts/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(SCC_ROOT)/flow/scripts/final_setup.tcl

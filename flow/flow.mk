@@ -17,8 +17,8 @@ SCC_FLOW = $(MAKE) -C $(FLOW_HOME) \
 
 SCC_RESULTS = build/flow/results/asap7/scc/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route final
-synth floorplan place cts route final:
+.PHONY: synth floorplan place cts grt route final
+synth floorplan place cts grt route final:
 	$(SCC_FLOW) $@
 
 .PHONY: flow-clean

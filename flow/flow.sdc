@@ -16,3 +16,10 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # selects one of them at every clock mux.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
   -group [get_clocks {core_clk cfg_clk rx_clk_*}]
+
+# Under scan_clk the functional paths into the synchronizers' first stages
+# join two trees of different latency. Shift uses only SI, where the D checks
+# are off, and these paths are clock crossings in every other mode, so the
+# flow does not repair their hold.
+set_false_path -hold -from [get_clocks scan_clk] \
+  -to [first_stages {g_lane\[[0-9]\]\.u_buffer\.u_(write_pointer|locked|read_pointer|release|relock)_sync\.stage0.*/D}]

@@ -1,0 +1,217 @@
+# After the tree builder: SRAM clock pins onto the register tree, clock gates
+# moved up their tree, cfg_clk delayed to match core_clk, then the SDC is read
+# again and timing repaired
+
+source $::env(SCC_ROOT)/flow/scripts/clock_procs.tcl
+
+set block [ord::get_db_block]
+set ::scc_gate_tolerance 15
+set ::scc_cfg_tolerance 10
+
+proc update_arrivals {} {
+  estimate_parasitics -placement
+}
+
+# Register sinks of a tree, {ungated gated}, and its ungated nets with sinks
+proc tree_sinks {root_name} {
+  set ungated {}
+  set gated {}
+  set leaves {}
+  foreach entry [clock_tree_nets [[ord::get_db_block] findNet $root_name]] {
+    lassign $entry net below_gate
+    set sinks [register_sinks $net]
+    if {$below_gate} {
+      lappend gated {*}$sinks
+    } else {
+      lappend ungated {*}$sinks
+      if {[llength $sinks]} {
+        lappend leaves $net
+      }
+    }
+  }
+  return [list $ungated $gated $leaves]
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [clock_arrival $iterm]}]
+  }
+  return [expr {$total / max(1, [llength $sinks])}]
+}
+
+proc report_domains {title} {
+  puts "clock_balance: $title (slow corner, ps)"
+  puts [format "  %-8s %6s %8s %8s %8s" domain sinks min mean max]
+  dict for {domain root} $::scc_clock_roots {
+    lassign [tree_sinks $root] ungated gated
+    set times {}
+    foreach iterm [concat $ungated $gated] {
+      lappend times [clock_arrival $iterm]
+    }
+    if {![llength $times]} {
+      error "clock_balance: no register sinks under $root"
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "  %-8s %6d %8.1f %8.1f %8.1f" $domain [llength $times] [lindex $times 0] $mean [lindex $times end]]
+  }
+}
+
+# Arrivals are read per functional clock, so scan_clk, which reaches every
+# register through the muxes, is switched off until the SDC is read again.
+set_case_analysis 0 [get_ports scan_mode]
+set_propagated_clock [all_clocks]
+update_arrivals
+report_domains "after the tree builder"
+
+# SRAM clock pins
+# Each gets a buffer of its own beside the pin, fed from the net of its own
+# tree whose driver leads the tree's mean by about a buffer and its wire. A
+# leaf net would carry the pin's load and long wire into its flops.
+set ::scc_macro_buffer_delay 30
+set count 0
+foreach entry $::scc_macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set domain ""
+  dict for {name root} $::scc_clock_roots {
+    if {$root eq $net_name} {
+      set domain $name
+    }
+  }
+  if {$domain eq ""} {
+    error "clock_balance: $inst_name/$pin_name came from $net_name, which is no tree root"
+  }
+  lassign [tree_sinks $net_name] ungated gated
+  set target [expr {[mean_arrival $ungated] - $::scc_macro_buffer_delay}]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_cost 1e12
+  foreach tree_entry [clock_tree_nets [$block findNet $net_name]] {
+    lassign $tree_entry net below_gate
+    set driver [net_driver $net]
+    if {$below_gate || $driver eq "" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    lassign [iterm_point $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set cost [expr {abs([clock_arrival $driver] + 0.2e-3 * $distance - $target) + 0.1e-3 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  set buffer_net [odb::dbNet_create $block "sram_clock$count"]
+  $buffer_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clock_buffer$count"]
+  $buffer setLocation [expr {$x - 2000}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  puts [format "clock_balance: %s/%s by its own buffer from %s" $inst_name $pin_name [$best getName]]
+  incr count
+}
+update_arrivals
+
+# Clock gates
+# The builder hangs each gate on a leaf like a flop, so its registers come a
+# gate and a subtree later than the rest. A late gate moves to an earlier net
+# of the same tree, the one whose driver leads by about the lateness.
+lassign [tree_sinks [dict get $::scc_clock_roots core]] ungated gated leaves
+set core_mean [mean_arrival $ungated]
+set candidates {}
+foreach entry [clock_tree_nets [$block findNet [dict get $::scc_clock_roots core]]] {
+  lassign $entry net below_gate
+  set driver [net_driver $net]
+  if {!$below_gate && $driver ne "" && [is_repeater [$driver getInst]]} {
+    lappend candidates [list $net [clock_arrival $driver] {*}[iterm_point $driver]]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set gate_sinks {}
+  foreach entry [clock_tree_nets [output_net $inst]] {
+    lappend gate_sinks {*}[register_sinks [lindex $entry 0]]
+  }
+  set late [expr {[mean_arrival $gate_sinks] - $core_mean}]
+  if {$late < $::scc_gate_tolerance} {
+    continue
+  }
+  set target [expr {[clock_arrival $clock_pin] - $late}]
+  lassign [iterm_point $clock_pin] x y
+  set best ""
+  set best_cost 1e12
+  foreach candidate $candidates {
+    lassign $candidate net arrival driver_x driver_y
+    set cost [expr {abs($arrival - $target) + 0.0005 * (abs($driver_x - $x) + abs($driver_y - $y))}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "clock_balance: %s was %.1f ps late, now on %s" [$inst getName] $late [$best getName]]
+}
+update_arrivals
+
+# cfg_clk latency
+# cfg_clk and core_clk are timed together, so buffers are added at the cfg
+# root until its mean arrival is within the tolerance of the core's.
+lassign [tree_sinks [dict get $::scc_clock_roots core]] ungated gated
+set core_mean [mean_arrival [concat $ungated $gated]]
+set cfg_root [dict get $::scc_clock_roots cfg]
+set mux [[$block findInst u_cfg_clock_mux.u_mux] getLocation]
+for {set count 0} {$count < 40} {incr count} {
+  lassign [tree_sinks $cfg_root] ungated gated
+  set lag [expr {$core_mean - [mean_arrival [concat $ungated $gated]]}]
+  if {$lag < $::scc_cfg_tolerance} {
+    break
+  }
+  set root_net [$block findNet $cfg_root]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+    -location [list [expr {[lindex $mux 0] / 1000.0}] [expr {[lindex $mux 1] / 1000.0 - 2.0}]] \
+    -buffer_name cfg_clock_delay$count -net_name cfg_clock_delay$count
+  update_arrivals
+}
+if {$count == 40} {
+  error "clock_balance: cfg_clk still $lag ps behind core_clk after 40 buffers"
+}
+puts [format "clock_balance: %d buffers on cfg_clk, %.1f ps from the core mean" $count $lag]
+
+report_domains "after balancing"
+source $::env(SCC_ROOT)/flow/scripts/supplies.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+
+# timing repair against the tree
+# Exceptions that came through the earlier stages' written SDC may have lost
+# their -to pins to swapped flops, so every one is dropped before the read.
+foreach from [concat [get_clocks {core_clk rx_clk_*}] [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]] {
+  unset_path_exceptions -from $from
+  unset_path_exceptions -hold -from $from
+}
+set ::clock_tree_built 1
+source $::env(SCC_SDC_FILE)
+update_arrivals
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source $::env(SCC_ROOT)/flow/scripts/supplies.tcl
+set_case_analysis 0 [get_ports scan_mode]
+report_domains "after repair"
+unset_case_analysis [get_ports scan_mode]
