@@ -101,7 +101,8 @@ Clocks
 ``cfg_clk`` coincides with a rising edge of ``core_clk``. The lane clocks share
 the ADC's reference, so they have exactly the 250 MHz rate on average, but
 their phases wander and are unrelated to ``core_clk`` and to each other. A lane
-clock may stop, and this is detected (see `Lane loss`_).
+clock may stop, and this is detected (see `Lane loss`_). Its duty cycle may lie
+anywhere from 40% to 60%.
 
 Lane data
 =========
@@ -113,6 +114,10 @@ Each lane delivers one 66-bit block per ``rx_clk_i`` cycle in which
 ``rx_valid_i`` is 1. The PHY delivers 250 million blocks per second on
 average, so gaps in ``rx_valid_i`` must be short. A gap is at most one
 cycle, because a longer one can be taken for a stopped lane.
+
+The PHY launches ``rx_data_i`` and ``rx_valid_i`` on the rising edge of
+``rx_clk_i``. They may take any value from 0.25 ns to 1.8 ns after that edge,
+and the block samples them on the rising edge only.
 
 .. list-table::
    :header-rows: 1

@@ -144,6 +144,10 @@ module scc_tb;
   localparam longint DRIVE_DELAY_PS = 100;
   localparam int ERROR_LIMIT = 40;
 
+  // lane blocks settle at the largest input delay after the rising edge that launches them
+  localparam longint LANE_SETTLE_PS = 1800;
+  localparam int LANE_HIGH_PERCENT = 40;
+
   localparam int ADC_RANDOM = 0;
   localparam int ADC_TONES = 1;
 
@@ -324,6 +328,7 @@ module scc_tb;
   longint core_edges = 0;
   longint cfg_edges = 0;
   longint last_cfg_posedge_ps = -1000;
+  longint last_core_posedge_ps = -1000;
   bit core_sync0 = 1'b0;
   bit core_sync1 = 1'b0;
   bit core_reset_previous = 1'b1;
@@ -366,6 +371,7 @@ module scc_tb;
         core_count++;
       end
 
+      last_core_posedge_ps = $time;
       core_clk = 1'b1;
       cfg_clk = (core_edges % 2 == 1);
       #(core_half_ps);
@@ -495,6 +501,7 @@ module scc_tb;
 
   longint lane_delay_ps [LANES];
   longint lane_period_ps [LANES];
+  int lane_high_percent [LANES];
   longint lane_wander_amplitude_ps [LANES];
   longint lane_wander_period [LANES];
   real lane_wander_phase [LANES];
@@ -502,6 +509,7 @@ module scc_tb;
   bit lane_hold [LANES];
   longint lane_hold_until [LANES];
   int lane_gap [LANES];
+  int lane_stretch_edges [LANES];
   bit lane_resync [LANES];
   longint lane_next_block [LANES];
   logic [63:0] lane_scrambler [LANES];
@@ -614,9 +622,22 @@ module scc_tb;
       model_block(lane, header_ok, stream_bit, block, sample_ps);
   endtask
 
+  // pins of a stopped lane hold, others carry unrelated bits until the block settles
+  function automatic void lane_unsettled(int lane, longint slot);
+    longint unsigned bits;
+    if (lane_clock_stopped[lane])
+      return;
+    bits = mix64(u64'(slot) ^ (u64'(lane) << 48) ^ data_seed ^ 64'h3C96_A50F_71E2_D84B);
+    rx_data[lane] = {bits[63:62], bits ^ 64'h9E37_79B9_7F4A_7C15};
+    rx_valid[lane] = bits[31];
+  endfunction
+
   task automatic lane_source(int lane);
     longint nominal_ps;
     longint edge_ps;
+    longint launch_ps;
+    longint fall_ps;
+    longint settle_ps;
     longint next_nominal_ps;
     longint next_edge_ps;
     longint slot;
@@ -627,6 +648,7 @@ module scc_tb;
       edge_ps = nominal_ps + wander_ps(lane, slot);
       if (edge_ps > $time)
         #(edge_ps - $time);
+      launch_ps = $time;
       if (!lane_clock_stopped[lane]) begin
         lane_sync1[lane] = lane_sync0[lane];
         lane_sync0[lane] = rx_rst_n[lane];
@@ -636,10 +658,34 @@ module scc_tb;
         ->lane_edge;
       end
       next_nominal_ps = nominal_ps + lane_period_ps[lane];
+
+      // one long cycle, ending 300 ps after the given count of core clock edges, and the lane's delay follows it
+      if (lane_stretch_edges[lane] > 0 && !lane_clock_stopped[lane]) begin
+        longint stretched_ps;
+        stretched_ps = last_core_posedge_ps + longint'(lane_stretch_edges[lane]) * core_period_ps + 300
+                       - wander_ps(lane, slot + 1);
+        lane_delay_ps[lane] += stretched_ps - next_nominal_ps;
+        next_nominal_ps = stretched_ps;
+        lane_stretch_edges[lane] = 0;
+      end
       next_edge_ps = next_nominal_ps + wander_ps(lane, slot + 1);
-      #((next_edge_ps - edge_ps) / 2);
-      rx_clk[lane] = 1'b0;
-      lane_present(lane, next_nominal_ps, next_edge_ps);
+      fall_ps = launch_ps + (next_edge_ps - launch_ps) * longint'(lane_high_percent[lane]) / 100;
+      settle_ps = launch_ps + LANE_SETTLE_PS;
+
+      // A clock that falls before the block settles meets the unsettled bits, which only a capture on the
+      // falling edge would take in.
+      if (fall_ps < settle_ps) begin
+        #(fall_ps - $time);
+        lane_unsettled(lane, slot);
+        rx_clk[lane] = 1'b0;
+        #(settle_ps - $time);
+        lane_present(lane, next_nominal_ps, next_edge_ps);
+      end else begin
+        #(settle_ps - $time);
+        lane_present(lane, next_nominal_ps, next_edge_ps);
+        #(fall_ps - $time);
+        rx_clk[lane] = 1'b0;
+      end
       nominal_ps = next_nominal_ps;
       slot++;
     end
@@ -1669,6 +1715,7 @@ module scc_tb;
       rx_valid[lane] = 1'b0;
       lane_delay_ps[lane] = 2300;
       lane_period_ps[lane] = lane_period_nominal_ps;
+      lane_high_percent[lane] = LANE_HIGH_PERCENT;
       lane_wander_amplitude_ps[lane] = 0;
       lane_wander_period[lane] = 1000;
       lane_wander_phase[lane] = 0.0;
@@ -1676,6 +1723,7 @@ module scc_tb;
       lane_hold[lane] = 1'b0;
       lane_hold_until[lane] = 0;
       lane_gap[lane] = 0;
+      lane_stretch_edges[lane] = 0;
       lane_resync[lane] = 1'b0;
       lane_next_block[lane] = 0;
       lane_scrambler[lane] = next_random();
@@ -2793,6 +2841,12 @@ module scc_tb;
     for (int case_index = 0; case_index < 8; case_index++)
       lock_loss(random_range(0, LANES - 1), case_index);
 
+    // the header error limit of every lane, and errors on both sides of a multiblock start
+    for (int lane = 0; lane < LANES; lane++) begin
+      lock_loss(lane, 2);
+      lock_loss(lane, 1);
+    end
+
     // a one-cycle gap in rx_valid delays the lane by one block
     drops = drop_count;
     lane_gap[3] = 1;
@@ -2853,6 +2907,16 @@ module scc_tb;
                      real'(last_rise_ps - 11 * core_period_ps - return_ps) / 1000.0));
     expect_status(32'h0006_0000, 32'h000F_0000, {what, ": sticky bits"});
     clear_sticky();
+  endtask
+
+  // The lane's write pointer steps at two lane clock edges with the given number of core clock edges between
+  // them, from one long lane clock cycle. Twelve edges leave 11 cycles in which the synchronized pointer has
+  // not moved.
+  task automatic hold_pointer(int lane, int edges);
+    lane_stretch_edges[lane] = edges;
+    while (lane_stretch_edges[lane] != 0)
+      wait_lane_edge(lane);
+    wait_lane_edge(lane);
   endtask
 
   task automatic test_lane_fault();
@@ -2991,6 +3055,8 @@ module scc_tb;
     int values_i [8];
     int values_q [8];
     int zeros [8];
+    bit limit_i;
+    bit limit_q;
     real before_power;
     real before_rms;
     real after_power;
@@ -3077,6 +3143,33 @@ module scc_tb;
     model_set_hold(settled_ps, 1'b0);
     wait_until(settled_ps + 4 * fill_ps + 64'd2_000_000);
     check_learned("after a core reset");
+
+    // Accumulators at both limits. Harmonic 1 starts just inside full scale under a zero waveform, so the loop
+    // drives I up and Q down against them until its first computation is applied. Within a spur period the
+    // updates swing both ways, so a saturated harmonic reads at its limit or a few steps inside it.
+    set_loop(1'b0);
+    wait_fill_idle($time, 64'd41_000_000, "last computation of the loop", fill_ps);
+    shadow_clear();
+    write_shadow_harmonics();
+    fill_and_wait(fill_ps);
+    shadow_i[0] = 32700;
+    shadow_q[0] = -32700;
+    write_shadow_harmonics();
+    set_loop(1'b1);
+    wait_core_cycles(2000);
+    limit_i = 1'b0;
+    limit_q = 1'b0;
+    for (int read_index = 0; read_index < 8; read_index++) begin
+      wait_core_cycles(1000);
+      read_harmonics(values_i, values_q);
+      limit_i |= values_i[0] == 32767;
+      limit_q |= values_q[0] == -32768;
+      if (values_i[0] < 32767 - 64 || values_q[0] > -32768 + 64)
+        fail($sformatf("harmonic 1 driven past full scale reads I %0d Q %0d, not near I 32767 Q -32768",
+                       values_i[0], values_q[0]));
+    end
+    if (!limit_i || !limit_q)
+      fail("harmonic 1 driven past full scale never read I 32767 and Q -32768");
     if (drop_count != 0 && release_count != 2)
       fail("the release dropped outside the core reset");
   endtask
@@ -3293,6 +3386,7 @@ module scc_tb;
     int orders [6][3] = '{'{0, 0, 0}, '{0, 1, 0}, '{0, 3, 2}, '{1, 0, 0}, '{3, 0, 4}, '{2, 2, 1}};
     int shift_writes [8] = '{24, 25, 31, 12, 11, 1, 0, 23};
     int shift_now;
+    int drops;
     start_up();
     wait_release_since(0, 3000.0, released);
     if (!released)
@@ -3395,6 +3489,26 @@ module scc_tb;
     wait_core_cycles(300);
     if (wave_queue.size() != 0)
       fail("the waveform computed while LOOP_EN was 1 did not reach the output");
+
+    // Write pointers held just short of a stop and just long enough for one. These lanes lead the latest by
+    // four blocks or more, so the two blocks that each hold costs them leave no underflow.
+    clear_sticky();
+    for (int lane = 0; lane < 4; lane++) begin
+      drops = drop_count;
+      hold_pointer(lane, 12);
+      wait_ns(100.0);
+      if (drop_count != drops)
+        fail($sformatf("lane %0d: the release dropped on a write pointer that stood still for 11 core cycles", lane));
+    end
+    expect_status(32'h0000_01FF, 32'h0006_01FF, "STATUS after write pointers that stood still for 11 core cycles");
+    drops = drop_count;
+    hold_pointer(1, 13);
+    wait_ns(100.0);
+    if (drop_count == drops)
+      fail("lane 1: the release stayed up with a write pointer that stood still for 12 core cycles");
+    expect_status(32'h0006_0000, 32'h0006_0000, "sticky bits after a write pointer that stood still for 12 core cycles");
+    wait_release(3000.0, released);
+    clear_sticky();
   endtask
 
   // run selection
@@ -3407,7 +3521,13 @@ module scc_tb;
         spur_default();
         watchdog_limit_ps = 64'd3_000_000_000;
       end
-      "zero_skew": profile_zero();
+      "zero_skew": begin
+        profile_zero();
+
+        // the other end of the lane clock's duty cycle on the odd lanes
+        for (int lane = 1; lane < LANES; lane += 2)
+          lane_high_percent[lane] = 60;
+      end
       "lane_fault": profile_wide();
       "loop_restart": begin
         profile_blocks();
