@@ -57,8 +57,8 @@ ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
 # sign-off, which writes the parasitics that they read, and whatever fails is
 # reported at the end.
 .PHONY: signoff
-signoff: final
+signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/full || status=1; \
+	$(MAKE) -k SCC_RESULTS=$(ECO_RESULTS) xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
 	exit $$status

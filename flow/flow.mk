@@ -8,18 +8,33 @@ NUM_CORES     = 8
 # make's command line. DFFHQx4 has no scan twin.
 SCC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SCC_FLOW = $(MAKE) -C $(FLOW_HOME) \
+SCC_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(SCC_DONT_USE)"
+SCC_FLOW = $(SCC_ORFS) FLOW_VARIANT=$(FLOW_VARIANT)
 
 SCC_RESULTS = build/flow/results/asap7/scc/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts grt route final
 synth floorplan place cts grt route final:
 	$(SCC_FLOW) $@
+
+# ECO on the routed database, as a variant of its own that starts from a copy
+# of the routed result. The variant's report and GDS steps are the flow's own.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = build/flow/results/asap7/scc/$(ECO_VARIANT)
+
+.PHONY: eco
+eco: final
+	rm -rf $(ECO_RESULTS) build/flow/logs/asap7/scc/$(ECO_VARIANT) build/flow/objects/asap7/scc/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(SCC_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(SCC_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	cp $(SCC_RESULTS)/1_2_yosys.v $(SCC_RESULTS)/2_1_floorplan.odb $(SCC_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	$(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 .PHONY: flow-clean
 flow-clean:

@@ -10,10 +10,14 @@ patience = 3
 # cfg_clk is core_clk divided by two in the same generator, edge-aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the flow variant whose results are judged (make's FLOW_VARIANT)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/scc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scc/base/6_final.odb"
-gds = "build/flow/results/asap7/scc/base/6_final.gds"
+synth = "build/flow/results/asap7/scc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/scc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/scc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

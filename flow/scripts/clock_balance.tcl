@@ -69,7 +69,7 @@ report_domains "after the tree builder"
 # Each gets a buffer of its own beside the pin, fed from the net of its own
 # tree whose driver leads the tree's mean by about a buffer and its wire. A
 # leaf net would carry the pin's load and long wire into its flops.
-set ::scc_macro_buffer_delay 30
+set ::scc_macro_buffer_delay 60
 set count 0
 foreach entry $::scc_macro_clock_pins {
   lassign $entry inst_name pin_name net_name

@@ -47,14 +47,16 @@ foreach inst [macros_of $block fakeregfile_64x64] {
 }
 
 # waveform banks: flush with the north and east edges, side by side, with a
-# routing channel between them that the pins of the eastern bank face
+# routing channel between them that the pins of the eastern bank face. The
+# channel carries about 270 of that bank's nets, and at 6.5 um the detailed
+# router found no path for some of them.
 set banks [macros_of $block fakeram_256x128]
 if {[llength $banks] != 2} {
   utl::error FLW 921 "expected two waveform banks, found [llength $banks]"
 }
 set bank_width [$block dbuToMicrons [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [$block dbuToMicrons [[[lindex $banks 0] getMaster] getHeight]]
-set channel 6.48
+set channel 21.6
 set bank_y [expr {$core_top - $bank_height}]
 set east_x [expr {$core_right - $bank_width}]
 set west_x [expr {$east_x - $channel - $bank_width}]

@@ -179,9 +179,23 @@ proc drive_scan_output {port net} {
       return
     }
   }
+  # The last flop also feeds logic and may lie far from the pin, so the
+  # port gets a buffer of its own beside it.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set name [regsub -all {\W+} [$port getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}buffered]
   $port disconnect
-  $port connect $net
   remove_if_unread $port_net
+  $port connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
 }
 
 # stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
