@@ -39,14 +39,16 @@ scan-shift-bad:
 	! scripts/scan_shift.sh --break 5 $(SCC_RESULTS)/6_final.odb $(SCC_RESULTS)/scan_chains.tsv
 	grep -q "^SCAN SHIFT FAIL: .*misses at scan_out 1," build/scanwork/6_final-break5/scan_shift.rpt
 
-# layout picture of the placed design
+# layout picture of the routed design, or of another database by PICTURE_ODB
+PICTURE_ODB ?= $(SCC_RESULTS)/6_final.odb
+
 .PHONY: picture
 picture:
 	mkdir -p build/picture
-	echo "read_db $(SCC_RESULTS)/3_place.odb" > build/picture/def.tcl
-	echo "write_def build/picture/3_place.def" >> build/picture/def.tcl
+	echo "read_db $(PICTURE_ODB)" > build/picture/def.tcl
+	echo "write_def build/picture/scc.def" >> build/picture/def.tcl
 	openroad -no_init -exit build/picture/def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/3_place.def -rd png_file=build/picture/scc_placed.png
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/scc.def -rd png_file=build/picture/scc.png
 
 # CI: function, flow through placement, early sign-off and the project's checks
 .PHONY: ci

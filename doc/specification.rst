@@ -979,12 +979,22 @@ Clock trees
 Skew must stay within 80 ps in every domain, and insertion delay within
 350 ps on ``core_clk`` and on each ``rx_clk_i`` (the specification's
 targets). ``core_clk`` enters at the north centre and reaches the whole
-block. It gets a designed trunk of placed buffers on the upper layers, with
-stock tree building below the taps. The SRAM clock
-pins are taken off the tree during its build and hung on the register tree
-after it, so that the macros are not clocked ahead of their flops. The
-``cfg_clk`` tree is matched in latency to the ``core_clk`` tree, because the
-two are timed together. Clock gates are ``ICGx1`` behind ``scc_clock_gate``.
+block. Its mux drives a trunk of three placed ``BUFx12f`` buffers, one at the
+core centre and one for each half, on wires of twice the normal width and
+spacing. The trunk ends in four taps. The sinks are split west to east into
+four columns of equal count, each tap sits at the centre of its column, and
+the stock tree builder grows a tree under each tap and under each clock gate.
+A gate whose registers come more than 15 ps after the core mean is moved to
+an earlier net of its tree.
+
+The SRAM clock pins are taken off the tree during its build. Each then gets a
+buffer of its own beside its pin, fed from the net of its own tree whose
+driver leads the tree's mean by about 60 ps, so that the macros are clocked
+with their flops and no leaf carries a macro pin. The ``cfg_clk`` tree is
+matched in latency to the ``core_clk`` tree, because the two are timed
+together, by buffers added at its root until the means are within 10 ps.
+Clock gates are ``ICGx1`` behind ``scc_clock_gate``. The scripts are
+``flow/scripts/clock_trunk.tcl`` and ``flow/scripts/clock_balance.tcl``.
 
 Lane input hold
 ---------------
@@ -1047,6 +1057,18 @@ waveform bank (7.1 mA). A bank flush with the north edge and fed only from
 the channel below would carry its 7.1 mA up to 84 µm along M5, so the mesh
 continues over the macros and feeds them from above.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 43cf229, with ``DIFF_TAPS`` at 7. Every later
+commit up to the freeze declaration left ``rtl/`` unchanged. Coverage of the
+bench over it is 100% of lines and 99.6% of branches, and it catches 26 of 30
+drawn mutants and 18 of 20 in control logic. The outline that 53% starting
+utilization gives for this RTL is a die of 275.67 um by 112.86 um
+(31,112 um²), with a core of 271.35 um by 108.54 um (29,452 um²). A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and is recorded in ``runs/``.
+
 Known weaknesses
 ================
 
@@ -1069,7 +1091,11 @@ open.
   SLVERR.
 * In the first two placed runs the estimator and the accumulator missed setup
   by up to 60 ps at SS. After their second pipelining pass (run r03) only the
-  paths from scan chain ends to ``scan_out`` miss, by up to 24 ps, before any
-  clock tree.
+  paths from scan chain ends to ``scan_out`` missed, and those ports now have
+  buffers of their own.
+* Bit 5 of each lane's Gray write pointer drives ten loads from an x1 scan
+  flop, so it arrives 60 to 80 ps after the other bits. The spread stays
+  within 250 ps, but the pointer register does not feed the synchronizer
+  alone.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.

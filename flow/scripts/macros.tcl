@@ -57,9 +57,40 @@ if {[llength $banks] != 2} {
 set bank_width [$block dbuToMicrons [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [$block dbuToMicrons [[[lindex $banks 0] getMaster] getHeight]]
 set channel 21.6
-set bank_y [expr {$core_top - $bank_height}]
-set east_x [expr {$core_right - $bank_width}]
-set west_x [expr {$east_x - $channel - $bank_width}]
+# The banks' pins are 24 nm squares on M4 at their west edge. Placed flush
+# with the core's corner, they sat off the M4 and M5 tracks, and the router
+# found no way into the eastern bank's pins. Each bank therefore moves down
+# by whole rows until its pins' centres are on M4 tracks, and west by whole
+# sites until they are on M5 tracks.
+proc on_track {value offset pitch} {
+  return [expr {round(($value - $offset) * 1000) % round($pitch * 1000) == 0}]
+}
+set pin_box [lindex [[lindex [[[[lindex $banks 0] getMaster] findMTerm {addr_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_y [$block dbuToMicrons [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set pin_x [$block dbuToMicrons [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set m4 [[ord::get_db_tech] findLayer M4]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m4_grid [$block findTrackGrid $m4]
+set m5_grid [$block findTrackGrid $m5]
+set m4_offset [$block dbuToMicrons [lindex [$m4_grid getGridY] 0]]
+set m5_offset [$block dbuToMicrons [lindex [$m5_grid getGridX] 0]]
+set m4_pitch [$block dbuToMicrons [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]]
+set m5_pitch [$block dbuToMicrons [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set bank_y [expr {$core_bottom + floor(($core_top - $bank_height - $core_bottom) / $row_height) * $row_height}]
+while {![on_track [expr {$bank_y + $pin_y}] $m4_offset $m4_pitch]} {
+  set bank_y [expr {$bank_y - $row_height}]
+}
+proc track_x {x} {
+  upvar core_left core_left site_width site_width m5_offset m5_offset m5_pitch m5_pitch pin_x pin_x
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
+  while {![on_track [expr {$x + $pin_x}] $m5_offset $m5_pitch]} {
+    set x [expr {$x - $site_width}]
+  }
+  return $x
+}
+set east_x [track_x [expr {$core_right - $bank_width}]]
+set west_x [track_x [expr {$east_x - $channel - $bank_width}]]
+utl::info FLW 922 "waveform banks at x $west_x and $east_x, y $bank_y"
 place_macro_at [lindex $banks 0] $west_x $bank_y
 place_macro_at [lindex $banks 1] $east_x $bank_y
 
