@@ -5,14 +5,14 @@ cd "$(dirname "$0")/.."
 
 out=build/xcheck
 mkdir -p "$out"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-[ -d "$cells" ] || cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cells=$flow_home/platforms/asap7/verilog/stdcell
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Yosys elaborates the SystemVerilog, so Icarus reads plain Verilog only. Kit cells
 # and macros stay instances and get their models in Icarus.
 kit_cells="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v"
-libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=$flow_home/platforms/asap7/lib/NLDM
 [ -d "$libs" ] || libs=/opt/orfs/flow/platforms/asap7/lib/NLDM
 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $libs/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $libs/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz; \
   read_verilog -lib models/fakeregfile_64x64.v models/fakeram_256x128.v; read_slang $files; \
