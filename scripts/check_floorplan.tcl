@@ -141,7 +141,11 @@ if {[llength $banks] == 2} {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   expect {$core_right - [$east_box xMax] <= $unit} "eastern bank is flush with the east edge"
-  expect {[$west_box yMax] == $core_top && [$east_box yMax] == $core_top} "both banks are flush with the north edge"
+  # The banks step down by whole rows until their pins are on the M4 tracks,
+  # at most six rows.
+  set rows [expr {6 * 270}]
+  expect {$core_top - [$west_box yMax] <= $rows && $core_top - [$east_box yMax] <= $rows && [$west_box yMax] == [$east_box yMax]} \
+    "both banks are at the north edge, within six rows"
   set channel [expr {[$east_box xMin] - [$west_box xMax]}]
   expect {$channel >= 4 * $unit} [format "channel between the banks is %.2f um" [um $channel]]
   set blocked 0
