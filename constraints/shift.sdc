@@ -33,3 +33,16 @@ set_input_delay {*}$tester -max 800 [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$tester -max 800 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# Synchronizer first stages
+# In shift, scan_en holds every scan flop on SI, so no D pin captures. The
+# functional paths into the synchronizers' first stages join a lane tree and
+# the core tree, about 190 ps apart under scan_clk, and their hold checks
+# stand for nothing in this mode. The D pins are named one by one, and the
+# scan shift simulation (scripts/scan_shift.sh) shows every chain shifting
+# through SI in this mode.
+set first_stages [get_pins -regexp {g_lane\[[0-9]\]\.u_buffer\.u_(write_pointer|locked|read_pointer|release|relock)_sync\.stage0.*/D}]
+if {![llength $first_stages]} {
+  error "no synchronizer first stage found"
+}
+set_false_path -hold -to $first_stages

@@ -12,9 +12,8 @@ Tests are runs of the top-level testbench, named by their ``+test=``
 argument, as listed in ``tb/runs.list``. All twelve runs (``all_resets`` with
 seeds 1 and 2) pass on the current RTL, so every finding that a run covers
 has been checked. Layout findings are covered by records under ``runs/`` and
-by sign-off checks. The block has so far been placed three times
-(``runs/r01_first_placement.rst`` to ``runs/r03_loop_pipelining.rst``) and has no clock tree, routing, IR
-analysis or sign-off run, so R7, R8, R9 and R15 are still unchecked.
+by sign-off checks. The first routed run with a full sign-off is r05
+(``runs/r05_first_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +92,10 @@ analysis or sign-off run, so R7, R8, R9 and R15 are still unchecked.
        miss hold by about 109 ps at SS.
      - serious
      - Each lane tree is held to 200 ps of insertion at SS, mux included.
-     - ``runs/`` record of the first clock tree, insertion per lane at SS and
-       FF, and sign-off ``timing`` hold on ``rx_data_*`` and ``rx_valid_*``
-     - not run, no clock tree yet
+     - r04 and r05 clock trees (lane trees 138 to 152 ps mean at
+       SS in r05), and sign-off ``timing`` hold on ``rx_data_*`` and
+       ``rx_valid_*``
+     - passes: no lane input misses hold at any corner in r05
    * - R8
      - With the pilot estimator in the east half, the cells there need about
        5,730 µm² beside the banks, 62% local utilization against 22% in the
@@ -103,20 +103,20 @@ analysis or sign-off run, so R7, R8, R9 and R15 are still unchecked.
      - serious
      - The estimator moves to the north band of the west half, fed by a
        pipelined copy of the corrected stream.
-     - ``runs/`` record of a placement with density and congestion maps,
-       and sign-off ``placement``. The first placement (r01) put the
-       estimator in the north band of the west half, but recorded no density
-       per half or congestion map.
-     - not run
+     - r05: cell density 45.1% in the west half and 41.3% in the
+       east half after placement, no global-route overflow (16.3%
+       of capacity), and sign-off ``placement``
+     - passes
    * - R9
      - A bank flush with the north edge, fed only by M5 from the channel
        below, carries 7.1 mA per rail up to 84 µm and drops far more than
        21 mV.
      - serious
      - The M5 to M9 mesh continues over the macros.
-     - sign-off ``ir`` with the macro powers of the limits, and the
-       ``runs/`` record with the voltage map near the banks
-     - not run, no IR analysis yet
+     - sign-off ``ir`` with 2 mW per register file and 5 mW per
+       bank, fed at the M9 pins
+     - passes: 14.4 mV, 2.05% in r05. The voltage map near the
+       banks was not drawn
    * - R10
      - A lane locks at pointer 1 and raises its flag at 4. The release then
        reads address 0, which that lane never wrote.

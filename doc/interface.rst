@@ -478,7 +478,10 @@ The slave accepts one write and one read at a time. The write address and data
 may come in either order or together, and the response follows both. A read
 returns the register's value in the cycle of its address handshake. A
 ``HARMONIC`` write or a ``FILL`` command while the core is in reset has no
-effect and is answered with SLVERR. Every other access gets OKAY.
+effect and is answered with SLVERR. Every other access gets OKAY. A read is
+never refused, so ``s_axi_rresp`` and bit 0 of ``s_axi_bresp`` are always 0.
+Registers are 32 bits wide at word offsets, and address bits 1:0 are
+ignored.
 
 Where requests meet, the outcome is fixed:
 

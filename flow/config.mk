@@ -44,6 +44,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
 export HOLD_SLACK_MARGIN  = 5
+
+# Sign-off's extraction read up to 334 ps on nets that repair had left just
+# under the 320 ps limit, so repair aims 10% below it.
+export SLEW_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan

@@ -44,3 +44,21 @@ the run did not reach the stage that gives the figure.
      - -
      - 14,716 (synthesis, with macros)
      - ``r03_loop_pipelining.rst``
+   * - r04
+     - global route (detailed route stopped)
+     - -37 (global route, scan_out only)
+     - -
+     - -15 (global route)
+     - 0
+     - stopped, DRT-0255
+     - 15,900 (after the tree, with macros)
+     - ``r04_first_clock_tree.rst``
+   * - r05
+     - GDS, full sign-off
+     - +4.5
+     - 0
+     - -21.2 (func FF), -153 (shift SS)
+     - 0
+     - 2 (M5.W.3)
+     - 11,295 (cells) + 4,682 (macros)
+     - ``r05_first_signoff.rst``

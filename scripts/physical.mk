@@ -6,9 +6,9 @@ FLOORPLAN_ODB ?= $(SCC_RESULTS)/2_1_floorplan.odb
 PLACED_ODB    ?= $(SCC_RESULTS)/3_place.odb
 SDC           ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
-SPEF_SLOW     ?= build/signoff/full/parasitics/slow.spef
-SPEF_FAST     ?= build/signoff/full/parasitics/fast.spef
-BENCH_LOGS    ?= build/signoff-bench/bench
+SPEF_SLOW     ?= build/signoff/full/parasitics/SS.spef
+SPEF_FAST     ?= build/signoff/full/parasitics/FF.spef
+BENCH_LOGS    ?= build/signoff/full/bench
 PHYSICAL      ?= build/physical
 
 OPENROAD = openroad -no_init -exit

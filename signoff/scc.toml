@@ -36,14 +36,6 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
-# In shift the tester drives the reset pins on scan_clk and scan_mode holds
-# every reset synchronizer's output inactive, so nothing crosses.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "cfg_rst_n", "rx_rst_n_*"]
-reason = "shift mode: reset pins are tester data on scan_clk, synchronizer outputs forced inactive by scan_mode"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -80,3 +72,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and chain stitching are done on the placed database"
+
+# AXI4-Lite ports that the register map fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp", "s_axi_bresp[0]"]
+reason = "reads are always OKAY and writes OKAY or SLVERR, so these response bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32 bits at word offsets, so the byte address bits are ignored"

@@ -329,14 +329,17 @@ module scc_tb;
   longint cfg_edges = 0;
   longint last_cfg_posedge_ps = -1000;
   longint last_core_posedge_ps = -1000;
-  bit core_sync0 = 1'b0;
-  bit core_sync1 = 1'b0;
+  // The design's reset synchronizers start in an unknown state, so the
+  // models start out of reset and count a reset only after two edges with
+  // the pin low, as the hardware does from any start.
+  bit core_sync0 = 1'b1;
+  bit core_sync1 = 1'b1;
   bit core_reset_previous = 1'b1;
   bit core_reset_acted = 1'b0;
   longint core_count = -1;
   int core_reset_epoch = 0;
-  bit cfg_sync0 = 1'b0;
-  bit cfg_sync1 = 1'b0;
+  bit cfg_sync0 = 1'b1;
+  bit cfg_sync1 = 1'b1;
   bit cfg_reset_previous = 1'b1;
   bit cfg_reset_acted = 1'b0;
   longint cfg_reset_fall_edge = 0;

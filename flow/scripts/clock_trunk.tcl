@@ -152,8 +152,9 @@ foreach members $columns net $tap_nets {
 }
 puts "clock_trunk: core_clk sinks per tap, west to east: $counts, at x [lmap x $tap_x {expr {$x / 1000.0}}] um"
 
-# trunk wires at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk wires at double spacing. A doubled width on M5 is an even multiple of
+# its minimum, which the deck forbids (M5.W.3).
+create_ndr -name clock_trunk -spacing *2
 foreach name [concat [$core_root getName] $::scc_trunk_nets] {
   if {[string match "*_tap*" $name]} {
     continue

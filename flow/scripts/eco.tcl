@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 source $::env(SCC_ROOT)/flow/scripts/clock_procs.tcl
 set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -34,8 +35,9 @@ remove_fillers
 global_route -start_incremental
 
 # repair against the extracted parasitics of every unchanged net
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # Only new and resized cells move.
 set changed {}
@@ -75,9 +77,7 @@ puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental
 
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -9,31 +9,37 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 1.0 GHz core clock, with eight `fakeregfile_64x64` elastic buffers and two
 `fakeram_256x128` waveform banks.
 
-![placed layout](doc/images/scc_placed.png)
+![routed layout, M1 and M4](doc/images/scc_routed.png)
 
-**Status: not signed off.** The design is placed on its floorplan; clock tree,
-routing and sign-off are still to come. See [Open items](#open-items).
+**Status: not signed off.** The design is routed to GDS with no router
+violation, and a full `signoff run` of both modes at every corner gave
+SIGNOFF FAIL (run r05): setup is met at every corner, and the misses are
+listed below and in `signoff/pending`. The RTL is frozen at commit 43cf229
+(see `doc/specification.rst`, section RTL freeze).
 
 ## Targets and results
 
-Figures come from commit c1fcae7: the bench from `make bench`, the
-layout figures from run r03 (`runs/r03_loop_pipelining.rst`), which stops
-after placement. A target whose check needs a routed design is not yet measured.
+Layout figures come from run r05 (`runs/r05_first_signoff.rst`), built with
+the flow at commit 9bb85a7 from the RTL of 43cf229 and judged by `signoff run`
+(SS, TT and FF, 5% OCV, extracted parasitics). Bench figures are from the same
+sign-off run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
-| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release of all 12 runs (0 and 64 ns skew) | bench |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | -24.2 ps WNS, -127 ps TNS (func), only at scan chain ends; 0 (shift) | r03, placed, ideal clocks |
-| hold at SS and FF, both modes | no violation | not measured (no clock tree yet) | |
-| clock skew, every domain | at most 80 ps | not measured | |
-| insertion delay, core and lane trees | at most 350 ps | not measured | |
-| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | 1.0 ns bound set on every bit; spread not measured | `constraints/func.sdc` |
-| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um (core 5:2), 53.0% | r03 |
-| signal layers | M1 to M7, M8 and M9 for power | M7 set as the top routing layer; not routed yet | `flow/config.mk` |
-| static IR drop | within 3% per rail | not measured | |
-| SLVT share | at most 32% of cells | 8.5% | r03 |
-| size | about 50,000 placed cells | 72,764 placed (76,036 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r03 |
+| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release (spread 0), also at 64 ns skew | bench, `scripts/release_latency.tcl` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.5 ps (func SS), +8.39 ns (shift SS) | r05 sign-off |
+| hold at SS and FF, both modes | no violation | func -21.2 ps (24 scan endpoints at FF); shift -153 ps (119 synchronizer D pins at SS) | r05 sign-off, open |
+| clock skew, every domain | at most 80 ps | see `runs/r05_first_signoff.rst` (own clock report); sign-off `clocks` passes | r05 |
+| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core mean 304 ps, lanes 138 to 152 ps mean (SS) | r05 sign-off figures |
+| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 100.6 ps, worst delay 162.7 ps (SS) | r05, `scripts/gray_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um, 53.1% at the floorplan | r05 |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M7 220 um) | r05 sign-off `routing` |
+| static IR drop | within 3% per rail | 2.05% (14.4 mV) | r05 sign-off `ir` |
+| SLVT share | at most 32% of cells | 8% (placed database of r04) | `scripts/utilization_report.tcl` |
+| DRC and LVS | no class of error beyond a stock block's | 2 M5.W.3 markers on the clock trunk; LVS trace passes | r05 sign-off, open |
+| size | about 50,000 placed cells | 77,795 placed (76,026 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r05 sign-off |
+| power | (no target) | 106.6 mW in the workload, 59.7 mW of it in the macros | r05 sign-off `power` |
 
 ## Layout of the repository
 
@@ -44,12 +50,12 @@ after placement. A target whose check needs a routed design is not yet measured.
 | `tb/` | the self-checking testbench, `tb/runs.list` lists its runs |
 | `model/` | the reference model of the datapath and loop (Python, NumPy) |
 | `constraints/` | SDC per mode: `func.sdc`, `shift.sdc` |
-| `flow/` | ORFS configuration and our hook scripts (floorplan, pins, macros, grid, scan) |
-| `scripts/` | the project's own checks and generators |
+| `flow/` | ORFS configuration and our hook scripts (floorplan, pins, macros, grid, scan, clock trunk and balance, ECO) |
+| `scripts/` | the project's own checks, reports and generators |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | test inputs written by the project (`cases/`) |
+| `tests/` | test inputs written by the project (`cases/`, `scan/`) |
 
 ## Tools
 
@@ -63,36 +69,37 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through global placement, early sign-off of the placed database, and the project's own floorplan, flow and four-state checks | about 30 min |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, early sign-off of the placed database, and the project's own floorplan, flow and four-state checks | about 25 min |
 | `make bench` | `signoff run` of lock, design and bench only | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
-| `make signoff` | the whole flow to GDS, then `signoff run` and the project's own scripts | hours |
+| `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | 75 min |
+| `make signoff` | the flow, the ECO stage, then `signoff run` and the project's own scripts | about 2 h |
+| `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
 `build/` holds every output. `.ci/run` runs `make ci`.
 
 ## Open items
 
-Closed so far: the specification (`doc/specification.rst`, `doc/interface.rst`,
-`doc/integration.rst`), the review table (`doc/design_review.rst`), the
-reference model, the whole RTL at full size, the twelve-run testbench (every run
-passes), the constraints for `func` and `shift`, the flow through placement on
-the designed floorplan with scan chains stitched per domain, and early sign-off
-of the placed database (SIGNOFF PARTIAL, nothing failing).
+Closed: the specification, the review table, the reference model, the RTL
+(frozen), the testbench (12 runs, every one passing; coverage 100% of lines
+and 99.6% of branches; 26 of 30 mutants and 18 of 20 control mutants caught),
+constraints for `func` and `shift`, the flow to GDS with our clock trunk and
+balance hooks, and the project's own scripts: scan shift simulation through
+all 32 chains (passes on r05), Gray bus, clock tree and utilization reports,
+release latency, and the four-state check.
 
-Open:
+Open, from the r05 sign-off run (`signoff/pending` holds the rows that the
+current configuration still fails):
 
 | item | state |
 |---|---|
-| mutants | 25 of 30 drawn mutants caught against the bar of 26 (control mutants 15 of 20, bar 14, pass); listed in `signoff/pending` with each survivor's reason |
-| placed setup timing | -24 ps WNS at SS in r03, only on paths from the last flop of a core scan chain to its `scan_out` pin, left to the repair after the clock tree |
-| size | 76,036 cells after synthesis against the plan's 50,000: the loop (estimator 20,300, accumulator 10,600, synthesizer 5,600) is about twice its planned size |
-| clock trees, routing, GDS | not run yet |
-| full `signoff run` in both modes | not run yet, so nothing is signed off |
-| project scripts still to write | scan shift simulation through every chain, Gray pointer skew report per bus at SS and FF, insertion delay and skew per domain, latency at worst skew on the netlist |
-| coverage and RTL freeze | not yet |
-
-The project's own scripts that exist: `scripts/xcheck.sh` (four-state Icarus
-simulation, no control output unknown after reset; seen to fail with
-`make xcheck-bad`), `scripts/check_floorplan.tcl` and `scripts/check_flow.tcl`
-(floorplan, scan and flow settings; seen to fail on bad copies).
+| `gatesim` | every run fails at 2 ns from a random start. The bench's model of the reset synchronizers started in reset, while the netlist's synchronizers start at any value, so the bench checked the AXI readies one edge too early. The bench now models an unknown start; the fix is verified on the netlist by the next full run |
+| `structure`, `crossings` | AXI response bits that are always 0 and byte-address bits that are ignored were not listed, and a shift-mode crossing entry matched nothing. Both are fixed in the configuration for the next run |
+| `slack` hold | func: 5 to 24 scan endpoints at -13.6 to -21.2 ps, which repair at CTS and global route reported as unable to fix. shift: 119 to 136 synchronizer D pins at up to -153 ps, which shift never captures; `constraints/shift.sdc` now names them as false hold paths with a written reason |
+| `electrical` | 9 pins at SS over the 320 ps slew limit by up to 14 ps; the flow now repairs to 10% under the limit |
+| `drc` | 2 M5.W.3 markers where the trunk's double-width rule made an even-multiple M5 width; the trunk now has double spacing only |
+| `record` | `runs/signoff.csv` is written once a run's figures are stable |
+| ECO stage | `make eco` stopped in its detailed route (checkConnectivity breaks, then a crash) on r05, so no ECO has been applied. It is a listed weakness of the flow, not used for any figure |
+| size | 77,795 placed cells against the estimate of 50,000: the loop units are about twice their planned size |
+| core insertion | the plan's 350 ps insertion limit on `core_clk` was missed on the placed-parasitics report of r04 (372.9 ps at an SRAM clock pin) and is checked again on the routed design by `make physical` |
