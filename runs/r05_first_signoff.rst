@@ -88,7 +88,9 @@ random start: "ready while the register block is in reset". The RTL gates
 the readies with the synchronized reset, but the bench's model of the reset
 synchronizers started in reset and so began checking at the first edge. The
 netlist's synchronizers start at any value and need two edges with the pin
-low. The model now starts out of reset.
+low. The model now starts out of reset, and the output monitor also waits
+one edge in reset, after which ``ddc_valid`` has been cleared from an
+all-ones start. All 12 runs then pass on the synthesized netlist.
 
 ``structure`` failed on three AXI response bits that are always 0 and four
 byte-address bits that are never read. Both follow from the register map,
@@ -123,9 +125,32 @@ incremental detailed route reported broken connectivity on untouched nets
 and then crashed. No ECO result exists, and every figure above is from the
 database before it.
 
-Not checked
+Own scripts
 ===========
 
-The ``record`` check had no ``runs/signoff.csv`` to compare with. The
-project's clock tree and utilization reports were started on the r05
-database after sign-off, and their figures are in the run that follows.
+Each ran on the r05 database with sign-off's SS and FF parasitics
+(``make physical SCC_RESULTS=build/flow/results/asap7/scc/r05``) and
+``make scan-shift``, whose ``-bad`` twin failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/scan_shift.sh``
+     - pass: 32 chains, 11,137 flops, lengths 137 to 405
+   * - ``scripts/gray_report.tcl``
+     - pass: worst spread 100.6 ps, worst delay 162.7 ps at SS
+   * - ``scripts/clock_report.tcl``, func
+     - fail at SS: core_clk skew 80.8 ps (limit 80), insertion 333.0 ps
+       latest and 303.8 ps mean; cfg_clk 26.4 ps from the core mean; lane
+       trees 143 to 170 ps latest. Pass at FF (core skew 45.7 ps)
+   * - ``scripts/clock_report.tcl``, shift
+     - fail at SS: scan_clk under the core mux has the core tree's 80.8 ps
+   * - ``scripts/utilization_report.tcl``
+     - pass: 53.13% at the floorplan, SLVT 8.18% of cells
+   * - ``scripts/release_latency.tcl``
+     - pass: 11 cycles in every release of the 64 ns skew runs
+
+The report counted 1,244 drivers without parasitics in the SPEF and did not
+judge them. The ``record`` check had no ``runs/signoff.csv`` to compare with.

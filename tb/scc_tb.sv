@@ -336,6 +336,7 @@ module scc_tb;
   bit core_sync1 = 1'b1;
   bit core_reset_previous = 1'b1;
   bit core_reset_acted = 1'b0;
+  bit core_reset_settled = 1'b0;
   longint core_count = -1;
   int core_reset_epoch = 0;
   bit cfg_sync0 = 1'b1;
@@ -1588,6 +1589,14 @@ module scc_tb;
     data = ddc_data;
     if (!core_reset_acted)
       return;
+
+    // The outputs keep their power-up values until the first edge in reset
+    // has passed, so checking starts one edge later.
+    if (!core_reset_settled) begin
+      if (core_sync1 || !core_reset_previous)
+        return;
+      core_reset_settled = 1'b1;
+    end
     if ($isunknown(valid)) begin
       fail("ddc_valid is unknown");
       valid = 1'b0;

@@ -30,13 +30,13 @@ sign-off run.
 | release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release (spread 0), also at 64 ns skew | bench, `scripts/release_latency.tcl` |
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.5 ps (func SS), +8.39 ns (shift SS) | r05 sign-off |
 | hold at SS and FF, both modes | no violation | func -21.2 ps (24 scan endpoints at FF); shift -153 ps (119 synchronizer D pins at SS) | r05 sign-off, open |
-| clock skew, every domain | at most 80 ps | see `runs/r05_first_signoff.rst` (own clock report); sign-off `clocks` passes | r05 |
-| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core mean 304 ps, lanes 138 to 152 ps mean (SS) | r05 sign-off figures |
+| clock skew, every domain | at most 80 ps | core_clk 80.8 ps at SS (45.7 at FF), cfg_clk 7.7, lanes 15 to 38 ps; sign-off `clocks` passes | r05, `scripts/clock_report.tcl`, open |
+| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 333 ps latest, 304 ps mean; lanes 143 to 170 ps latest (SS) | r05, `scripts/clock_report.tcl` |
 | Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 100.6 ps, worst delay 162.7 ps (SS) | r05, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um, 53.1% at the floorplan | r05 |
+| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um (core 271.35 x 108.54), 53.13% at the floorplan | r05, `scripts/utilization_report.tcl` |
 | signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M7 220 um) | r05 sign-off `routing` |
 | static IR drop | within 3% per rail | 2.05% (14.4 mV) | r05 sign-off `ir` |
-| SLVT share | at most 32% of cells | 8% (placed database of r04) | `scripts/utilization_report.tcl` |
+| SLVT share | at most 32% of cells | 8.18% of 77,795 cells | r05, `scripts/utilization_report.tcl` |
 | DRC and LVS | no class of error beyond a stock block's | 2 M5.W.3 markers on the clock trunk; LVS trace passes | r05 sign-off, open |
 | size | about 50,000 placed cells | 77,795 placed (76,026 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r05 sign-off |
 | power | (no target) | 106.6 mW in the workload, 59.7 mW of it in the macros | r05 sign-off `power` |
@@ -94,7 +94,7 @@ current configuration still fails):
 
 | item | state |
 |---|---|
-| `gatesim` | every run fails at 2 ns from a random start. The bench's model of the reset synchronizers started in reset, while the netlist's synchronizers start at any value, so the bench checked the AXI readies one edge too early. The bench now models an unknown start; the fix is verified on the netlist by the next full run |
+| `gatesim` | every run failed at 2 ns from a random start. The bench's model of the reset synchronizers started in reset, while the netlist's synchronizers start at any value, so it checked the AXI readies and `ddc_valid` too early. With the bench fixed, all 12 runs pass on the synthesized netlist (`signoff run --only gatesim`); the routed netlist is judged in the next full run |
 | `structure`, `crossings` | AXI response bits that are always 0 and byte-address bits that are ignored were not listed, and a shift-mode crossing entry matched nothing. Both are fixed in the configuration for the next run |
 | `slack` hold | func: 5 to 24 scan endpoints at -13.6 to -21.2 ps, which repair at CTS and global route reported as unable to fix. shift: 119 to 136 synchronizer D pins at up to -153 ps, which shift never captures; `constraints/shift.sdc` now names them as false hold paths with a written reason |
 | `electrical` | 9 pins at SS over the 320 ps slew limit by up to 14 ps; the flow now repairs to 10% under the limit |
@@ -102,4 +102,4 @@ current configuration still fails):
 | `record` | `runs/signoff.csv` is written once a run's figures are stable |
 | ECO stage | `make eco` stopped in its detailed route (checkConnectivity breaks, then a crash) on r05, so no ECO has been applied. It is a listed weakness of the flow, not used for any figure |
 | size | 77,795 placed cells against the estimate of 50,000: the loop units are about twice their planned size |
-| core insertion | the plan's 350 ps insertion limit on `core_clk` was missed on the placed-parasitics report of r04 (372.9 ps at an SRAM clock pin) and is checked again on the routed design by `make physical` |
+| core_clk skew | 80.8 ps at SS on r05 against the plan's 80 ps (`scripts/clock_report.tcl`), by the SRAM-free register spread; listed in `signoff/pending` as `clock_skew` |
