@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/scc.toml
 
 .PHONY: help
 help:
-	@echo "ci bench function xcheck model place signoff handoff picture"
+	@echo "ci bench function xcheck model place final signoff eco handoff picture scan-shift physical"
 
 # function checks, each with its own output folder
 .PHONY: bench function
@@ -50,6 +50,29 @@ picture:
 	openroad -no_init -exit build/picture/def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/scc.def -rd png_file=build/picture/scc.png
 
+# hand-off views of the judged variant: GDS, LEF, Liberty per corner,
+# netlist, SPEF and SDC. Each Liberty view is written in a session with only
+# its own corner loaded, because with several loaded the fast view takes the
+# slow corner's clock-to-output.
+HANDOFF_VARIANT ?= $(FLOW_VARIANT)
+HANDOFF_RESULTS = build/flow/results/asap7/scc/$(HANDOFF_VARIANT)
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(SCC_ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(HANDOFF_RESULTS)/scc_$$corner.lib $(HANDOFF)/scc_$$corner.lib || exit 1; \
+	done
+	cp $(HANDOFF_RESULTS)/scc.lef $(HANDOFF)/scc.lef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/scc.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/scc.v
+	cp build/signoff/full/parasitics/SS.spef $(HANDOFF)/scc_slow.spef
+	cp build/signoff/full/parasitics/FF.spef $(HANDOFF)/scc_fast.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
 # CI: function, flow through placement, early sign-off and the project's checks
 .PHONY: ci
 ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
@@ -59,8 +82,10 @@ ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
 # sign-off, which writes the parasitics that they read, and whatever fails is
 # reported at the end.
 .PHONY: signoff
-signoff: eco
+# The ECO stage (make eco) does not yet complete its detailed route, so the
+# routed variant itself is judged.
+signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/full || status=1; \
-	$(MAKE) -k SCC_RESULTS=$(ECO_RESULTS) xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full || status=1; \
+	$(MAKE) -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
 	exit $$status

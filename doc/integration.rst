@@ -254,3 +254,16 @@ No figure in these notes is signed off. Every target of
 ``signoff/scc.limits.toml`` and of the specification is still open, along
 with the project's own checks: the scan shift simulation, the Gray bus skew per bus, insertion delay and skew per
 domain, and the SLVT share of the final netlist.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of the routed design in
+``build/handoff``: ``scc.gds``, the abstract ``scc.lef``, Liberty models
+``scc_slow.lib`` and ``scc_fast.lib``, the netlist ``scc.v``, the sign-off
+extraction as ``scc_slow.spef`` and ``scc_fast.spef`` (one set of RC rules
+serves both), and the two mode SDCs. Each Liberty model is written in a
+session with only its own corner loaded. The models come from OpenROAD's
+``write_timing_model`` with the block's SDC, which sets a driving cell on
+every input, so their input arcs include that cell's delay. The SRAM views
+behind them are typical only, so every arc through a macro is an estimate.

@@ -73,7 +73,9 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bench` | `signoff run` of lock, design and bench only | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
 | `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | 75 min |
-| `make signoff` | the flow, the ECO stage, then `signoff run` and the project's own scripts | about 2 h |
+| `make signoff` | the whole flow to GDS, then `signoff run` and the project's own scripts | about 2 h |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed design in `build/handoff` | 5 min after `make signoff` |
+| `make eco` | repair on the routed database as a variant of its own; its detailed route does not yet complete | |
 | `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
