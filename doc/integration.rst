@@ -241,6 +241,53 @@ models, derated by 10%, and is an estimate.
 Status
 ======
 
+The block is routed to GDS at ``DIFF_TAPS`` = 7 (run r05,
+``runs/r05_first_signoff.rst``): 77,795 placed cells on a die of 275.67 by
+112.86 um, 8.18% SLVT cells, 32 scan chains of at most 405 flops. Setup is
+met at every corner, the static drop is 2.05%, and the full sign-off gave
+SIGNOFF FAIL on hold (scan inputs in ``func``, synchronizer D pins in
+``shift``), slew on 9 pins, two DRC markers on the clock trunk, and checks
+whose configuration has since been fixed. No figure in these notes is signed
+off, and ``signoff/pending`` lists what is open.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the routed database. The block has not
+been routed yet, so none of them exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - contents
+   * - GDS
+     - the routed layout. The SRAMs are the kit's abstract ``fakeregfile``
+       and ``fakeram`` macros, which have no layout of their own, so they are
+       empty cells in it.
+   * - LEF
+     - the abstract: outline, signal pins on the south and north edges, M9
+       supply pins, and routing obstructions
+   * - Liberty
+     - one per corner, SS and FF, each written in a session of its own, so
+       that the FF view keeps its own clock-to-output, and from constraints
+       without a driving cell, which would otherwise be counted into every
+       arc
+   * - netlist
+     - the final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - the routed block's extracted parasitics
+   * - SDC
+     - the block's constraints, one file for each mode (``func`` and
+       ``shift``)
+
+Every timing figure that involves the SRAMs rests on their typical-only
+models, derated by 10%, and is an estimate.
+
+Status
+======
+
 The block has been synthesized and placed three times at ``DIFF_TAPS`` = 7.
 The latest run (``runs/r03_loop_pipelining.rst``) has 72,764 placed cells,
 a die of 275.67 by 112.86 um, a starting utilization of 53.0% and 8.5% SLVT
