@@ -206,8 +206,8 @@ In functional operation both pins must be 0.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database. The block has not
-been routed yet, so none of them exists.
+``make handoff`` collects these views of the routed design in
+``build/handoff``. They were last built from run r05.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +224,14 @@ been routed yet, so none of them exists.
        supply pins, and routing obstructions
    * - Liberty
      - one per corner, SS and FF, each written in a session of its own, so
-       that the FF view keeps its own clock-to-output, and from constraints
-       without a driving cell, which would otherwise be counted into every
-       arc
+       that the FF view keeps its own clock-to-output. They are written with
+       the block's own SDC, whose driving cell on every input is counted into
+       the input arcs
    * - netlist
      - the final Verilog netlist with the scan chains stitched
    * - SPEF
-     - the routed block's extracted parasitics
+     - the routed block's extracted parasitics, from sign-off's extraction
+       (one set of RC rules serves SS and FF)
    * - SDC
      - the block's constraints, one file for each mode (``func`` and
        ``shift``)
@@ -241,76 +242,12 @@ models, derated by 10%, and is an estimate.
 Status
 ======
 
-The block is routed to GDS at ``DIFF_TAPS`` = 7 (run r05,
-``runs/r05_first_signoff.rst``): 77,795 placed cells on a die of 275.67 by
-112.86 um, 8.18% SLVT cells, 32 scan chains of at most 405 flops. Setup is
-met at every corner, the static drop is 2.05%, and the full sign-off gave
-SIGNOFF FAIL on hold (scan inputs in ``func``, synchronizer D pins in
-``shift``), slew on 9 pins, two DRC markers on the clock trunk, and checks
-whose configuration has since been fixed. No figure in these notes is signed
-off, and ``signoff/pending`` lists what is open.
-
-Hand-off views
-==============
-
-The Makefile builds these views from the routed database. The block has not
-been routed yet, so none of them exists.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - view
-     - contents
-   * - GDS
-     - the routed layout. The SRAMs are the kit's abstract ``fakeregfile``
-       and ``fakeram`` macros, which have no layout of their own, so they are
-       empty cells in it.
-   * - LEF
-     - the abstract: outline, signal pins on the south and north edges, M9
-       supply pins, and routing obstructions
-   * - Liberty
-     - one per corner, SS and FF, each written in a session of its own, so
-       that the FF view keeps its own clock-to-output, and from constraints
-       without a driving cell, which would otherwise be counted into every
-       arc
-   * - netlist
-     - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - the routed block's extracted parasitics
-   * - SDC
-     - the block's constraints, one file for each mode (``func`` and
-       ``shift``)
-
-Every timing figure that involves the SRAMs rests on their typical-only
-models, derated by 10%, and is an estimate.
-
-Status
-======
-
-The block has been synthesized and placed three times at ``DIFF_TAPS`` = 7.
-The latest run (``runs/r03_loop_pipelining.rst``) has 72,764 placed cells,
-a die of 275.67 by 112.86 um, a starting utilization of 53.0% and 8.5% SLVT
-cells, and 32 scan chains of at most 600 flops. It has no clock tree and no
-routing, and the full sign-off has not been run. The early sign-off check on
-the placed database gave SIGNOFF PARTIAL. Timed with the block's own
-constraints after placement, with ideal clocks at SS, ``func`` misses setup
-by up to 24 ps, only on paths from the last flop of a core scan chain to its
-``scan_out`` pin.
-No figure in these notes is signed off. Every target of
-``signoff/scc.limits.toml`` and of the specification is still open, along
-with the project's own checks: the scan shift simulation, the Gray bus skew per bus, insertion delay and skew per
-domain, and the SLVT share of the final netlist.
-
-Hand-off views
-==============
-
-``make handoff`` collects the views of the routed design in
-``build/handoff``: ``scc.gds``, the abstract ``scc.lef``, Liberty models
-``scc_slow.lib`` and ``scc_fast.lib``, the netlist ``scc.v``, the sign-off
-extraction as ``scc_slow.spef`` and ``scc_fast.spef`` (one set of RC rules
-serves both), and the two mode SDCs. Each Liberty model is written in a
-session with only its own corner loaded. The models come from OpenROAD's
-``write_timing_model`` with the block's SDC, which sets a driving cell on
-every input, so their input arcs include that cell's delay. The SRAM views
-behind them are typical only, so every arc through a macro is an estimate.
+The block is routed to GDS at ``DIFF_TAPS`` = 7 (run r06,
+``runs/r06_second_signoff.rst``): 77,826 placed cells on a die of 275.67 by
+112.86 um, 8.17% SLVT cells, 32 scan chains of at most 405 flops. Setup is
+met at every corner, the static drop is 2.05%, DRC and the LVS trace are
+clean, and every gate-level run passes. The full sign-off leaves hold open
+on the paths from the ``scan_in`` pins (up to -24.3 ps in ``func``) and from
+the reset pins in ``shift`` (-96.3 ps), and slew on one net (333 ps against
+320 ps). No figure in these notes is signed off, and ``signoff/pending``
+lists what is open.

@@ -1099,3 +1099,10 @@ open.
   alone.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.
+* The paths from the ``scan_in`` pins to the first flop of each chain miss
+  hold by up to 24 ps in ``func`` and 59 ps in ``shift``, and the reset pins
+  miss it by 96 ps into their synchronizers in ``shift`` (run r06). The
+  flow's repair does not mend them.
+* The ECO stage (``make eco``) repairs timing on the routed database, but its
+  incremental detailed route breaks the connectivity of untouched nets and
+  crashes, so no ECO has been applied.

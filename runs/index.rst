@@ -62,3 +62,12 @@ the run did not reach the stage that gives the figure.
      - 2 (M5.W.3)
      - 11,295 (cells) + 4,682 (macros)
      - ``r05_first_signoff.rst``
+   * - r06
+     - GDS, full sign-off
+     - +4.2
+     - 0
+     - -24.3 (func FF), -96.3 (shift SS)
+     - 0
+     - 0
+     - 11,298 (cells) + 4,682 (macros)
+     - ``r06_second_signoff.rst``

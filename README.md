@@ -12,34 +12,35 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 ![routed layout, M1 and M4](doc/images/scc_routed.png)
 
 **Status: not signed off.** The design is routed to GDS with no router
-violation, and a full `signoff run` of both modes at every corner gave
-SIGNOFF FAIL (run r05): setup is met at every corner, and the misses are
-listed below and in `signoff/pending`. The RTL is frozen at commit 43cf229
+violation and no DRC marker beyond a stock block's. The latest full
+`signoff run` of both modes at SS, TT and FF (run r06) leaves only hold on
+scan input paths and slew on one net open: every other check passes, and
+those two stand in `signoff/pending`. The RTL is frozen at commit 43cf229
 (see `doc/specification.rst`, section RTL freeze).
 
 ## Targets and results
 
-Layout figures come from run r05 (`runs/r05_first_signoff.rst`), built with
-the flow at commit 9bb85a7 from the RTL of 43cf229 and judged by `signoff run`
-(SS, TT and FF, 5% OCV, extracted parasitics). Bench figures are from the same
-sign-off run.
+Layout figures come from run r06 (`runs/r06_second_signoff.rst`), built by
+`make final` at commit f25e5f8 from the RTL of 43cf229 and judged by
+`signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose figures
+are in `runs/signoff.csv`. Bench figures are from the same run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
 | release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release (spread 0), also at 64 ns skew | bench, `scripts/release_latency.tcl` |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.5 ps (func SS), +8.39 ns (shift SS) | r05 sign-off |
-| hold at SS and FF, both modes | no violation | func -21.2 ps (24 scan endpoints at FF); shift -153 ps (119 synchronizer D pins at SS) | r05 sign-off, open |
-| clock skew, every domain | at most 80 ps | core_clk 80.8 ps at SS (45.7 at FF), cfg_clk 7.7, lanes 15 to 38 ps; sign-off `clocks` passes | r05, `scripts/clock_report.tcl`, open |
-| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 333 ps latest, 304 ps mean; lanes 143 to 170 ps latest (SS) | r05, `scripts/clock_report.tcl` |
-| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 100.6 ps, worst delay 162.7 ps (SS) | r05, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um (core 271.35 x 108.54), 53.13% at the floorplan | r05, `scripts/utilization_report.tcl` |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M7 220 um) | r05 sign-off `routing` |
-| static IR drop | within 3% per rail | 2.05% (14.4 mV) | r05 sign-off `ir` |
-| SLVT share | at most 32% of cells | 8.18% of 77,795 cells | r05, `scripts/utilization_report.tcl` |
-| DRC and LVS | no class of error beyond a stock block's | 2 M5.W.3 markers on the clock trunk; LVS trace passes | r05 sign-off, open |
-| size | about 50,000 placed cells | 77,795 placed (76,026 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r05 sign-off |
-| power | (no target) | 106.6 mW in the workload, 59.7 mW of it in the macros | r05 sign-off `power` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.2 ps (func SS), +8.40 ns (shift SS) | r06 sign-off |
+| hold at SS and FF, both modes | no violation | func -24.3 ps at FF on 24 scan input and SI endpoints; shift -96.3 ps at SS on the reset pins and scan inputs | r06 sign-off, open |
+| clock skew, every domain | at most 80 ps | core_clk 80.6 ps at SS (45.2 at FF), cfg_clk 7.3, lanes 15 to 38 ps; sign-off `clocks` passes. Open by 0.6 ps | r06, `scripts/clock_report.tcl` |
+| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 331.3 ps latest, 302.3 ps mean; lanes 143 to 170 ps latest (SS) | r06, `scripts/clock_report.tcl` |
+| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 100.8 ps, worst delay 162.9 ps (SS) | r06, `scripts/gray_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um (core 271.35 x 108.54), 53.13% at the floorplan | r05 and r06, `scripts/utilization_report.tcl` |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M7 220 um) | r06 sign-off `routing` |
+| static IR drop | within 3% per rail | 2.05% (14.4 mV) | r06 sign-off `ir` |
+| SLVT share | at most 32% of cells | 8.17% of 77,826 cells | r06, `scripts/utilization_report.tcl` |
+| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r06 sign-off |
+| size | about 50,000 placed cells | 77,826 placed (76,026 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r06 sign-off |
+| power | (no target) | 106.6 mW in the workload, 59.7 mW of it in the macros | r06 sign-off `power` |
 
 ## Layout of the repository
 
@@ -88,20 +89,15 @@ Closed: the specification, the review table, the reference model, the RTL
 and 99.6% of branches; 26 of 30 mutants and 18 of 20 control mutants caught),
 constraints for `func` and `shift`, the flow to GDS with our clock trunk and
 balance hooks, and the project's own scripts: scan shift simulation through
-all 32 chains (passes on r05), Gray bus, clock tree and utilization reports,
+all 32 chains (passes on r06), Gray bus, clock tree and utilization reports,
 release latency, and the four-state check.
 
-Open, from the r05 sign-off run (`signoff/pending` holds the rows that the
-current configuration still fails):
+Open, from the r06 sign-off run (`signoff/pending` holds each row):
 
 | item | state |
 |---|---|
-| `gatesim` | every run failed at 2 ns from a random start. The bench's model of the reset synchronizers started in reset, while the netlist's synchronizers start at any value, so it checked the AXI readies and `ddc_valid` too early. With the bench fixed, all 12 runs pass on the synthesized netlist (`signoff run --only gatesim`); the routed netlist is judged in the next full run |
-| `structure`, `crossings` | AXI response bits that are always 0 and byte-address bits that are ignored were not listed, and a shift-mode crossing entry matched nothing. Both are fixed in the configuration for the next run |
-| `slack` hold | func: 5 to 24 scan endpoints at -13.6 to -21.2 ps, which repair at CTS and global route reported as unable to fix. shift: 119 to 136 synchronizer D pins at up to -153 ps, which shift never captures; `constraints/shift.sdc` now names them as false hold paths with a written reason |
-| `electrical` | 9 pins at SS over the 320 ps slew limit by up to 14 ps; the flow now repairs to 10% under the limit |
-| `drc` | 2 M5.W.3 markers where the trunk's double-width rule made an even-multiple M5 width; the trunk now has double spacing only |
-| `record` | `runs/signoff.csv` is written once a run's figures are stable |
-| ECO stage | `make eco` stopped in its detailed route (checkConnectivity breaks, then a crash) on r05, so no ECO has been applied. It is a listed weakness of the flow, not used for any figure |
-| size | 77,795 placed cells against the estimate of 50,000: the loop units are about twice their planned size |
-| core_clk skew | 80.8 ps at SS on r05 against the plan's 80 ps (`scripts/clock_report.tcl`), by the SRAM-free register spread; listed in `signoff/pending` as `clock_skew` |
+| `slack` hold | func: -17.8 ps (SS) to -24.3 ps (FF) on 9 to 24 endpoints, from `scan_in` pins to the first SI of their chains and a few SI hops. Shift: -96.3 ps on the reset pins into their synchronizers and -59 ps on the `scan_in` paths. The flow's repair reported them as not repairable; a fixed delay on those input nets is the next step |
+| `electrical` | 2 pins of one pilot estimator net at 333 ps against the 320 ps slew limit at SS |
+| ECO stage | `make eco` stopped in its detailed route (checkConnectivity breaks, then a crash) on r05, so no ECO has been applied and the two items above are not yet mended by one |
+| size | 77,826 placed cells against the estimate of 50,000: the loop units are about twice their planned size |
+| core_clk skew | 80.6 ps at SS on r06 against the plan's 80 ps (`scripts/clock_report.tcl`), listed in `signoff/pending` as `clock_skew` |
