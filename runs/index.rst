@@ -2,7 +2,9 @@
 Runs
 ====
 
-One row for each run of the flow. Figures are at SS with 5% OCV; a dash means
+One row for each run of the flow. ``runs/signoff.csv`` holds the main figures of the
+latest full sign-off run, written by ``signoff run --record`` (r06), and sign-off's
+``record`` check compares later runs with it. Figures are at SS with 5% OCV; a dash means
 the run did not reach the stage that gives the figure.
 
 .. list-table::
