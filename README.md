@@ -14,8 +14,9 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 **Status: not signed off.** The design is routed to GDS with no router
 violation and no DRC marker beyond a stock block's. The latest full
 `signoff run` of both modes at SS, TT and FF (run r06) leaves only hold on
-scan input paths and slew on one net open: every other check passes, and
-those two stand in `signoff/pending`. The RTL is frozen at commit 43cf229
+the scan and reset input paths and slew on one net open: every other check
+passes, and those two stand in `signoff/pending` with the project's own
+clock skew miss. The RTL is frozen at commit 43cf229
 (see `doc/specification.rst`, section RTL freeze).
 
 ## Targets and results
