@@ -51,12 +51,9 @@ export SLEW_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
-# The outline is derived in PRE_FLOORPLAN_TCL from the scan netlist, so none of
-# CORE_UTILIZATION, DIE_AREA and CORE_AREA is set here.
-export SCC_UTILIZATION      = 53
-export SCC_ASPECT_RATIO     = 2.5
+# The outline frozen at RTL freeze is written in PRE_FLOORPLAN_TCL, after scan
+# replacement, so none of CORE_UTILIZATION, DIE_AREA and CORE_AREA is set here.
 export SCC_CORE_MARGIN      = 2.16
-export SCC_MIN_CORE_HEIGHT  = 95
 export SCC_SCAN_CHAIN_LIMIT = 600
 export PRE_FLOORPLAN_TCL    = $(SCC_ROOT)/flow/scripts/floorplan_start.tcl
 export FOOTPRINT_TCL        = $(SCC_ROOT)/flow/scripts/pins.tcl

@@ -58,8 +58,6 @@ foreach name {SCC_FLOORPLAN_ODB SCC_PLACED_ODB} {
 set settings [dict merge [read_settings $makefile_path] [read_settings $config_path]]
 
 # flow settings
-expect {[setting $settings SCC_UTILIZATION] == 53} "starting utilization setting is 53%"
-expect {[setting $settings SCC_ASPECT_RATIO] == 2.5} "aspect ratio setting is 5:2"
 expect {[setting $settings MAX_ROUTING_LAYER] eq "M7"} "signals route up to M7"
 expect {[setting $settings MIN_ROUTING_LAYER] in {M1 M2}} "signals route from M1 or M2"
 expect {[setting $settings SCC_SCAN_CHAIN_LIMIT] <= 600} "scan chain limit is at most 600"
@@ -100,6 +98,7 @@ proc um {value} {
 set ratio [expr {double([$core dx]) / [$core dy]}]
 expect {abs($ratio - 2.5) <= 0.025} [format "core is %.2f x %.2f um, ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
 expect {[$die dx] > [$die dy]} "long side of the die lies south"
+expect {abs([um [$die dx]] - 275.67) < 0.001 && abs([um [$die dy]] - 112.86) < 0.001} [format "die is %.2f x %.2f um, the outline of the RTL freeze" [um [$die dx]] [um [$die dy]]]
 
 # macros: count, orientation with pins facing west, keep-outs
 set core_left [$core xMin]

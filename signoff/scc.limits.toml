@@ -104,3 +104,9 @@ max = 12
 figure = "release_latency_spread_cycles"
 value = "bench_max_release_latency_cycles - bench_min_release_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 53% starting utilization on a 5:2 core, long side south
+# (die 275.67 um x 112.86 um)
+[[goal]]
+figure = "die_area_um2"
+max = 31113

@@ -1,38 +1,24 @@
-# Floorplan start: scan netlist first, then the outline sized from it
+# Floorplan start: scan netlist first, then the outline frozen at RTL freeze
 
 source $::env(SCC_ROOT)/flow/scripts/scan_replace.tcl
 
-# The core holds the scan netlist's cells and the macros at the starting
-# utilization, as a 5:2 rectangle with its long side south.
-set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / ($::env(SCC_UTILIZATION) / 100.0)}]
-
-# rows of 0.27 um and sites of 0.054 um
-set row_height 0.270
-set site_width 0.054
-set height [expr {round(sqrt($core_area / $::env(SCC_ASPECT_RATIO)) / $row_height) * $row_height}]
-set width [expr {round($height * $::env(SCC_ASPECT_RATIO) / $site_width) * $site_width}]
-utl::info FLW 904 [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $width $height]
-
-# The waveform banks are 84 um tall and leave the channel below them for the
-# corrector's output rows, so a flatter core needs a new floorplan.
-if {$height < $::env(SCC_MIN_CORE_HEIGHT)} {
-  utl::error FLW 905 [format "core height %.2f um is below %s um: recheck the floorplan" \
-    $height $::env(SCC_MIN_CORE_HEIGHT)]
-}
-
+# Outline
+# The die was sized at RTL freeze for 53% starting utilization of the scan
+# netlist and the macros, as a 5:2 core with its long side south. It is now a
+# limit, so it is written here as fixed figures. The utilization report
+# (scripts/utilization_report.tcl) derives the utilization again from the
+# floorplan database and fails if the netlist no longer fits 53%.
 set margin $::env(SCC_CORE_MARGIN)
+set width 271.350
+set height 108.540
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
+}
+utl::info FLW 904 [format "outline: core %.2f x %.2f um, starting utilization %.2f%%" \
+  $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
