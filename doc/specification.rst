@@ -524,6 +524,12 @@ removes.
 about 1.63 times the pilot's amplitude in 16-bit sample units, so a pilot at
 -20 dBFS (amplitude 3,277) reads about 5,340.
 
+The reference model carries this arithmetic bit for bit
+(``ExactPilotEstimator``), and the testbench has a port of it. After a core
+reset at an odd pilot, the ``core_reset`` run compares the harmonics and
+``PILOT_LEVEL`` with it exactly. The model's ``exact`` case checks that the
+bit-true path stays within 2% of the algorithm at every spur harmonic.
+
 Input signal
 ------------
 

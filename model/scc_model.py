@@ -399,6 +399,177 @@ class PilotEstimator:
         return r, window, used
 
 
+# bit-true pilot estimator
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def round_half_up(value):
+    return int(np.floor(value + 0.5))
+
+
+TWIDDLE_COS = [round_half_up(127.0 * int(COS64[q]) / 32767.0) for q in range(WINDOWS)]
+TWIDDLE_SIN = [round_half_up(127.0 * int(SIN64[q]) / 32767.0) for q in range(WINDOWS)]
+CORDIC_ARCTANGENT = (32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5)
+
+# signs of the real and imaginary parts of exp(-j pi e / 4), e = 0 to 7; odd e carry 1/sqrt(2)
+ROTATION_REAL = (1, 1, 0, -1, -1, -1, 0, 1)
+ROTATION_IMAGINARY = (0, -1, -1, -1, 0, 1, 1, 1)
+
+
+def rotation_part(first, second, first_sign, second_sign):
+    """One part of a word pair, as the RTL stores it: inverted when negated, with its +1 apart."""
+    if first_sign and second_sign:
+        negate = first_sign < 0
+        chosen = first + second if first_sign == second_sign else first - second
+    elif first_sign:
+        negate, chosen = first_sign < 0, first
+    elif second_sign:
+        negate, chosen = second_sign < 0, second
+    else:
+        return 0, 0
+    chosen = wrap(chosen, 17)
+    return (~chosen if negate else chosen), int(negate)
+
+
+def rotation_sum(even, even_negate, odd, odd_negate, diagonal):
+    # 181/256 as five truncated shifts of the stored (possibly inverted) part
+    if diagonal:
+        odd = (odd >> 1) + (odd >> 3) + (odd >> 4) + (odd >> 6) + (odd >> 8)
+    return wrap(even + even_negate + odd + odd_negate, 19)
+
+
+def phase_phasor(words, pilot, shifted):
+    """Four words of one phase rotated by exp(-j pi m (t + shifted) / 4) and summed."""
+    e = [(pilot % 8) * ((t + shifted) % 8) % 8 for t in range(4)]
+    even, odd = ((1, 3), (0, 2)) if shifted else ((0, 2), (1, 3))
+    parts = []
+    for signs in (ROTATION_REAL, ROTATION_IMAGINARY):
+        pair_even = rotation_part(words[even[0]], words[even[1]], signs[e[even[0]]], signs[e[even[1]]])
+        pair_odd = rotation_part(words[odd[0]], words[odd[1]], signs[e[odd[0]]], signs[e[odd[1]]])
+        parts.append(rotation_sum(*pair_even, *pair_odd, pilot & 1))
+    return parts
+
+
+def window_phasor(window, pilot, j):
+    """Z of one window, window[t][p] being sample p of word t; 30-bit parts."""
+    sign = -1 if pilot & 1 and j & 1 else 1
+    column = [[window[t][p] for t in range(4)] for p in range(LANES)]
+    z_re = 0
+    z_im = 0
+    for slot in range(4):
+        first = phase_phasor(column[slot + 1], pilot, 0)
+        second = phase_phasor(column[7 - slot], pilot, 1) if slot < 3 else (0, 0)
+        q = (pilot * (slot + 1)) % WINDOWS
+        cosine = TWIDDLE_COS[q]
+        sine = TWIDDLE_SIN[q]
+        z_re += sign * (cosine * (first[0] + second[0]) + sine * (first[1] - second[1]))
+        z_im += sign * (cosine * (first[1] + second[1]) - sine * (first[0] - second[0]))
+    zero = phase_phasor(column[0], pilot, 0)
+    z_re += 127 * wrap(sign * zero[0], 19)
+    z_im += 127 * wrap(sign * zero[1], 19)
+    return wrap(z_re, 30), wrap(z_im, 30)
+
+
+def cordic(x, y):
+    """Angle (16 bits per turn) and magnitude (17 bits) of the folded vectoring CORDIC."""
+    inner = (1 << 19) - 1
+    narrow = (1 << 14) - 1
+    angle_mask = (1 << 18) - 1
+    wide_x = (x << 1) & inner
+    wide_y = (y << 1) & inner
+    if x >= 0:
+        vx, vy, z = wide_x, wide_y, 0
+    elif y >= 0:
+        vx, vy, z = wide_y, -wide_x & inner, 1 << 16
+    else:
+        vx, vy, z = -wide_y & inner, wide_x, -(1 << 16) & angle_mask
+
+    # y is kept as a sign and a ones' complement magnitude
+    down = vy >> 18
+    size = vy ^ (inner if down else 0)
+    for s in range(7):
+        z = (z + (-CORDIC_ARCTANGENT[s] if down else CORDIC_ARCTANGENT[s])) & angle_mask
+        difference = (size + (~(vx >> s) & inner) + 1) & inner
+        flip = difference >> 18
+        vx = (vx + (size >> s)) & inner
+        size = difference ^ (inner if flip else 0)
+        down ^= flip
+
+    # second pass on 14 bits, x held; the last step adds half an output step
+    for s in range(7):
+        step = -CORDIC_ARCTANGENT[s + 7] if down else CORDIC_ARCTANGENT[s + 7]
+        z = (z + step + (2 if s == 6 else 0)) & angle_mask
+        difference = ((size & narrow) + (~(vx >> (s + 7)) & narrow) + 1) & narrow
+        flip = difference >> 13
+        size = difference ^ (narrow if flip else 0)
+        down ^= flip
+    return z >> 2, (vx >> 1) & 0x1FFFF
+
+
+def spare_signs(a, b):
+    """Sign bits that two 32-bit values share below their sign bit."""
+    spread = (a ^ (a >> 31)) | (b ^ (b >> 31))
+    spread &= (1 << 31) - 1
+    return 0 if spread == 0 else 31 - spread.bit_length()
+
+
+def normalized(value, shift):
+    return wrap(((value << shift) & 0xFFFFFFFF) >> 16, 16)
+
+
+class ExactPilotEstimator:
+    """The estimator's arithmetic bit for bit, one window at a time.
+
+    A restarts on the first window and after restart(). The restart window and the 64 after it
+    are held. level is PILOT_LEVEL after the window's average has passed the CORDIC.
+    """
+
+    def __init__(self, pilot):
+        self.pilot = pilot
+        self.average = [0, 0]
+        self.level = 0
+        self.restart()
+
+    def restart(self):
+        self.restarting = True
+        self.held = 0
+
+    def window(self, window, j):
+        """Returns (r, held) for window number j (0 to 63)."""
+        z = window_phasor(window, self.pilot, j)
+
+        # the average enters the CORDIC before this window's update
+        shift = spare_signs(*self.average)
+        angle_average, magnitude = cordic(normalized(self.average[0], shift),
+                                          normalized(self.average[1], shift))
+        level = (magnitude << 3) >> shift
+        self.level = 0xFFFF if level >> 16 else level
+
+        # A += (Z 2^10 - A) >>> 10 on Z's upper 22 bits, or A = Z 2^10 on a restart
+        restart = self.restarting
+        z_upper = [v >> 8 for v in z]
+        if restart:
+            self.average = [wrap(v << 10, 32) for v in z_upper]
+            self.restarting = False
+            self.held = 0
+        else:
+            for part in range(2):
+                step = wrap(z_upper[part] - (self.average[part] >> 10)
+                            - (1 if self.average[part] & 1023 else 0), 23)
+                self.average[part] = wrap(self.average[part] + step, 32)
+
+        shift = spare_signs(*z)
+        angle_window, _ = cordic(normalized(z[0], shift), normalized(z[1], shift))
+        theta = 0 if restart else min(max(wrap(angle_window - angle_average, 16), -4096), 4095)
+        r = saturate_int((theta * pilot_scale(self.pilot)) >> 8, 16)
+        held = self.held <= WINDOWS
+        self.held += 1
+        return r, held
+
+
 # synthetic ADC data
 
 class Scenario:
@@ -698,6 +869,30 @@ def case_gain(args):
         print(f"  LOOP_SHIFT {shift}: rms harmonic error every second fill: {trace}")
 
 
+def case_exact(args):
+    """Bit-true estimator against the algorithm, on what the loop integrates of each spur harmonic."""
+    worst = 0.0
+    for pilot in (4, 5, HIGHEST_PILOT[args.taps]):
+        scenario = Scenario(pilot=pilot, taps=args.taps, seed=args.seed)
+        y = scenario.adc(16 * PERIOD)
+        r_float, _, _ = PilotEstimator(pilot).errors(y, 0)
+        exact = ExactPilotEstimator(pilot)
+        r_exact = np.array([exact.window([[int(y[WINDOW * j + LANES * t + p]) for p in range(LANES)]
+                                          for t in range(4)], j % WINDOWS)[0]
+                            for j in range(len(y) // WINDOW)])
+        j = np.arange(1, len(r_exact))
+        ratios = []
+        for h, _, _ in scenario.spur_ps:
+            bin_phasor = np.exp(-2j * np.pi * h * j / WINDOWS)
+            ratios.append(abs(np.sum(r_exact[1:] * bin_phasor)) / abs(np.sum(r_float[1:] * bin_phasor)))
+        worst = max([worst] + [abs(v - 1.0) for v in ratios])
+        difference = r_exact[1:] - r_float[1:]
+        print(f"  PILOT {pilot:2d}: bit-true over algorithm at the spur harmonics "
+              + " ".join(f"{v:.4f}" for v in ratios)
+              + f"; error samples differ by {np.sqrt(np.mean(difference ** 2)):.0f} rms")
+    return worst
+
+
 def case_framing(args):
     rng = np.random.default_rng(args.seed)
     periods = 12
@@ -793,7 +988,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", nargs="?", default="all",
                         choices=["all", "loop", "image", "phase", "pilot-change", "high-pilot",
-                                 "gain", "framing", "vectors"])
+                                 "gain", "framing", "exact", "vectors"])
     parser.add_argument("--taps", type=int, default=7, choices=sorted(COEFFICIENTS))
     parser.add_argument("--pilot", type=int, default=4)
     parser.add_argument("--loop-shift", type=int, default=12)
@@ -839,6 +1034,10 @@ def main(argv=None):
         limit = HIGHEST_PILOT[args.taps]
         if abs(results[limit] - 1) > 0.01 or results[limit + 3] < 1.02:
             failed.append("high-pilot")
+    if args.case in ("all", "exact"):
+        print("bit-true estimator")
+        if case_exact(args) > 0.02:
+            failed.append("exact")
     if args.case in ("all", "gain"):
         print("loop gain")
         case_gain(args)

@@ -1317,6 +1317,270 @@ module scc_tb;
     return wave_queue.size() > 0 && data == expected_word(start_n, release_n, wave_queue[0]);
   endfunction
 
+  // Bit-true pilot estimator and sideband accumulator, ported from the reference model's bit-true path. The
+  // model is armed before a core reset and takes the output words of the next release, which the estimator
+  // also sees. The first window restarts the average, the 65 windows from it are held, and the accumulator
+  // takes every later one while LOOP_EN is 1. harmonic_history[k] holds the harmonics after k windows.
+  localparam int EXACT_WINDOWS = 1024;
+  localparam int EXACT_SEARCH = 20;
+  localparam int ROTATION_REAL [8] = '{1, 1, 0, -1, -1, -1, 0, 1};
+  localparam int ROTATION_IMAGINARY [8] = '{0, -1, -1, -1, 0, 1, 1, 1};
+  localparam int ARCTANGENT [14] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5};
+
+  bit exact_armed = 1'b0;
+  bit exact_active = 1'b0;
+  int exact_pilot = 4;
+  int exact_shift = 12;
+  int exact_words = 0;
+  int exact_windows = 0;
+  int exact_accepted = 0;
+  longint exact_sample [4][8];
+  longint exact_average [2];
+  longint exact_i [8];
+  longint exact_q [8];
+  int level_history [EXACT_WINDOWS];
+  int harmonic_history [EXACT_WINDOWS][16];
+
+  function automatic longint wrap_bits(longint value, int bits);
+    value = value & ((longint'(1) <<< bits) - 1);
+    return (value >= (longint'(1) <<< (bits - 1))) ? value - (longint'(1) <<< bits) : value;
+  endfunction
+
+  function automatic int twiddle(int q, bit sine);
+    int value;
+    value = sine ? sine_table[32 * q] : sine_table[(32 * q + 512) % PAIR_SAMPLES];
+    return int'(floor_div(254 * longint'(value) + 32767, 65534));
+  endfunction
+
+  // a part of a word pair is stored inverted when negated, with its +1 apart
+  function automatic longint rotation_part(longint first, longint second, int first_sign, int second_sign,
+                                           output int negate);
+    longint chosen;
+    negate = 0;
+    if (first_sign != 0 && second_sign != 0) begin
+      negate = int'(first_sign < 0);
+      chosen = (first_sign == second_sign) ? first + second : first - second;
+    end else if (first_sign != 0) begin
+      negate = int'(first_sign < 0);
+      chosen = first;
+    end else if (second_sign != 0) begin
+      negate = int'(second_sign < 0);
+      chosen = second;
+    end else begin
+      return 0;
+    end
+    chosen = wrap_bits(chosen, 17);
+    return (negate != 0) ? ~chosen : chosen;
+  endfunction
+
+  // four words of one phase rotated by exp(-j pi m (t + shifted) / 4), 181/256 on the diagonal
+  function automatic void phase_phasor(int phase, int pilot, int shifted, output longint re, output longint im);
+    int e [4];
+    int even [2];
+    int odd [2];
+    longint parts [2];
+    for (int t = 0; t < 4; t++)
+      e[t] = ((pilot % 8) * ((t + shifted) % 8)) % 8;
+    even[0] = shifted;
+    even[1] = shifted + 2;
+    odd[0] = 1 - shifted;
+    odd[1] = 3 - shifted;
+    for (int part = 0; part < 2; part++) begin
+      int negate_even;
+      int negate_odd;
+      longint value_even;
+      longint value_odd;
+      int sign [4];
+      for (int t = 0; t < 4; t++)
+        sign[t] = (part == 0) ? ROTATION_REAL[e[t]] : ROTATION_IMAGINARY[e[t]];
+      value_even = rotation_part(exact_sample[even[0]][phase], exact_sample[even[1]][phase], sign[even[0]],
+                                 sign[even[1]], negate_even);
+      value_odd = rotation_part(exact_sample[odd[0]][phase], exact_sample[odd[1]][phase], sign[odd[0]],
+                                sign[odd[1]], negate_odd);
+      if (pilot % 2 == 1)
+        value_odd = (value_odd >>> 1) + (value_odd >>> 3) + (value_odd >>> 4) + (value_odd >>> 6) + (value_odd >>> 8);
+      parts[part] = wrap_bits(value_even + negate_even + value_odd + negate_odd, 19);
+    end
+    re = parts[0];
+    im = parts[1];
+  endfunction
+
+  function automatic void window_phasor(int pilot, int j, output longint z_re, output longint z_im);
+    longint sign;
+    longint zero_re;
+    longint zero_im;
+    sign = (pilot % 2 == 1 && j % 2 == 1) ? -1 : 1;
+    z_re = 0;
+    z_im = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      longint first_re;
+      longint first_im;
+      longint second_re;
+      longint second_im;
+      int q;
+      phase_phasor(slot + 1, pilot, 0, first_re, first_im);
+      second_re = 0;
+      second_im = 0;
+      if (slot < 3)
+        phase_phasor(7 - slot, pilot, 1, second_re, second_im);
+      q = (pilot * (slot + 1)) % 64;
+      z_re += sign * (twiddle(q, 1'b0) * (first_re + second_re) + twiddle(q, 1'b1) * (first_im - second_im));
+      z_im += sign * (twiddle(q, 1'b0) * (first_im + second_im) - twiddle(q, 1'b1) * (first_re - second_re));
+    end
+    phase_phasor(0, pilot, 0, zero_re, zero_im);
+    z_re = wrap_bits(z_re + 127 * wrap_bits(sign * zero_re, 19), 30);
+    z_im = wrap_bits(z_im + 127 * wrap_bits(sign * zero_im, 19), 30);
+  endfunction
+
+  // folded vectoring CORDIC: y as a sign and a ones' complement magnitude, a second pass on 14 bits
+  function automatic void cordic(longint x, longint y, output longint angle, output longint size_out);
+    longint inner;
+    longint narrow;
+    longint angle_mask;
+    longint vx;
+    longint vy;
+    longint z;
+    longint size;
+    longint difference;
+    longint down;
+    longint flip;
+    inner = (longint'(1) <<< 19) - 1;
+    narrow = (longint'(1) <<< 14) - 1;
+    angle_mask = (longint'(1) <<< 18) - 1;
+    if (x >= 0) begin
+      vx = (x <<< 1) & inner;
+      vy = (y <<< 1) & inner;
+      z = 0;
+    end else if (y >= 0) begin
+      vx = (y <<< 1) & inner;
+      vy = -(x <<< 1) & inner;
+      z = longint'(1) <<< 16;
+    end else begin
+      vx = -(y <<< 1) & inner;
+      vy = (x <<< 1) & inner;
+      z = -(longint'(1) <<< 16) & angle_mask;
+    end
+    down = vy >>> 18;
+    size = (down != 0) ? vy ^ inner : vy;
+    for (int s = 0; s < 7; s++) begin
+      z = (z + ((down != 0) ? -ARCTANGENT[s] : ARCTANGENT[s])) & angle_mask;
+      difference = (size + (~(vx >>> s) & inner) + 1) & inner;
+      flip = difference >>> 18;
+      vx = (vx + (size >>> s)) & inner;
+      size = (flip != 0) ? difference ^ inner : difference;
+      down = down ^ flip;
+    end
+    for (int s = 0; s < 7; s++) begin
+      z = (z + ((down != 0) ? -ARCTANGENT[s + 7] : ARCTANGENT[s + 7]) + ((s == 6) ? 2 : 0)) & angle_mask;
+      difference = ((size & narrow) + (~(vx >>> (s + 7)) & narrow) + 1) & narrow;
+      flip = difference >>> 13;
+      size = (flip != 0) ? difference ^ narrow : difference;
+      down = down ^ flip;
+    end
+    angle = z >>> 2;
+    size_out = (vx >>> 1) & 64'h1_FFFF;
+  endfunction
+
+  // sign bits that two 32-bit values share below their sign bit
+  function automatic int spare_signs(longint a, longint b);
+    longint spread;
+    spread = ((a ^ (a >>> 31)) | (b ^ (b >>> 31))) & 64'h7FFF_FFFF;
+    for (int position = 30; position >= 0; position--)
+      if (((spread >>> position) & 1) != 0)
+        return 30 - position;
+    return 0;
+  endfunction
+
+  function automatic longint normalized(longint value, int shift);
+    return wrap_bits(((value <<< shift) & 64'hFFFF_FFFF) >>> 16, 16);
+  endfunction
+
+  function automatic void exact_start(int pilot, int shift);
+    exact_armed = 1'b1;
+    exact_active = 1'b0;
+    exact_pilot = pilot;
+    exact_shift = shift;
+  endfunction
+
+  function automatic void exact_begin();
+    exact_armed = 1'b0;
+    exact_active = 1'b1;
+    exact_words = 0;
+    exact_windows = 0;
+    exact_accepted = 0;
+    for (int h = 0; h < 8; h++) begin
+      exact_i[h] = 0;
+      exact_q[h] = 0;
+    end
+    for (int k = 0; k < 16; k++)
+      harmonic_history[0][k] = 0;
+  endfunction
+
+  function automatic void exact_window(int j);
+    longint z [2];
+    longint angle_average;
+    longint angle_window;
+    longint magnitude;
+    longint level;
+    longint theta;
+    longint r;
+    int shift;
+    window_phasor(exact_pilot, j, z[0], z[1]);
+
+    // the average enters the CORDIC before this window's update
+    shift = spare_signs(exact_average[0], exact_average[1]);
+    cordic(normalized(exact_average[0], shift), normalized(exact_average[1], shift), angle_average, magnitude);
+    level = (magnitude <<< 3) >>> shift;
+    level_history[exact_windows] = (level > 65535) ? 65535 : int'(level);
+    if (exact_windows == 0) begin
+      exact_average[0] = wrap_bits((z[0] >>> 8) <<< 10, 32);
+      exact_average[1] = wrap_bits((z[1] >>> 8) <<< 10, 32);
+    end else begin
+      for (int part = 0; part < 2; part++)
+        exact_average[part] = wrap_bits(exact_average[part] + wrap_bits((z[part] >>> 8) - (exact_average[part] >>> 10)
+                                        - (((exact_average[part] & 1023) != 0) ? 1 : 0), 23), 32);
+    end
+
+    // phase about the average, clamped, times round(65536 / m) over 256
+    shift = spare_signs(z[0], z[1]);
+    cordic(normalized(z[0], shift), normalized(z[1], shift), angle_window, magnitude);
+    theta = (exact_windows == 0) ? 0 : wrap_bits(angle_window - angle_average, 16);
+    theta = (theta > 4095) ? 4095 : (theta < -4096) ? -4096 : theta;
+    r = saturate((theta * floor_div(131072 + exact_pilot, 2 * exact_pilot)) >>> 8, 16);
+    exact_windows++;
+    if (exact_windows <= 65 || exact_accepted + 1 >= EXACT_WINDOWS)
+      return;
+
+    // accumulator
+    for (int h = 1; h <= 8; h++) begin
+      int q;
+      q = (h * j) % 64;
+      exact_i[h - 1] = saturate(exact_i[h - 1] + ((r * sine_table[(32 * q + 512) % PAIR_SAMPLES]) >>> (exact_shift - 1)),
+                                32);
+      exact_q[h - 1] = saturate(exact_q[h - 1] - ((r * sine_table[32 * q]) >>> (exact_shift - 1)), 32);
+    end
+    exact_accepted++;
+    for (int h = 0; h < 8; h++) begin
+      harmonic_history[exact_accepted][h] = int'(exact_i[h] >>> 16);
+      harmonic_history[exact_accepted][8 + h] = int'(exact_q[h] >>> 16);
+    end
+  endfunction
+
+  function automatic void exact_word(longint start_n, logic [127:0] data);
+    longint index;
+    index = (start_n - out_release_n) / 8;
+    if (index != exact_words) begin
+      fail($sformatf("bit-true estimator: output word %0d after the release arrived as word %0d", index, exact_words));
+      exact_active = 1'b0;
+      return;
+    end
+    for (int phase = 0; phase < 8; phase++)
+      exact_sample[index % 4][phase] = longint'(signed'(data[16 * phase +: 16]));
+    exact_words++;
+    if (index % 4 == 3 && exact_windows < EXACT_WINDOWS)
+      exact_window(int'((index / 4) % 64));
+  endfunction
+
   // output checker, alignment at every release and then every word in order
 
   int check_mode = MODE_EXACT;
@@ -1467,6 +1731,8 @@ module scc_tb;
     end
     if (throughput_epoch == core_reset_epoch)
       throughput_words++;
+    if (exact_active)
+      exact_word(start_n, data);
     if (check_mode == MODE_EXACT) begin
       start_period(start_n);
       current_ok = (data == expected_word(start_n, out_release_n, wave_current));
@@ -1511,6 +1777,8 @@ module scc_tb;
     end
     out_aligned = 1'b0;
     out_align_failed = 1'b0;
+    if (exact_armed)
+      exact_begin();
     align_words.delete();
     align_candidates.delete();
     latest = floor_div(32 * generated_blocks - 1, PAIR_SAMPLES);
@@ -1521,6 +1789,10 @@ module scc_tb;
 
   function automatic void handle_fall();
     drop_count++;
+    if (exact_active) begin
+      fail("bit-true estimator: the release dropped while its words were followed");
+      exact_active = 1'b0;
+    end
     last_fall_ps = $time;
     last_fall_count = core_count;
     last_fall_epoch = core_reset_epoch;
@@ -2363,6 +2635,62 @@ module scc_tb;
     lane_poll_enable = 1'b0;
   endtask
 
+  // Harmonics and PILOT_LEVEL against the bit-true model. LOOP_EN fell when the model had taken stop_windows
+  // windows, so the harmonics hold those of some window k shortly before. The accumulator updates the pairs of
+  // harmonics in four consecutive slots, so the pairs after the fall may still hold window k - 1.
+  task automatic check_exact_loop(int stop_windows);
+    int values_i [8];
+    int values_q [8];
+    logic [31:0] level;
+    int read_windows;
+    int found;
+    int split_found;
+    int latest;
+    int shown;
+    read_harmonics(values_i, values_q);
+    read_register(ADDR_PILOT_LEVEL, level);
+    read_windows = exact_windows;
+    exact_active = 1'b0;
+    latest = (stop_windows - 65 < exact_accepted) ? stop_windows - 65 : exact_accepted;
+    found = -1;
+    split_found = 0;
+    for (int k = latest; k > latest - EXACT_SEARCH && k > 0 && found < 0; k--)
+      for (int split = 4; split > 0 && found < 0; split--) begin
+        bit same;
+        same = 1'b1;
+        for (int h = 0; h < 8; h++) begin
+          int row;
+          row = (h / 2 < split) ? k : k - 1;
+          if (values_i[h] != harmonic_history[row][h] || values_q[h] != harmonic_history[row][8 + h])
+            same = 1'b0;
+        end
+        if (same) begin
+          found = k;
+          split_found = split;
+        end
+      end
+    shown = (found >= 0) ? found : (latest > 0 ? latest : 0);
+    for (int h = 0; h < 8; h++)
+      $display("bit-true loop: harmonic %0d reads I %6d Q %6d, the model gives I %6d Q %6d after window %0d", h + 1,
+               values_i[h], values_q[h], harmonic_history[shown][h], harmonic_history[shown][8 + h], shown);
+    if (found < 0)
+      fail($sformatf("bit-true loop: the harmonics equal the model after none of the %0d windows before LOOP_EN fell",
+                     EXACT_SEARCH));
+    else
+      $display("bit-true loop: harmonics equal the model after %0d accepted windows (%0d of 4 slots of the last)",
+               found, split_found);
+    found = -1;
+    for (int window = read_windows - 1; window >= read_windows - 24 && window > 65 && found < 0; window--)
+      if (level[15:0] == 16'(level_history[window]))
+        found = window;
+    if (found < 0)
+      fail($sformatf("bit-true loop: PILOT_LEVEL reads %0d, the model gives %0d to %0d in the last 24 windows",
+                     level[15:0], level_history[read_windows - 24], level_history[read_windows - 1]));
+    else
+      $display("bit-true loop: PILOT_LEVEL %0d equals the model's after window %0d of %0d", level[15:0], found,
+               read_windows);
+  endtask
+
   // core reset alone in traffic, with SLVERR inside it and a HARMONIC write in its first cycle after
 
   task automatic test_core_reset();
@@ -2423,6 +2751,32 @@ module scc_tb;
       fill_and_wait(busy_ps);
       wait_core_cycles(300);
     end
+
+    // The loop from zero after a core reset, at an odd pilot with a spur, compared bit for bit. The waveform
+    // stays invalid for the whole check, so the estimator sees the input samples.
+    tones(5, 1000.0, 0.4, 9, 500.0, 1.1);
+    spur_default();
+    write_register(ADDR_PILOT, 32'd5);
+    write_register(ADDR_LOOP_SHIFT, 32'd12);
+    set_loop(1'b1);
+    wait_ns(200.0);
+    @(posedge core_clk);
+    #(core_period_ps * 3 / 10);
+    core_rst_n = 1'b0;
+    releases = release_count;
+    shadow_clear();
+    core_reset_expected();
+    exact_start(5, 12);
+    repeat (16) @(posedge core_clk);
+    #(core_period_ps * 3 / 10);
+    core_rst_n = 1'b1;
+    wait_release_since(releases, 2000.0, released);
+    if (!released)
+      return;
+    while (exact_windows < 65 + 160 && exact_active)
+      @(posedge core_clk);
+    set_loop(1'b0);
+    check_exact_loop(exact_windows);
   endtask
 
   // register reset alone in traffic, with transfers in progress and an access in its first cycle after
