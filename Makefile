@@ -78,13 +78,14 @@ handoff:
 ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
 	@echo "ci: every step passed"
 
-# whole flow and sign-off, outside CI. The project's own reports run after
-# sign-off, which writes the parasitics that they read, and whatever fails is
-# reported at the end.
-.PHONY: signoff
-# The ECO stage (make eco) does not yet complete its detailed route, so the
-# routed variant itself is judged.
-signoff: final
+# whole flow, ECO and sign-off, outside CI. The ECO variant is what is judged.
+# The project's own reports run after sign-off, which writes the parasitics
+# that they read, and whatever fails is reported at the end.
+.PHONY: signoff judge
+signoff: eco
+	$(MAKE) judge FLOW_VARIANT=$(ECO_VARIANT)
+
+judge:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \

@@ -344,7 +344,8 @@ proc reach {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+                || ([string match scan_in_gate* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -418,6 +419,8 @@ for {set chain 0} {$chain < 32} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
   expect {$broken eq "" && $reaches_out} "chain $chain runs from scan_in to scan_out $broken"
+  set gate [$block findInst scan_in_gate$chain]
+  expect {$gate ne "NULL" && [[$gate findITerm B] getNet] ne "NULL"} "chain $chain enters through its scan_en gate"
   expect {[llength $order] > 0 && [llength $order] <= $limit} "chain $chain holds [llength $order] flops, at most $limit"
   incr on_chain [llength $order]
   set chain_roots [lsort -unique [lmap flop $order {clock_root $flop}]]

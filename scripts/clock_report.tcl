@@ -58,8 +58,63 @@ proc tree_root {pin clock} {
   return $root
 }
 
+# Parasitics on every tree
+# Each net from a sink back through repeaters, clock gates and clock muxes to
+# the clock pins must have its parasitics in the SPEF, or its arrivals mean nothing.
+proc clock_network_nets {sinks} {
+  set found {}
+  set queue {}
+  foreach pin $sinks {
+    lappend queue [sta::sta_to_db_pin $pin]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set inst [$other getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend queue [$inst findITerm A]
+      } elseif {[string match ICG* $master]} {
+        lappend queue [$inst findITerm CLK]
+      } elseif {[string match *clock_mux* [$inst getName]]} {
+        lappend queue [$inst findITerm A1] [$inst findITerm B1]
+      }
+    }
+  }
+  return $found
+}
+
 # arrival of each sink, midway between early and late
 set sinks [clock_sinks]
+if {[info exists ::unannotated_drivers]} {
+  set tree_nets [clock_network_nets $sinks]
+  set bare {}
+  foreach name $::unannotated_drivers {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      stop "unannotated driver $name is not in the database"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [dict exists $tree_nets [[sta::sta_to_db_net $net] getName]]} {
+      lappend bare $name
+    }
+  }
+  line "[dict size $tree_nets] clock tree nets, [llength $bare] of them driven without parasitics"
+  if {[llength $bare]} {
+    miss "[llength $bare] clock tree drivers have no parasitics in the SPEF, first [lindex $bare 0]"
+  }
+}
 set macro_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -150,13 +205,15 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
   if {[string match rx_clk_* $clock] && $corner eq "slow"} {
     set insertion_limit [expr {min($insertion_limit, $limit(lane_insertion_slow_ps))}]
   }
-  set skew_limit [expr {$shift ? "per tree" : $limit(skew_ps)}]
   line [format "%-32s %6d %7.1f %7.1f %7.1f %7.1f %9.1f %10s %6s" $clock $count $low $average $high $skew \
-    $register_skew $insertion_limit $skew_limit]
+    $register_skew $insertion_limit $limit(skew_ps)]
   if {$insertion_limit ne "" && $high > $insertion_limit} {
     miss [format "%s insertion %.1f ps over %s ps" $clock $high $insertion_limit]
   }
-  if {!$shift && $skew > $limit(skew_ps)} {
+
+  # In shift scan_clk is one domain over all eleven trees, so its skew is
+  # taken over every sink as well as under each mux.
+  if {$skew > $limit(skew_ps)} {
     miss [format "%s skew %.1f ps over %s ps" $clock $skew $limit(skew_ps)]
   }
 }

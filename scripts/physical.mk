@@ -54,6 +54,9 @@ physical-bad:
 	grep -q "^FAIL: lane 0 write pointer: spread" $(PHYSICAL)/bad/gray.rpt
 	! SCC_ODB=$(PLACED_ODB) SCC_CORNER=slow SCC_SDC=$(SDC) SCC_REPORT=$(PHYSICAL)/bad/clock.rpt $(OPENROAD) scripts/clock_report.tcl
 	grep -q "^FAIL: no clock tree" $(PHYSICAL)/bad/clock.rpt
+	python3 scripts/spef_drop_net.py clock_trunk_tap0_net $(SPEF_SLOW) $(PHYSICAL)/bad/no_tap0.spef
+	! SCC_ODB=$(ODB) SCC_CORNER=slow SCC_SDC=$(SDC) SCC_SPEF=$(PHYSICAL)/bad/no_tap0.spef SCC_REPORT=$(PHYSICAL)/bad/clock_spef.rpt $(OPENROAD) scripts/clock_report.tcl
+	grep -q "^FAIL: 1 clock tree drivers have no parasitics in the SPEF, first clock_trunk_tap0/Y" $(PHYSICAL)/bad/clock_spef.rpt
 	! SCC_FLOORPLAN_ODB=$(PLACED_ODB) SCC_ODB=$(ODB) SCC_REPORT=$(PHYSICAL)/bad/utilization.rpt $(OPENROAD) scripts/utilization_report.tcl
 	grep -q "not the starting floorplan" $(PHYSICAL)/bad/utilization.rpt
 	! SCC_LIMITS=tests/cases/physical_limits_loose.txt SCC_FLOORPLAN_ODB=$(FLOORPLAN_ODB) SCC_ODB=$(ODB) SCC_REPORT=$(PHYSICAL)/bad/loose.rpt $(OPENROAD) scripts/utilization_report.tcl

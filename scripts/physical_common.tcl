@@ -152,12 +152,28 @@ proc open_corner {tree_needed} {
       stop "SPEF $spef names nets or pins that the database lacks ($strangers warnings)"
     }
     utl::redirectStringBegin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [utl::redirectStringEnd]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-      stop "unparsed parasitic annotation report: $annotation"
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+      stop "unparsed parasitic annotation report: [string range $annotation 0 200]"
     }
-    line "parasitics: $spef, $unannotated drivers without parasitics"
+    # driver pins without parasitics, whole or in part, one a line between the counts
+    set ::unannotated_drivers {}
+    foreach row [split $annotation \n] {
+      set row [string trim $row]
+      if {$row eq "" || [string match "Found *" $row]} {
+        continue
+      }
+      if {[llength $row] != 1} {
+        stop "unparsed line in the parasitic annotation report: $row"
+      }
+      lappend ::unannotated_drivers $row
+    }
+    if {[llength $::unannotated_drivers] != $unannotated + $partial} {
+      stop "parasitic annotation report lists [llength $::unannotated_drivers] drivers for $unannotated + $partial counted"
+    }
+    line "parasitics: $spef, $unannotated drivers without parasitics, $partial in part"
   } else {
     source /opt/orfs/flow/platforms/asap7/setRC.tcl
     estimate_parasitics -placement

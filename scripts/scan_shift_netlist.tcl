@@ -111,7 +111,7 @@ proc trace {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
-    } elseif {![regexp {^(BUF|HB)} $master]} {
+    } elseif {![regexp {^(BUF|HB)} $master] && ![string match scan_in_gate* [$inst getName]]} {
       return [list cell $inst [[$driver getMTerm] getName] $inversions]
     }
     set net [[$inst findITerm A] getNet]

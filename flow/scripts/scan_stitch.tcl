@@ -198,6 +198,24 @@ proc drive_scan_output {port net} {
   [$buffer findITerm Y] connect $output
 }
 
+# Scan data enters each chain through an AND gate that scan_en opens, beside
+# the chain's first flop. In func scan_in then reaches no register. Its 0.8 ns
+# budget against the mean clock arrival, with the derates on both clock paths,
+# leaves a window on that path that a delay cell, 2.4 times slower at SS than
+# at FF, can't fit.
+proc scan_in_gate {chain net first} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_in_gate$chain"]
+  $gate setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "scan_in_gated$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
 # stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tflop"
@@ -212,7 +230,7 @@ dict for {chain chain_flops} $chains {
   if {[llength $order] > $::env(SCC_SCAN_CHAIN_LIMIT)} {
     utl::warn FLW 942 "chain $chain holds [llength $order] flops, more than $::env(SCC_SCAN_CHAIN_LIMIT)"
   }
-  set previous [scan_input_net [$block findBTerm "scan_in\[$chain\]"]]
+  set previous [scan_in_gate $chain [scan_input_net [$block findBTerm "scan_in\[$chain\]"]] [lindex $order 0]]
   set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $previous

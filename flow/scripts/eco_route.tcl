@@ -1,0 +1,81 @@
+# ECO placement and routing: only the cells that the fix sessions added or resized move, and only their nets
+# are routed again. Reads SCC_ECO_IN and writes 6_1_fill.odb and its SDC, in RESULTS_DIR.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(SCC_ECO_IN) 6_eco_in.sdc
+source $::env(SCC_ROOT)/flow/scripts/clock_procs.tcl
+set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# cells that the fix sessions added or resized, from their lists
+set changed {}
+foreach mode {func shift} {
+  set file [open $::env(RESULTS_DIR)/eco_changes_$mode.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: $name from the $mode fixes is not in the database"
+    }
+    dict set changed $name $inst
+  }
+  close $file
+}
+puts "eco_route: [dict size $changed] cells added or resized"
+
+remove_fillers
+global_route -start_incremental
+
+# The fixes were made in other sessions, so each changed cell's pins are
+# connected again here, which marks their nets for the incremental router.
+set touched {}
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+}
+
+# Unchanged cells are locked while the changed ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_route: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {![catch {check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log} violations] && $violations} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(SCC_ROOT)/flow/scripts/supplies.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
