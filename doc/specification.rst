@@ -827,6 +827,16 @@ resets inactive, and ``scan_en`` drives the clock gates' test enable, so every
 flop shifts. The shift mode is timed at 100 MHz with every port held to the
 north edge's budgets against ``scan_clk``.
 
+Scan data enters each chain through an ``AND2`` gate beside the chain's first
+flop, opened by ``scan_en``. In ``func`` the ``scan_in`` pins then reach no
+register. Without the gate, the 0.8 ns budget in a 1 ns cycle, counted from
+the mean clock arrival, leaves only a narrow window on the path to the first
+SI. The 5% derates act on both clock paths (about 38 ps at SS and 22 ps at
+FF for a 370 ps tree) and get no reconvergence credit, because the launch is
+a port. At global route the setup and hold slack of these paths summed to
+between -2 and +15 ps, and a delay cell costs about 2.4 times as much at SS
+as it gains at FF, so no delay closes both.
+
 Floorplan
 =========
 
@@ -834,10 +844,13 @@ Outline
 -------
 
 The core is a 5:2 rectangle with its long side south, sized for 53% starting
-utilization of the scan netlist's cells and the macros. The flow measures the
-cell area after scan replacement and derives the outline from it, rounding
-the height to whole rows of 0.27 µm and the width to sites of 0.054 µm. A
-margin of 2.16 µm on each side gives the die.
+utilization of the scan netlist's cells and the macros. The outline was
+derived from the netlist at RTL freeze and is now a limit (die area at most
+31,113 µm²), so the floorplan script writes it as fixed figures: a core of
+271.35 by 108.54 µm and a margin of 2.16 µm on each side, which gives a die
+of 275.67 by 112.86 µm. The utilization report derives the starting
+utilization again from the floorplan database and fails if it leaves
+53% ± 0.5.
 
 .. list-table::
    :header-rows: 1
@@ -890,8 +903,7 @@ the outline and the utilization.
 
 For example, the core's 30,636 µm² at 52.9% holds 16,207 µm², of which
 4,682 µm² are macros. The waveform banks are 84 µm tall, which leaves a
-channel of 26.7 µm below them. The flow stops if the core comes out under
-95 µm high, because the corrector's output rows need the channel.
+channel below them for the corrector's output rows.
 
 Regions
 -------
@@ -986,21 +998,41 @@ Skew must stay within 80 ps in every domain, and insertion delay within
 350 ps on ``core_clk`` and on each ``rx_clk_i`` (the specification's
 targets). ``core_clk`` enters at the north centre and reaches the whole
 block. Its mux drives a trunk of three placed ``BUFx12f`` buffers, one at the
-core centre and one for each half, on wires of twice the normal width and
-spacing. The trunk ends in four taps. The sinks are split west to east into
-four columns of equal count, each tap sits at the centre of its column, and
-the stock tree builder grows a tree under each tap and under each clock gate.
-A gate whose registers come more than 15 ps after the core mean is moved to
-an earlier net of its tree.
+core centre and one for each half, on wires of double spacing. The trunk ends
+in four taps. The sinks are split west to east into four columns of equal
+count, each tap sits at the centre of its column, and the stock tree builder
+grows a tree under each tap and under each clock gate.
 
-The SRAM clock pins are taken off the tree during its build. Each then gets a
-buffer of its own beside its pin, fed from the net of its own tree whose
-driver leads the tree's mean by about 60 ps, so that the macros are clocked
-with their flops and no leaf carries a macro pin. The ``cfg_clk`` tree is
-matched in latency to the ``core_clk`` tree, because the two are timed
-together, by buffers added at its root until the means are within 10 ps.
-Clock gates are ``ICGx1`` behind ``scc_clock_gate``. The scripts are
-``flow/scripts/clock_trunk.tcl`` and ``flow/scripts/clock_balance.tcl``.
+The builder grows each tap's tree alone, so the four trees do not match. In
+run r07 the west taps came 40 ps before the east ones. After the build the
+balance script (``flow/scripts/clock_balance.tcl``) works in this order:
+
+1. An early tap gets a trunk buffer in front of it, about 17 ps each, until
+   its mean is within 12 ps of the latest tap's.
+2. The SRAM clock pins, which were taken off the tree during its build, each
+   get a buffer of their own beside the pin. The buffer is fed from the net
+   of its own tree whose driver leads the tree's mean by about 60 ps. Each pin
+   is then measured, and its buffer is moved to another net by the error,
+   twice, so that the macros are clocked with their flops.
+3. A clock gate whose registers come more than 15 ps after the core mean is
+   moved to an earlier net of its tree.
+4. Leaves whose registers all come more than 25 ps before the core mean get a
+   buffer in front of them. Leaves with registers more than 25 ps after it
+   have their driver moved to an earlier net.
+5. The ``cfg_clk`` tree is matched in latency to the ``core_clk`` tree,
+   because the two are timed together, by buffers at its root until the
+   means are within 10 ps.
+6. In shift, ``scan_clk`` is one domain over all eleven trees. The lane and
+   register trees are about 240 ps shorter than the core tree, so each gets
+   ``BUFx2`` delay cells ahead of its mux's ``scan_clk`` input until its mean
+   is within 10 ps of the core's. The functional trees are unchanged, and the
+   shift port budgets then count from a mean near the core registers.
+
+Clock gates are ``ICGx1`` behind ``scc_clock_gate``. The SDC is then read
+again, with the shift port budgets added on ``scan_clk``
+(``flow/shift_ports.sdc``), and timing is repaired against the built tree.
+Paths from the reset pins and ``scan_in`` get delay cells by script
+(``flow/scripts/port_hold.tcl``) where repair leaves them short of hold.
 
 Lane input hold
 ---------------

@@ -73,3 +73,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,298 (cells) + 4,682 (macros)
      - ``r06_second_signoff.rst``
+   * - r07
+     - global route (detailed route killed, out of memory)
+     - -22.1 (global route estimate)
+     - -
+     - -22.5 (func FF, global route estimate)
+     - 0
+     - -
+     - -
+     - ``r07_clock_balance.rst``

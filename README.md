@@ -16,8 +16,13 @@ violation and no DRC marker beyond a stock block's. The latest full
 `signoff run` of both modes at SS, TT and FF (run r06) leaves only hold on
 the scan and reset input paths and slew on one net open: every other check
 passes, and those two stand in `signoff/pending` with the project's own
-clock skew miss. The RTL is frozen at commit 43cf229
-(see `doc/specification.rst`, section RTL freeze).
+clock skew miss. The flow has since gained trunk and leaf balancing, a
+balanced `scan_clk` in shift, shift port budgets in repair, scan-in gates and
+a targeted ECO stage (commit 2511f89). Run r07 stopped before detailed
+routing (`runs/r07_clock_balance.rst`), and run r08 of that flow has no
+sign-off yet, so the table below is still r06's. The RTL is frozen at commit
+43cf229 (see `doc/specification.rst`, section RTL freeze), and the outline is
+fixed at its figures.
 
 ## Targets and results
 
@@ -75,9 +80,9 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bench` | `signoff run` of lock, design and bench only | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
 | `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | 75 min |
-| `make signoff` | the whole flow to GDS, then `signoff run` and the project's own scripts | about 2 h |
+| `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run` and the project's own scripts on the ECO variant | about 3 h |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed design in `build/handoff` | 5 min after `make signoff` |
-| `make eco` | repair on the routed database as a variant of its own; its detailed route does not yet complete | |
+| `make eco` | hold and slew fixes per sign-off mode on the routed database, then placement and routing of the changed cells only, as the variant `base_eco` | about 40 min after `make final` |
 | `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
@@ -87,7 +92,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 Closed: the specification, the review table, the reference model, the RTL
 (frozen), the testbench (12 runs, every one passing; coverage 100% of lines
-and 99.6% of branches; 26 of 30 mutants and 18 of 20 control mutants caught),
+and 99.6% of branches; 27 of 30 mutants and 18 of 20 control mutants caught),
 constraints for `func` and `shift`, the flow to GDS with our clock trunk and
 balance hooks, and the project's own scripts: scan shift simulation through
 all 32 chains (passes on r06), Gray bus, clock tree and utilization reports,
