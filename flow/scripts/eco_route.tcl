@@ -8,12 +8,19 @@ set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# cells that the fix sessions added or resized, from their lists
+# cells that the fix sessions added or resized. insert_buffer appends a
+# number to the names that it is given, so added cells are found by prefix and
+# only resized cells by the names in the lists.
 set changed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_(hold|slew)_} [$inst getName]]} {
+    dict set changed [$inst getName] $inst
+  }
+}
 foreach mode {func shift} {
   set file [open $::env(RESULTS_DIR)/eco_changes_$mode.txt]
   foreach name [split [string trim [read $file]] \n] {
-    if {$name eq ""} {
+    if {$name eq "" || [regexp {^eco_(hold|slew)_} $name]} {
       continue
     }
     set inst [$block findInst $name]
