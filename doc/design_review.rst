@@ -169,7 +169,13 @@ by sign-off checks. The first routed run with a full sign-off is r05
        hold needs only about 35 ps of path delay, which hold repair adds.
      - sign-off ``timing``, hold in ``func`` and ``shift`` and the port
        budgets on ``s_axi_*`` and ``scan_*``
-     - not run, no sign-off yet
+     - open. The case showed up as misses on ``scan_in`` and the reset pins
+       (r05, r06: -24.3 ps func FF, -96.3 ps shift SS). With the derates on
+       both clock paths the func ``scan_in`` window did not fit a delay cell
+       (r07), so scan data now enters through a gate that ``scan_en`` opens,
+       and the reset pins pass. r08 leaves -2.4 ps in func (not a port path)
+       and -72.1 ps in shift on ``scan_in`` paths, which the ECO stage
+       repairs but no sign-off has judged yet
    * - S1
      - With a high pilot value (28 at 7 taps) the differentiator's gain at
        the pilot is 0.30, so the loop settles on a waveform 3.4 times too

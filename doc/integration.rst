@@ -242,12 +242,13 @@ models, derated by 10%, and is an estimate.
 Status
 ======
 
-The block is routed to GDS at ``DIFF_TAPS`` = 7 (run r06,
-``runs/r06_second_signoff.rst``): 77,826 placed cells on a die of 275.67 by
-112.86 um, 8.17% SLVT cells, 32 scan chains of at most 405 flops. Setup is
-met at every corner, the static drop is 2.05%, DRC and the LVS trace are
-clean, and every gate-level run passes. The full sign-off leaves hold open
-on the paths from the ``scan_in`` pins (up to -24.3 ps in ``func``) and from
-the reset pins in ``shift`` (-96.3 ps), and slew on one net (333 ps against
-320 ps). No figure in these notes is signed off, and ``signoff/pending``
-lists what is open.
+The block is routed to GDS at ``DIFF_TAPS`` = 7 (run r08,
+``runs/r08_scan_in_gates.rst``): 80,373 cells on a die of 275.67 by
+112.86 um, 7.92% SLVT cells, 32 scan chains of at most 405 flops, each
+entered through a gate that ``scan_en`` opens, so ``scan_in`` reaches no
+register in ``func``. Setup is met at every corner, the static drop is 2.06%,
+DRC and the LVS trace are clean, and every gate-level run passes. The full
+sign-off leaves hold open on the ``scan_in`` paths in ``shift`` (-72.1 ps at
+SS) and on three register paths in ``func`` (-2.4 ps at FF), slew on one net
+(334 ps against 320 ps) and a port buffer on four ``scan_in`` pins. No figure
+in these notes is signed off, and ``signoff/pending`` lists what is open.

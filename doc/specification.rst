@@ -1137,10 +1137,15 @@ open.
   alone.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.
-* The paths from the ``scan_in`` pins to the first flop of each chain miss
-  hold by up to 24 ps in ``func`` and 59 ps in ``shift``, and the reset pins
-  miss it by 96 ps into their synchronizers in ``shift`` (run r06). The
-  flow's repair does not mend them.
-* The ECO stage (``make eco``) repairs timing on the routed database, but its
-  incremental detailed route breaks the connectivity of untouched nets and
-  crashes, so no ECO has been applied.
+* Hold in ``shift`` misses by up to 72 ps on the ``scan_in`` paths through
+  their gates in run r08, and four ``scan_in`` pins meet their gate with no
+  port buffer. The flow's session leaves ``scan_en`` free, so its repair
+  still times the functional ``scan_in`` budget through each gate.
+* The shift delay cells of the lane trees and the ``cfg_clk`` delay buffers
+  are sized on the flow's placement estimate, so ``scan_clk`` skew over all
+  trees is 98.7 ps at SS and ``cfg_clk`` comes 38 ps after ``core_clk``
+  (r08).
+* ``core_clk`` insertion is 345 ps at SS against 350 ps, after the trunk
+  balance added 14 ps.
+* The ECO stage (``make eco``) has run its fixes and routing on r08, but no
+  sign-off has judged its result yet.

@@ -82,3 +82,12 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - ``r07_clock_balance.rst``
+   * - r08
+     - GDS, full sign-off
+     - +4.9
+     - 0
+     - -2.4 (func FF), -72.1 (shift SS)
+     - 0
+     - 0
+     - 11,486 (cells) + 4,682 (macros)
+     - ``r08_scan_in_gates.rst``

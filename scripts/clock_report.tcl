@@ -99,14 +99,14 @@ if {[info exists ::unannotated_drivers]} {
   set bare {}
   foreach name $::unannotated_drivers {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[set port [get_ports -quiet $name]] ne ""} {
+      set net [[sta::sta_to_db_port $port] getNet]
+    } else {
       stop "unannotated driver $name is not in the database"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [dict exists $tree_nets [[sta::sta_to_db_net $net] getName]]} {
+    if {$net ne "NULL" && [dict exists $tree_nets [$net getName]]} {
       lappend bare $name
     }
   }

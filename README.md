@@ -13,40 +13,38 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 
 **Status: not signed off.** The design is routed to GDS with no router
 violation and no DRC marker beyond a stock block's. The latest full
-`signoff run` of both modes at SS, TT and FF (run r06) leaves only hold on
-the scan and reset input paths and slew on one net open: every other check
-passes, and those two stand in `signoff/pending` with the project's own
-clock skew miss. The flow has since gained trunk and leaf balancing, a
-balanced `scan_clk` in shift, shift port budgets in repair, scan-in gates and
-a targeted ECO stage (commit 2511f89). Run r07 stopped before detailed
-routing (`runs/r07_clock_balance.rst`), and run r08 of that flow has no
-sign-off yet, so the table below is still r06's. The RTL is frozen at commit
-43cf229 (see `doc/specification.rst`, section RTL freeze), and the outline is
-fixed at its figures.
+`signoff run` of both modes at SS, TT and FF (run r08, variant `gated`,
+built from commit 2511f89) fails on four `scan_in` pins without a port
+buffer and on slew at one net, and leaves hold open: -2.4 ps in `func` on
+three register paths and -72.1 ps in `shift` on the `scan_in` paths. The ECO
+stage has made its fixes on r08 but its result has not been judged. The RTL
+is frozen at commit 43cf229 (see `doc/specification.rst`, section RTL
+freeze), and the outline is fixed at its figures.
 
 ## Targets and results
 
-Layout figures come from run r06 (`runs/r06_second_signoff.rst`), built by
-`make final` at commit f25e5f8 from the RTL of 43cf229 and judged by
-`signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose figures
-are in `runs/signoff.csv`. Bench figures are from the same run.
+Layout figures come from run r08 (`runs/r08_scan_in_gates.rst`), built by
+`make final FLOW_VARIANT=gated` at commit 2511f89 from the RTL of 43cf229 and
+judged by `signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose
+figures are in `runs/signoff.csv`. Bench figures are from the same run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
 | release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release (spread 0), also at 64 ns skew | bench, `scripts/release_latency.tcl` |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.2 ps (func SS), +8.40 ns (shift SS) | r06 sign-off |
-| hold at SS and FF, both modes | no violation | func -24.3 ps at FF on 24 scan input and SI endpoints; shift -96.3 ps at SS on the reset pins and scan inputs | r06 sign-off, open |
-| clock skew, every domain | at most 80 ps | core_clk 80.6 ps at SS (45.2 at FF), cfg_clk 7.3, lanes 15 to 38 ps; sign-off `clocks` passes. Open by 0.6 ps | r06, `scripts/clock_report.tcl` |
-| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 331.3 ps latest, 302.3 ps mean; lanes 143 to 170 ps latest (SS) | r06, `scripts/clock_report.tcl` |
-| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 100.8 ps, worst delay 162.9 ps (SS) | r06, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization | die 275.67 x 112.86 um (core 271.35 x 108.54), 53.13% at the floorplan | r05 and r06, `scripts/utilization_report.tcl` |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M7 220 um) | r06 sign-off `routing` |
-| static IR drop | within 3% per rail | 2.05% (14.4 mV) | r06 sign-off `ir` |
-| SLVT share | at most 32% of cells | 8.17% of 77,826 cells | r06, `scripts/utilization_report.tcl` |
-| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r06 sign-off |
-| size | about 50,000 placed cells | 77,826 placed (76,026 after synthesis) at `DIFF_TAPS` = 7, the smallest corrector | r06 sign-off |
-| power | (no target) | 106.6 mW in the workload, 59.7 mW of it in the macros | r06 sign-off `power` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.9 ps (func SS, to `scan_out[11]`), +74.9 ps between registers, +8.41 ns (shift SS) | r08 sign-off |
+| hold at SS and FF, both modes | no violation | func -2.4 ps at FF on 3 endpoints; shift -72.1 ps (SS), -29.7 ps (FF) on `scan_in` paths | r08 sign-off, open |
+| clock skew, every domain | at most 80 ps | core_clk 47.7 ps (SS), 28.0 (FF); cfg_clk 7.5; lanes 15 to 23 ps; scan_clk over all trees 98.7 ps at SS, 43.8 at FF (open); sign-off `clocks` passes | r08, `scripts/clock_report.tcl` |
+| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 345.3 ps latest, 320.1 ps mean; lanes 159 to 170 ps latest (SS) | r08, `scripts/clock_report.tcl` |
+| cfg_clk against core_clk | means within 30 ps | 38.2 ps at SS (open), 20.3 at FF | r08, `scripts/clock_report.tcl` |
+| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 101.2 ps, worst delay 163.5 ps (SS) | r08, `scripts/gray_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), 53.13% at the floorplan | r08 sign-off `goals`, `scripts/utilization_report.tcl` |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r08 sign-off `routing` |
+| static IR drop | within 3% per rail | 2.06% (14.4 mV) | r08 sign-off `ir` |
+| SLVT share | at most 32% of cells | 7.92% of 80,373 cells | r08, `scripts/utilization_report.tcl` |
+| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r08 sign-off |
+| size | about 50,000 placed cells | 69,602 (sign-off count, buffers and ties aside), 80,373 in all, at `DIFF_TAPS` = 7, the smallest corrector | r08 sign-off |
+| power | (no target) | 107.0 mW in the workload | r08 sign-off `power` |
 
 ## Layout of the repository
 
@@ -95,15 +93,20 @@ Closed: the specification, the review table, the reference model, the RTL
 and 99.6% of branches; 27 of 30 mutants and 18 of 20 control mutants caught),
 constraints for `func` and `shift`, the flow to GDS with our clock trunk and
 balance hooks, and the project's own scripts: scan shift simulation through
-all 32 chains (passes on r06), Gray bus, clock tree and utilization reports,
+all 32 chains (passes on r08), Gray bus, clock tree and utilization reports,
 release latency, and the four-state check.
 
-Open, from the r06 sign-off run (`signoff/pending` holds each row):
+Open, from the r08 sign-off run (`signoff/pending` holds each row):
 
 | item | state |
 |---|---|
-| `slack` hold | func: -17.8 ps (SS) to -24.3 ps (FF) on 9 to 24 endpoints, from `scan_in` pins to the first SI of their chains and a few SI hops. Shift: -96.3 ps on the reset pins into their synchronizers and -59 ps on the `scan_in` paths. The flow's repair reported them as not repairable; a fixed delay on those input nets is the next step |
-| `electrical` | 2 pins of one pilot estimator net at 333 ps against the 320 ps slew limit at SS |
-| ECO stage | `make eco` stopped in its detailed route (checkConnectivity breaks, then a crash) on r05, so no ECO has been applied and the two items above are not yet mended by one |
-| size | 77,826 placed cells against the estimate of 50,000: the loop units are about twice their planned size |
-| core_clk skew | 80.6 ps at SS on r06 against the plan's 80 ps (`scripts/clock_report.tcl`), listed in `signoff/pending` as `clock_skew` |
+| `slack` hold | func: -2.4 ps at FF on 3 paths into the AXI read data register. Shift: -72.1 ps (SS) to -29.7 ps (FF) on 269 to 348 endpoints, the `scan_in` paths through their gates. The flow's session leaves `scan_en` free, so its repair still timed the functional budget through the gates. The ECO stage added 529 (func) and 742 (shift) delay cells on r08; its routed result is not yet judged |
+| `electrical` | slew: 2 pins of one pilot estimator net at 334 ps against 320 ps (the ECO buffers it). `port_buffers`: 4 `scan_in` pins meet their gate with no buffer; the stitch needs one at each pin |
+| scan_clk skew | 98.7 ps over all trees at SS (own clock report): the lane trees' shift delay cells were sized on the flow's estimate and land 40 to 60 ps late |
+| cfg_clk offset | 38.2 ps after the core mean at SS against 30 (own clock report), for the same reason |
+| ECO stage | the fix sessions and the routing session run (r08); no sign-off of the ECO variant yet |
+| size | 80,373 cells against the estimate of 50,000: the loop units are about twice their planned size |
+
+Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
+`next_q` reset, CORDIC stage 5 bit 34) change no port in any run; the bench
+adds no test for them because none can show them (see `runs/r08_scan_in_gates.rst`).
