@@ -174,8 +174,8 @@ by sign-off checks. The first routed run with a full sign-off is r05
        both clock paths the func ``scan_in`` window did not fit a delay cell
        (r07), so scan data now enters through a gate that ``scan_en`` opens,
        and the reset pins pass. r08 leaves -2.4 ps in func (not a port path)
-       and -72.1 ps in shift on ``scan_in`` paths, which the ECO stage
-       repairs but no sign-off has judged yet
+       and -72.1 ps in shift on ``scan_in`` paths. The ECO stage adds delay
+       cells for them, but its route did not converge (r08)
    * - S1
      - With a high pilot value (28 at 7 taps) the differentiator's gain at
        the pilot is 0.30, so the loop settles on a waveform 3.4 times too

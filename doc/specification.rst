@@ -1147,5 +1147,6 @@ open.
   (r08).
 * ``core_clk`` insertion is 345 ps at SS against 350 ps, after the trunk
   balance added 14 ps.
-* The ECO stage (``make eco``) has run its fixes and routing on r08, but no
-  sign-off has judged its result yet.
+* The ECO stage (``make eco``) makes its fixes on r08, but its incremental
+  detailed route stood at 1.3 million violations in its first pass and was
+  stopped, so no ECO result exists.

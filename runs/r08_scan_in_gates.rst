@@ -120,8 +120,15 @@ ECO
 their own extraction and sign-off's SDC for each mode, func had -2.4 ps of
 hold before and 529 endpoints under the 8 ps margin, and shift -71.1 ps. They
 added 529 and 742 delay cells and buffered the slew net. The route session
-then placed the 1,277 new cells with every other cell locked and routed
-2,394 nets again. Its result has not been judged.
+then placed the 1,277 new cells with every other cell locked (all 1,277
+moved by the legalizer's first search), destroyed the wires of the 2,394
+nets that they touch and routed them incrementally. Detailed routing read
+guides for every net (756,773) and its first pass stood at 1,321,279
+violations at 70% after 23 minutes, so it was stopped by hand. The cause is
+not known yet. The router seems to route the whole design against the
+existing wires rather than the 2,394 nets alone. The next attempt destroys
+every wire and keeps the guides, or routes the changed nets in a scratch
+session. No ECO result exists.
 
 Clock trees
 ===========

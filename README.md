@@ -17,7 +17,7 @@ violation and no DRC marker beyond a stock block's. The latest full
 built from commit 2511f89) fails on four `scan_in` pins without a port
 buffer and on slew at one net, and leaves hold open: -2.4 ps in `func` on
 three register paths and -72.1 ps in `shift` on the `scan_in` paths. The ECO
-stage has made its fixes on r08 but its result has not been judged. The RTL
+stage's fixes ran on r08, but its detailed route did not converge. The RTL
 is frozen at commit 43cf229 (see `doc/specification.rst`, section RTL
 freeze), and the outline is fixed at its figures.
 
@@ -100,11 +100,11 @@ Open, from the r08 sign-off run (`signoff/pending` holds each row):
 
 | item | state |
 |---|---|
-| `slack` hold | func: -2.4 ps at FF on 3 paths into the AXI read data register. Shift: -72.1 ps (SS) to -29.7 ps (FF) on 269 to 348 endpoints, the `scan_in` paths through their gates. The flow's session leaves `scan_en` free, so its repair still timed the functional budget through the gates. The ECO stage added 529 (func) and 742 (shift) delay cells on r08; its routed result is not yet judged |
+| `slack` hold | func: -2.4 ps at FF on 3 paths into the AXI read data register. Shift: -72.1 ps (SS) to -29.7 ps (FF) on 269 to 348 endpoints, the `scan_in` paths through their gates. The flow's session leaves `scan_en` free, so its repair still timed the functional budget through the gates. The ECO stage's fix sessions added 529 (func) and 742 (shift) delay cells on r08, but its route did not converge |
 | `electrical` | slew: 2 pins of one pilot estimator net at 334 ps against 320 ps (the ECO buffers it). `port_buffers`: 4 `scan_in` pins meet their gate with no buffer; the stitch needs one at each pin |
 | scan_clk skew | 98.7 ps over all trees at SS (own clock report): the lane trees' shift delay cells were sized on the flow's estimate and land 40 to 60 ps late |
 | cfg_clk offset | 38.2 ps after the core mean at SS against 30 (own clock report), for the same reason |
-| ECO stage | the fix sessions and the routing session run (r08); no sign-off of the ECO variant yet |
+| ECO stage | the fix sessions ran on r08 (529 and 742 delay cells, slew net buffered), but the route session's first detailed route pass stood at 1.3 million violations and was stopped, so no ECO result exists |
 | size | 80,373 cells against the estimate of 50,000: the loop units are about twice their planned size |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
