@@ -188,3 +188,7 @@ passes (32 chains, 11,137 flops, every ``scan_out`` as predicted through the
 gates), the Gray report passes (worst spread 101.2 ps and delay 163.5 ps at
 SS, 51.0 and 82.8 ps at FF), the utilization report passes (53.13% at the
 floorplan, SLVT 7.92% of cells) and the release latency passes (11 cycles).
+``make physical-bad`` passes: each report fails on its bad input, and the
+clock report, given the SS SPEF without the net of ``clock_trunk_tap0``,
+fails with "1 clock tree drivers have no parasitics in the SPEF, first
+clock_trunk_tap0/Y".
