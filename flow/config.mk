@@ -46,8 +46,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
 export HOLD_SLACK_MARGIN  = 5
 
 # Sign-off's extraction read up to 334 ps on nets that repair had left just
-# under the 320 ps limit, so repair aims 10% below it.
-export SLEW_MARGIN = 10
+# under the 320 ps limit, so repair aims 10% below it. r08 still read 334 ps
+# on a 52 um net from an AOI211x1 to its CORDIC flop, which the global-route
+# estimate had put under 288 ps (repair_design at global route found 12 other
+# nets), so repair now aims 20% below the limit.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan

@@ -23,3 +23,18 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
 # flow does not repair their hold.
 set_false_path -hold -from [get_clocks scan_clk] \
   -to [first_stages {g_lane\[[0-9]\]\.u_buffer\.u_(write_pointer|locked|read_pointer|release|relock)_sync\.stage0.*/D}]
+
+# scan_in through the scan-in gates
+# Each chain's scan data passes an AND gate that scan_en opens (the gates are
+# added at global placement, so this applies from the clock tree step on).
+# In func, sign-off holds scan_en at 0 by case analysis, so every gate's output
+# is 0 and no functional clock's data crosses it; the bench also holds scan_en
+# at 0 in every run. The flow leaves scan_en free, so without this line repair
+# would keep the functional 0.8 ns budget of scan_in on these paths, refuse
+# the delay cells that shift hold needs (they would break that budget's
+# setup), and strip the port buffers to shorten them (four in r08). Flow only:
+# the sign-off SDCs carry no exception here.
+set scan_in_gate_pins [get_pins -quiet scan_in_gate*/A]
+if {[llength $scan_in_gate_pins]} {
+  set_false_path -from [get_clocks {core_clk cfg_clk rx_clk_*}] -through $scan_in_gate_pins
+}

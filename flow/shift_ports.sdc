@@ -14,7 +14,12 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay {*}$tester -add_delay -max 800 $shift_inputs
-set_input_delay {*}$tester -add_delay -min 0 $shift_inputs
+
+# Shift hold at the inputs rests on where each tree lands against the mean
+# scan_clk arrival. r08's placement estimate put the lane trees level with
+# the core, and extraction put them 45 to 66 ps later, so 237 lane inputs
+# missed shift hold. The flow repairs these paths 15 ps beyond the budget.
+set_input_delay {*}$tester -add_delay -min -15 $shift_inputs
 set_output_delay {*}$tester -add_delay -max 800 [all_outputs]
 set_output_delay {*}$tester -add_delay -min 0 [all_outputs]
 

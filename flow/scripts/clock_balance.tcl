@@ -9,6 +9,18 @@ set block [ord::get_db_block]
 set ::scc_gate_tolerance 15
 set ::scc_cfg_tolerance 10
 
+# Clock wire estimate
+# The tree builder ran on M5's resistance and capacitance. On r08's routed
+# database, that estimate put the core tree's mean arrival at SS 12% (func)
+# and 17% (shift) above sign-off's extraction and the other trees 4 to 8%
+# above, so cfg_clk and the lane trees in shift, balanced on it, landed 38
+# and up to 66 ps after the core. The routed tree runs on M4 to M7 with
+# double spacing, and M7's figures came within 4 to 6% on the core tree and
+# 0.5 to 3% on the others, so the balance steps measure with them. The
+# remaining bias is taken out of the cfg_clk and scan_clk targets below.
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+
 proc update_arrivals {} {
   estimate_parasitics -placement
 }
@@ -339,9 +351,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 # cfg_clk latency
 # cfg_clk and core_clk are timed together, so buffers are added at the cfg
-# root until its mean arrival is within the tolerance of the core's.
+# root until its mean arrival is within the tolerance of the core's. With
+# M7's wire figures, r08's estimate over extraction was 1.043 on the core tree
+# and 1.014 on cfg_clk at SS, so the target is the core mean times 0.97.
+set ::scc_cfg_scale 0.97
 lassign [tree_sinks [dict get $::scc_clock_roots core]] ungated gated
-set core_mean [mean_arrival [concat $ungated $gated]]
+set core_mean [expr {$::scc_cfg_scale * [mean_arrival [concat $ungated $gated]]}]
 set cfg_root [dict get $::scc_clock_roots cfg]
 set mux [[$block findInst u_cfg_clock_mux.u_mux] getLocation]
 for {set count 0} {$count < 40} {incr count} {
@@ -365,7 +380,7 @@ for {set count 0} {$count < 40} {incr count} {
 if {$count == 40} {
   error "clock_balance: cfg_clk still $lag ps behind core_clk after 40 buffers"
 }
-puts [format "clock_balance: %d buffers on cfg_clk, %.1f ps from the core mean" $count $lag]
+puts [format "clock_balance: %d buffers on cfg_clk, %.1f ps before its target" $count $lag]
 
 report_domains "after balancing"
 
@@ -375,7 +390,11 @@ report_domains "after balancing"
 # ahead of its mux's scan input until its mean is within the tolerance of the
 # core tree's, which leaves the functional trees as they are and puts the
 # shift port budget's reference near the core registers.
+# With M7's wire figures, r08's estimate over extraction in shift at SS was
+# 1.064 on the core tree and 1.02 to 1.03 on the others, so the target is the
+# core mean times 0.96.
 set ::scc_scan_tolerance 10
+set ::scc_scan_scale 0.96
 set ::scc_scan_delay_cell BUFx2_ASAP7_75t_R
 set_case_analysis 1 [get_ports scan_mode]
 update_arrivals
@@ -390,7 +409,7 @@ proc scan_means {} {
 set step_delay {}
 for {set pass 0} {$pass < 6} {incr pass} {
   set means [scan_means]
-  set core_mean [dict get $means core]
+  set core_mean [expr {$::scc_scan_scale * [dict get $means core]}]
   puts "clock_balance: scan_clk tree means [dict map {domain mean} $means {format %.1f $mean}] ps"
   set inserted 0
   dict for {domain mean} $means {
@@ -446,9 +465,20 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 # timing repair against the tree
 # Exceptions that came through the earlier stages' written SDC may have lost
 # their -to pins to swapped flops, so every one is dropped before the read.
-foreach from [concat [get_clocks {core_clk rx_clk_* scan_clk}] [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]] {
+foreach from [concat [get_clocks {core_clk cfg_clk rx_clk_* scan_clk}] [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]] {
   unset_path_exceptions -from $from
   unset_path_exceptions -hold -from $from
+}
+# The scan_in port buffers are dont_touch from the stitch on, but hold repair
+# stops on a port whose only load is dont_touch (RSZ-3009), so they are freed
+# here. The flow's false path through the scan-in gates keeps setup repair
+# from removing them.
+foreach port [$block getBTerms] {
+  if {[string match "scan_in*" [$port getName]] && [$port getNet] ne "NULL"} {
+    foreach iterm [[$port getNet] getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
 }
 set ::clock_tree_built 1
 source $::env(SCC_SDC_FILE)

@@ -65,12 +65,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Detailed routing on a routed database with only the touched nets' wires
+# gone stood at 1.3 million violations in its first pass (r08): the router
+# reads every net's guide and routes against the old wires. So every signal
+# and clock wire is destroyed here and the whole block is routed again on the
+# incremental global route's guides, which the untouched nets keep.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "eco_route: [dict size $touched] nets routed again"
+puts "eco_route: [dict size $touched] nets touched, wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set_propagated_clock [all_clocks]

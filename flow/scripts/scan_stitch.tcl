@@ -140,14 +140,44 @@ for {set index 0} {$index < 23} {incr index} {
   dict set chains [expr {9 + $index}] [lrange $core $from $to]
 }
 
-# Port buffers that buffer_ports inserted stay in front of the ports.
+# scan_in port buffers
+# buffer_ports skips the scan_in ports, which the RTL does not read, and r08
+# had four chains that met their gate straight from the pin, which sign-off's
+# port_buffers check refuses. So each pin without a buffer gets a BUFx4
+# beside it, and every scan_in buffer is kept from later repair.
 proc scan_input_net {port} {
   set net [$port getNet]
-  set loads [$net getITerms]
+  set loads {}
+  if {$net ne "NULL"} {
+    set loads [$net getITerms]
+  }
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
     return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set name [regsub -all {\W+} [$port getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${name}_port]
+    $port connect $net
+  }
+  set output [odb::dbNet_create $block ${name}buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+  utl::info FLW 944 "[$port getName]: buffer ${name}buffer added at the pin"
+  return $output
 }
 
 proc remove_if_unread {net} {
