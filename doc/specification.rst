@@ -921,7 +921,7 @@ which has a full cycle for wire and buffers.
 
    * - region
      - contents
-   * - south-west half, 8 strips of about 15 µm
+   * - south-west half, 8 strips of 16.96 µm
      - lane i's receiver beside its pins, its register file above it with
        pins facing west, its reader, synchronizers and Gray registers beside it
    * - centre of the lane row
@@ -947,8 +947,7 @@ so that the placer leaves them to routing.
 With the plan's cell estimates, about 0.154 µm² per cell, the halves came out
 as follows. The register block and accumulator sit across the centre and are
 split evenly. These are planning figures. The loop has since grown to about
-twice its estimate, most of it in the north band, and the placed density of
-each half has not been reported yet.
+twice its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -968,6 +967,24 @@ each half has not been reported yet.
 
 At the plan's sizes the whole core was at 41% of its free area. Moving the
 estimator west is what keeps the east half from 62%.
+
+.. figure:: images/scc_units.png
+   :width: 100%
+
+   Placement of run r08 by unit, made by ``make unit-picture`` from the routed
+   DEF. Registers are coloured by the unit in their name. The flat netlist
+   has lost the names of the other cells, so each of them takes the unit of
+   the nets and cells that it connects to.
+
+Run r08 follows the plan in the south, with the lanes, their register files
+and readers in the south-west and the corrector in the south-east beside the
+DDC pins. The pilot estimator fills the north-west as planned. The placer put
+the sideband accumulator, now about 1,800 µm² of cells, in a band across the
+middle of the block, most of it west of the centre, with the synthesizer
+north of the corrector and the register block at the north edge east of the
+centre. The standard cells cover 6,278 µm² in the west half and 5,208 µm² in
+the east half of the core, against 12,854 and 11,917 µm² left beside the
+macros, so the halves are at about 49% and 44%.
 
 Pins
 ----
@@ -989,7 +1006,7 @@ Pins
      - 129
    * - north
      - clocks, resets, AXI4-Lite, scan
-     - 153
+     - 169
 
 Clock trees
 ===========

@@ -1,6 +1,6 @@
 # Gray pointer buses and lane flags at their synchronizers, one corner
-# openroad -no_init -exit scripts/gray_report.tcl with SCC_ODB, SCC_SDC, SCC_CORNER (slow or fast) and
-# SCC_REPORT; optional SCC_SPEF (else parasitics are estimated from placement) and SCC_LIMITS
+# openroad -no_init -exit scripts/gray_report.tcl with SCC_ODB, SCC_SDC, SCC_CORNER (slow or fast), SCC_SPEF
+# and SCC_REPORT; optional SCC_LIMITS. Without a SPEF the buses are timed on estimated parasitics and the report fails.
 
 source [file join [file dirname [info script]] physical_common.tcl]
 set corner [open_corner 0]
@@ -11,6 +11,9 @@ set flags {}
 foreach cell [get_cells *] {
   set name [plain_name $cell]
   if {[regexp {^g_lane\[(\d+)\]\.u_buffer\.u_(write|read)_pointer_sync\.stage0\[(\d+)\]} $name -> lane direction bit]} {
+    if {[dict exists $buses [list $direction $lane] $bit]} {
+      miss "lane $lane $direction pointer: two synchronizers for bit $bit"
+    }
     dict set buses [list $direction $lane] $bit $cell
   } elseif {[regexp {^g_lane\[(\d+)\]\.u_buffer\.u_(locked|release|relock)_sync\.stage0\M} $name -> lane flag]} {
     dict set flags [list $flag $lane] $cell
@@ -18,11 +21,63 @@ foreach cell [get_cells *] {
 }
 set lanes 8
 set pointer_bits 6
-if {[dict size $buses] != 2 * $lanes} {
-  stop "found [dict size $buses] pointer synchronizers, expected [expr {2 * $lanes}]"
+set expected_bits {}
+for {set bit 0} {$bit < $pointer_bits} {incr bit} {
+  lappend expected_bits $bit
+}
+
+# every bus in both directions, each with all its bits
+set complete {}
+foreach key [dict keys $buses] {
+  lassign $key direction lane
+  if {$lane >= $lanes} {
+    miss "lane $lane $direction pointer: a synchronizer beyond the last lane"
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach direction {write read} {
+    set key [list $direction $lane]
+    if {![dict exists $buses $key]} {
+      miss "lane $lane $direction pointer: no first synchronizer stage found"
+      continue
+    }
+    set found [lsort -integer [dict keys [dict get $buses $key]]]
+    set absent {}
+    foreach bit $expected_bits {
+      if {$bit ni $found} {
+        lappend absent $bit
+      }
+    }
+    set extra {}
+    foreach bit $found {
+      if {$bit ni $expected_bits} {
+        lappend extra $bit
+      }
+    }
+    if {[llength $absent]} {
+      miss "lane $lane $direction pointer: no synchronizer for bit [join $absent {, }]"
+    }
+    if {[llength $extra]} {
+      miss "lane $lane $direction pointer: unexpected synchronizer bit [join $extra {, }]"
+    }
+    if {![llength $absent] && ![llength $extra]} {
+      lappend complete $key
+    }
+  }
 }
 if {[dict size $flags] != 3 * $lanes} {
   miss "found [dict size $flags] flag synchronizers, expected [expr {3 * $lanes}]"
+}
+
+# The budgets are judged on sign-off parasitics, and every driver on a bus
+# path must have them, or that bit's figures are the timer's guess.
+if {[info exists ::unannotated_drivers]} {
+  set unannotated {}
+  foreach driver $::unannotated_drivers {
+    dict set unannotated [string map {\\ {}} $driver] 1
+  }
+} else {
+  miss "no SPEF given, so the Gray buses are timed on estimated parasitics"
 }
 
 proc d_pin {cell} {
@@ -100,25 +155,20 @@ proc common_clock_credit {paths clock} {
 
 set process [dict get {slow SS fast FF} $corner]
 line ""
-line "Gray pointer buses at $process, ps. Spread is the latest late arrival less the earliest early arrival at"
-line "the first synchronizer stages, less the derate window at the launching clock's last common pin, and late"
-line "is the spread of the late arrivals alone. Delay is the longest path from a launching clock pin to a"
-line "synchronizer D pin. Capture skew is the spread of the synchronizers' own clock arrivals."
+line "Gray pointer buses at $process, ps. Earliest is the earliest early arrival of any bit at the first"
+line "synchronizer stage and latest the latest late arrival, both from the launching clock's edge at its"
+line "source. Spread is latest less earliest, less the derate window at the launching clock's last common"
+line "pin, and late is the spread of the late arrivals alone. Delay is the longest path from a launching"
+line "clock pin to a synchronizer D pin. Capture skew is the spread of the synchronizers' own clock arrivals."
 line "Limits: spread $limit(gray_spread_ps), delay under $limit(gray_delay_ps)."
-line [format "%-22s %-9s %-9s %7s %7s %7s %6s %12s" bus launch capture spread late delay "at bit" "capture skew"]
+set row "%-22s %-9s %-9s %8s %8s %7s %7s %7s %6s %12s"
+line [format $row bus launch capture earliest latest spread late delay "at bit" "capture skew"]
 
-set worst_spread 0
-set worst_delay 0
-foreach key [lsort -index 1 -integer [lsort -index 0 -decreasing [dict keys $buses]]] {
+set worst_spread ""
+set worst_delay ""
+foreach key $complete {
   lassign $key direction lane
   set bits [dict get $buses $key]
-  set expected {}
-  for {set bit 0} {$bit < $pointer_bits} {incr bit} {
-    lappend expected $bit
-  }
-  if {[lsort -integer [dict keys $bits]] ne $expected} {
-    stop "lane $lane $direction pointer synchronizes bits [lsort -integer [dict keys $bits]], expected $expected"
-  }
   if {$direction eq "write"} {
     set launch_clock rx_clk_$lane
     set capture_clock core_clk
@@ -134,7 +184,7 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -decreasing [dict keys $bus
   set captures {}
   set delay ""
   set delay_bit ""
-  foreach bit [lsort -integer [dict keys $bits]] {
+  foreach bit $expected_bits {
     set cell [dict get $bits $bit]
     set d [d_pin $cell]
     set launch [launch_pin $d]
@@ -145,7 +195,18 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -decreasing [dict keys $bus
     set launch_late [launch_time $launch $launch_clock]
     lappend earlies $early
     lappend lates $late
-    lappend paths [late_path_pins $d {rise fall} $launch_clock]
+    set path [late_path_pins $d {rise fall} $launch_clock]
+    if {![llength $path]} {
+      stop "lane $lane $direction bit $bit: no late path from $launch_clock"
+    }
+    lappend paths $path
+    if {[info exists unannotated]} {
+      foreach pin $path {
+        if {[dict exists $unannotated [plain_name $pin]]} {
+          miss "lane $lane $direction pointer bit $bit: driver [plain_name $pin] has no parasitics in the SPEF"
+        }
+      }
+    }
     if {$delay eq "" || $late - $launch_late > $delay} {
       set delay [expr {$late - $launch_late}]
       set delay_bit $bit
@@ -158,22 +219,29 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -decreasing [dict keys $bus
       lappend captures 0.0
     }
   }
-  set late_spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+  set earliest [tcl::mathfunc::min {*}$earlies]
+  set latest [tcl::mathfunc::max {*}$lates]
+  set late_spread [expr {$latest - [tcl::mathfunc::min {*}$lates]}]
   set credit [common_clock_credit $paths $launch_clock]
-  set spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies] - $credit}]
+  set spread [expr {$latest - $earliest - $credit}]
   set capture_spread [expr {[tcl::mathfunc::max {*}$captures] - [tcl::mathfunc::min {*}$captures]}]
-  line [format "%-22s %-9s %-9s %7.1f %7.1f %7.1f %6s %12.1f" "lane $lane $direction pointer" $launch_clock \
-    $capture_clock $spread $late_spread $delay $delay_bit $capture_spread]
+  line [format $row "lane $lane $direction pointer" $launch_clock $capture_clock [format %.1f $earliest] \
+    [format %.1f $latest] [format %.1f $spread] [format %.1f $late_spread] [format %.1f $delay] $delay_bit \
+    [format %.1f $capture_spread]]
   if {$spread > $limit(gray_spread_ps)} {
     miss [format "lane %d %s pointer: spread %.1f ps over %s ps" $lane $direction $spread $limit(gray_spread_ps)]
   }
   if {$delay >= $limit(gray_delay_ps)} {
     miss [format "lane %d %s pointer: delay %.1f ps not under %s ps" $lane $direction $delay $limit(gray_delay_ps)]
   }
-  set worst_spread [expr {max($worst_spread, $spread)}]
-  set worst_delay [expr {max($worst_delay, $delay)}]
+  set worst_spread [expr {$worst_spread eq "" ? $spread : max($worst_spread, $spread)}]
+  set worst_delay [expr {$worst_delay eq "" ? $delay : max($worst_delay, $delay)}]
 }
-line [format "worst spread %.1f ps, worst delay %.1f ps" $worst_spread $worst_delay]
+if {[llength $complete] != 2 * $lanes} {
+  miss "[llength $complete] of [expr {2 * $lanes}] pointer buses were timed"
+} else {
+  line [format "worst spread %.1f ps, worst delay %.1f ps" $worst_spread $worst_delay]
+}
 
 # lock, release and relock flags, for information
 line ""

@@ -6,9 +6,9 @@ FLOORPLAN_ODB ?= $(SCC_RESULTS)/2_1_floorplan.odb
 PLACED_ODB    ?= $(SCC_RESULTS)/3_place.odb
 SDC           ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
-SPEF_SLOW     ?= build/signoff/full/parasitics/SS.spef
-SPEF_FAST     ?= build/signoff/full/parasitics/FF.spef
-BENCH_LOGS    ?= build/signoff/full/bench
+SIGNOFF_OUT   ?= build/signoff/full
+SPEF_SLOW     ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST     ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 PHYSICAL      ?= build/physical
 
 OPENROAD = openroad -no_init -exit
@@ -43,15 +43,37 @@ utilization-report:
 	SCC_FLOORPLAN_ODB=$(FLOORPLAN_ODB) SCC_ODB=$(ODB) SCC_REPORT=$(PHYSICAL)/utilization.rpt \
 	  $(OPENROAD) scripts/utilization_report.tcl
 
+# bench and netlist logs of sign-off's bench and gatesim checks
 release-latency:
 	mkdir -p $(PHYSICAL)
-	tclsh scripts/release_latency.tcl $(BENCH_LOGS) $(PHYSICAL)/release_latency.rpt
+	tclsh scripts/release_latency.tcl $(SIGNOFF_OUT) $(PHYSICAL)/release_latency.rpt
+
+# documents and pictures made from the reports above, named after the run and
+# commit that built the database (make gray-doc RUN=r08 COMMIT=2511f89)
+.PHONY: gray-doc latency-doc pin-doc unit-picture
+gray-doc:
+	python3 scripts/gray_doc.py --run "$(RUN)" --commit "$(COMMIT)" --slow $(PHYSICAL)/gray_slow.rpt \
+	  --fast $(PHYSICAL)/gray_fast.rpt --output doc/gray_report.rst
+
+latency-doc:
+	python3 scripts/latency_doc.py --run "$(RUN)" --commit "$(COMMIT)" --report $(PHYSICAL)/release_latency.rpt \
+	  --output doc/latency.rst
+
+ROUTED_DEF ?= $(SCC_RESULTS)/6_final.def
+
+pin-doc:
+	python3 scripts/pin_order.py --run "$(RUN)" --commit "$(COMMIT)" --def $(ROUTED_DEF) --output doc/pin_order.rst
+
+# The legend's font needs a Qt application, which -zz leaves out.
+unit-picture:
+	test -n "$(RUN)" -a -n "$(COMMIT)"
+	QT_QPA_PLATFORM=offscreen klayout -z -r scripts/unit_picture.py -rd def_file=$(ROUTED_DEF) \
+	  -rd png_file=doc/images/scc_units.png -rd caption="run $(RUN), commit $(COMMIT)"
 
 # each report on a bad input, which must fail for the reason named
-physical-bad:
+.PHONY: gray-bad release-latency-bad
+physical-bad: gray-bad release-latency-bad
 	mkdir -p $(PHYSICAL)/bad
-	! SCC_LIMITS=tests/cases/physical_limits_unreachable.txt SCC_ODB=$(ODB) SCC_CORNER=slow SCC_SDC=$(SDC) SCC_REPORT=$(PHYSICAL)/bad/gray.rpt $(OPENROAD) scripts/gray_report.tcl
-	grep -q "^FAIL: lane 0 write pointer: spread" $(PHYSICAL)/bad/gray.rpt
 	! SCC_ODB=$(PLACED_ODB) SCC_CORNER=slow SCC_SDC=$(SDC) SCC_REPORT=$(PHYSICAL)/bad/clock.rpt $(OPENROAD) scripts/clock_report.tcl
 	grep -q "^FAIL: no clock tree" $(PHYSICAL)/bad/clock.rpt
 	python3 scripts/spef_drop_net.py clock_trunk_tap0_net $(SPEF_SLOW) $(PHYSICAL)/bad/no_tap0.spef
@@ -61,5 +83,36 @@ physical-bad:
 	grep -q "not the starting floorplan" $(PHYSICAL)/bad/utilization.rpt
 	! SCC_LIMITS=tests/cases/physical_limits_loose.txt SCC_FLOORPLAN_ODB=$(FLOORPLAN_ODB) SCC_ODB=$(ODB) SCC_REPORT=$(PHYSICAL)/bad/loose.rpt $(OPENROAD) scripts/utilization_report.tcl
 	grep -q "would loosen" $(PHYSICAL)/bad/loose.rpt
+
+# The Gray report on limits that nothing meets, on a database that lacks one
+# bus and one bit, and on a SPEF without one bus net. The generator refuses a
+# report with a line that it can't read.
+gray-bad:
+	mkdir -p $(PHYSICAL)/bad
+	! SCC_LIMITS=tests/cases/physical_limits_unreachable.txt SCC_ODB=$(ODB) SCC_CORNER=slow SCC_SDC=$(SDC) SCC_SPEF=$(SPEF_SLOW) SCC_REPORT=$(PHYSICAL)/bad/gray.rpt $(OPENROAD) scripts/gray_report.tcl
+	grep -q "^FAIL: lane 0 write pointer: spread" $(PHYSICAL)/bad/gray.rpt
+	SCC_ODB=$(ODB) SCC_BAD_ODB=$(PHYSICAL)/bad/gray_missing.odb $(OPENROAD) tests/cases/gray_missing_synchronizers.tcl
+	! SCC_ODB=$(PHYSICAL)/bad/gray_missing.odb SCC_CORNER=slow SCC_SDC=$(SDC) SCC_REPORT=$(PHYSICAL)/bad/gray_missing.rpt $(OPENROAD) scripts/gray_report.tcl
+	grep -q "^FAIL: lane 2 read pointer: no first synchronizer stage found" $(PHYSICAL)/bad/gray_missing.rpt
+	grep -q "^FAIL: lane 5 write pointer: no synchronizer for bit 3" $(PHYSICAL)/bad/gray_missing.rpt
+	grep -q "^FAIL: no SPEF given" $(PHYSICAL)/bad/gray_missing.rpt
+	python3 scripts/spef_drop_net.py 'u_aligner\.g_lane\[3\]\.u_reader\.gray_q\[2\]' $(SPEF_SLOW) $(PHYSICAL)/bad/no_gray_net.spef
+	! SCC_ODB=$(ODB) SCC_CORNER=slow SCC_SDC=$(SDC) SCC_SPEF=$(PHYSICAL)/bad/no_gray_net.spef SCC_REPORT=$(PHYSICAL)/bad/gray_spef.rpt $(OPENROAD) scripts/gray_report.tcl
+	grep -q "^FAIL: lane 3 read pointer bit 2: driver .* has no parasitics in the SPEF" $(PHYSICAL)/bad/gray_spef.rpt
+	! python3 scripts/gray_doc.py --run r00 --commit 0000000 --slow tests/cases/gray_report_unparsed.rpt \
+	  --fast tests/cases/gray_report_unparsed.rpt --output $(PHYSICAL)/bad/gray_report.rst 2> $(PHYSICAL)/bad/gray_doc.txt
+	grep -q "gray_report_unparsed.rpt:15: can't read" $(PHYSICAL)/bad/gray_doc.txt
+
+# sign-off logs with a late release on the netlist, no zero-skew netlist run
+# and a bench that is not the one sign-off ran. The generator refuses the
+# failed report.
+release-latency-bad:
+	mkdir -p $(PHYSICAL)/bad
 	! tclsh scripts/release_latency.tcl tests/cases/release_latency_late $(PHYSICAL)/bad/release_latency.rpt
-	grep -q "^FAIL: workload: release latency 13" $(PHYSICAL)/bad/release_latency.rpt
+	grep -q "^FAIL: tb/scc_tb.sv .* is not the bench that sign-off ran" $(PHYSICAL)/bad/release_latency.rpt
+	grep -q "^FAIL: routed: no run at 0.0 ns of lane skew" $(PHYSICAL)/bad/release_latency.rpt
+	grep -q "^FAIL: the latency differs between releases: 11, 13 cycles" $(PHYSICAL)/bad/release_latency.rpt
+	grep -q "^FAIL: release latency 13 cycles over 12" $(PHYSICAL)/bad/release_latency.rpt
+	! python3 scripts/latency_doc.py --run r00 --commit 0000000 --report $(PHYSICAL)/bad/release_latency.rpt \
+	  --output $(PHYSICAL)/bad/latency.rst 2> $(PHYSICAL)/bad/latency_doc.txt
+	grep -q "release_latency.rpt:2: the report fails" $(PHYSICAL)/bad/latency_doc.txt

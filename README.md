@@ -11,6 +11,10 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 
 ![routed layout, M1 and M4](doc/images/scc_routed.png)
 
+The same layout with its cells coloured by unit is
+[doc/images/scc_units.png](doc/images/scc_units.png) (`make unit-picture`,
+run r08).
+
 **Status: not signed off.** The design is routed to GDS with no router
 violation and no DRC marker beyond a stock block's. The latest full
 `signoff run` of both modes at SS, TT and FF (run r08, variant `gated`,
