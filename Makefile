@@ -51,27 +51,99 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/scc.def -rd png_file=build/picture/scc.png
 
 # hand-off views of the judged variant: GDS, LEF, Liberty per corner,
-# netlist, SPEF and SDC. Each Liberty view is written in a session with only
-# its own corner loaded, because with several loaded the fast view takes the
-# slow corner's clock-to-output.
-HANDOFF_VARIANT ?= $(FLOW_VARIANT)
-HANDOFF_RESULTS = build/flow/results/asap7/scc/$(HANDOFF_VARIANT)
-HANDOFF = build/handoff
+# netlist, SPEF and SDC. HANDOFF_PARASITICS holds sign-off's SS.spef and
+# FF.spef of the same database.
+HANDOFF_VARIANT    ?= $(ECO_VARIANT)
+HANDOFF_PARASITICS ?= build/signoff/full/parasitics
+HANDOFF_RESULTS     = build/flow/results/asap7/scc/$(HANDOFF_VARIANT)
+HANDOFF             = build/handoff
+HANDOFF_WORK        = build/handoff-work
+HANDOFF_ABSTRACT    = $(HANDOFF_WORK)/results/asap7/scc/$(HANDOFF_VARIANT)
+HANDOFF_LOG         = $(HANDOFF_WORK)/logs/asap7/scc/$(HANDOFF_VARIANT)/generate_abstract.log
 
+# The flow's abstract step runs in a work folder of its own, on a link to the
+# routed database, with sign-off's parasitics of one corner as 6_final.spef.
+# Each Liberty view is written in a session with only its own corner loaded,
+# because with several loaded the fast view takes the slow corner's
+# clock-to-output.
+# The views are written from func.sdc without its set_driving_cell line.
+# write_timing_model counts the driver of the clock port into every arc, and
+# the chip drives that pin with its own tree (r08 at SS: 5 to 10 ps on the
+# arcs compared, the latest core_clk insertion 354.8 ps instead of 349.2 ps).
+# Each library is renamed after its corner, because a timer that reads both
+# otherwise holds two libraries named scc (STA-1140).
+# The abstract obstructs every layer that the block uses. M9 holds nothing
+# but the supply pins, and the chip joins them there, so its obstruction is
+# dropped.
 .PHONY: handoff
 handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  $(SCC_ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(HANDOFF_RESULTS)/scc_$$corner.lib $(HANDOFF)/scc_$$corner.lib || exit 1; \
+	rm -rf $(HANDOFF) $(addprefix $(HANDOFF_WORK)/,results logs objects reports)
+	mkdir -p $(HANDOFF) $(HANDOFF_ABSTRACT)
+	for file in $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef; do \
+	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; \
 	done
-	cp $(HANDOFF_RESULTS)/scc.lef $(HANDOFF)/scc.lef
+	ln -s $(abspath $(HANDOFF_RESULTS))/6_final.odb $(HANDOFF_ABSTRACT)/6_final.odb
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(HANDOFF_ABSTRACT)/6_final.sdc
+	! grep -n set_driving_cell $(HANDOFF_ABSTRACT)/6_final.sdc
+	for view in slow:SS fast:FF; do \
+	  corner=$${view%:*}; \
+	  ln -sf $(abspath $(HANDOFF_PARASITICS))/$${view#*:}.spef $(HANDOFF_ABSTRACT)/6_final.spef || exit 1; \
+	  $(SCC_ORFS) NUM_CORES=4 WORK_HOME=$(CURDIR)/$(HANDOFF_WORK) FLOW_VARIANT=$(HANDOFF_VARIANT) \
+	    CORNERS=$$corner do-generate_abstract || exit 1; \
+	  grep -q "^read_spef .*6_final.spef" $(HANDOFF_LOG) || { echo "handoff: $$corner view written without parasitics"; exit 1; }; \
+	  ! grep -E "^\[(WARNING|ERROR)" $(HANDOFF_LOG) || { echo "handoff: warnings in $(HANDOFF_LOG)"; exit 1; }; \
+	  sed '1s/^library (scc) {$$/library (scc_'$$corner') {/' $(HANDOFF_ABSTRACT)/scc_$$corner.lib > $(HANDOFF)/scc_$$corner.lib || exit 1; \
+	  grep -q "^library (scc_$$corner) {" $(HANDOFF)/scc_$$corner.lib || exit 1; \
+	  cp $(HANDOFF_LOG) $(HANDOFF_WORK)/generate_abstract_$$corner.log || exit 1; \
+	done
+	awk '/^  OBS/ {obstruction = 1} obstruction && /^ *LAYER / {skip = ($$2 == "M9")} /^  END/ {obstruction = 0; skip = 0} !skip' \
+	  $(HANDOFF_ABSTRACT)/scc.lef > $(HANDOFF)/scc.lef
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/scc.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/scc.v
-	cp build/signoff/full/parasitics/SS.spef $(HANDOFF)/scc_slow.spef
-	cp build/signoff/full/parasitics/FF.spef $(HANDOFF)/scc_fast.spef
+	cp $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF)/scc_slow.spef
+	cp $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF)/scc_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
+# the views read back as the chip reads them
+HANDOFF_CHECK = build/handoff-check
+HANDOFF_BAD   = $(HANDOFF_WORK)/bad
+
+handoff_views = SCC_TOP=tests/cases/handoff_top.v SCC_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	SCC_CONFIG=$(or $(1),$(SIGNOFF_CONFIG)) SCC_SDC=constraints/func.sdc openroad -no_init -threads 1 -exit scripts/handoff_check.tcl
+handoff_gds = klayout -b -r scripts/handoff_check.py -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	mkdir -p $(HANDOFF_CHECK)
+	SCC_HANDOFF=$(HANDOFF) SCC_REPORT=$(HANDOFF_CHECK)/views.rpt $(handoff_views)
+	$(handoff_gds) -rd handoff=$(HANDOFF) -rd report=$(HANDOFF_CHECK)/gds.rpt
+
+# the check on copies of the views with one fault each, which must fail for
+# the reason named
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	for fault in no_pin unread_group no_port no_file; do \
+	  mkdir -p $(HANDOFF_BAD)/$$fault && ln -s $(abspath $(HANDOFF))/* $(HANDOFF_BAD)/$$fault/ || exit 1; \
+	done
+	rm $(HANDOFF_BAD)/no_pin/scc.lef
+	awk '/^  PIN rx_valid_3$$/ {skip = 1} !skip; /^  END rx_valid_3$$/ {skip = 0}' $(HANDOFF)/scc.lef > $(HANDOFF_BAD)/no_pin/scc.lef
+	! SCC_HANDOFF=$(HANDOFF_BAD)/no_pin SCC_REPORT=$(HANDOFF_BAD)/no_pin.rpt $(handoff_views)
+	grep -q "^FAIL: port bits: 1 in netlist but not in LEF: rx_valid_3$$" $(HANDOFF_BAD)/no_pin.rpt
+	! $(handoff_gds) -rd handoff=$(HANDOFF_BAD)/no_pin -rd report=$(HANDOFF_BAD)/no_pin_gds.rpt
+	grep -q "^FAIL: 1 GDS labels name no LEF pin: rx_valid_3$$" $(HANDOFF_BAD)/no_pin_gds.rpt
+	rm $(HANDOFF_BAD)/unread_group/scc_slow.lib
+	sed '/^    pin("ddc_valid") {$$/r tests/cases/handoff_internal_power.txt' $(HANDOFF)/scc_slow.lib > $(HANDOFF_BAD)/unread_group/scc_slow.lib
+	! SCC_HANDOFF=$(HANDOFF_BAD)/unread_group SCC_REPORT=$(HANDOFF_BAD)/unread_group.rpt $(handoff_views)
+	grep -q "^FAIL: scc_slow.lib: line [0-9]*: unread group internal_power in pin$$" $(HANDOFF_BAD)/unread_group.rpt
+	rm $(HANDOFF_BAD)/no_port/scc_fast.lib
+	awk '/^    pin\("ddc_valid"\) \{$$/ {skip = 1} !skip; skip && /^    \}$$/ {skip = 0}' $(HANDOFF)/scc_fast.lib > $(HANDOFF_BAD)/no_port/scc_fast.lib
+	! SCC_HANDOFF=$(HANDOFF_BAD)/no_port SCC_REPORT=$(HANDOFF_BAD)/no_port.rpt $(handoff_views)
+	grep -q "^FAIL: port bits: 1 in netlist but not in scc_fast.lib: ddc_valid$$" $(HANDOFF_BAD)/no_port.rpt
+	rm $(HANDOFF_BAD)/no_file/scc_fast.spef
+	! SCC_HANDOFF=$(HANDOFF_BAD)/no_file SCC_REPORT=$(HANDOFF_BAD)/no_file.rpt $(handoff_views)
+	grep -q "^FAIL: view scc_fast.spef is missing or empty in $(HANDOFF_BAD)/no_file$$" $(HANDOFF_BAD)/no_file.rpt
+	! SCC_HANDOFF=$(HANDOFF) SCC_REPORT=$(HANDOFF_BAD)/tight.rpt $(call handoff_views,tests/cases/handoff_budgets_tight.toml)
+	grep -q "^FAIL: scc_slow.lib: .* output max arc .* against core_clk misses its budget by" $(HANDOFF_BAD)/tight.rpt
 
 # CI: function, flow through placement, early sign-off and the project's checks
 .PHONY: ci

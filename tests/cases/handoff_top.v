@@ -1,0 +1,5 @@
+module handoff_top;
+
+  scc u_scc ();
+
+endmodule

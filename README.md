@@ -83,7 +83,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
 | `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | 75 min |
 | `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run` and the project's own scripts on the ECO variant | about 3 h |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed design in `build/handoff` | 5 min after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the judged design in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
 | `make eco` | hold and slew fixes per sign-off mode on the routed database, then placement and routing of the changed cells only, as the variant `base_eco` | about 40 min after `make final` |
 | `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
