@@ -21,8 +21,12 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
 # join two trees of different latency. Shift uses only SI, where the D checks
 # are off, and these paths are clock crossings in every other mode, so the
 # flow does not repair their hold.
+# Only the D pins are named: first_stages gives the flow whole cells, and the
+# cells' SI pins, where lane chains 2, 4, 6 and 7 begin, need their shift hold
+# repaired (r09 saw no hold check there).
+set sync_first_stages [first_stages {g_lane\[[0-9]\]\.u_buffer\.u_(write_pointer|locked|read_pointer|release|relock)_sync\.stage0.*/D}]
 set_false_path -hold -from [get_clocks scan_clk] \
-  -to [first_stages {g_lane\[[0-9]\]\.u_buffer\.u_(write_pointer|locked|read_pointer|release|relock)_sync\.stage0.*/D}]
+  -to [get_pins -of_objects $sync_first_stages -filter "lib_pin_name == D"]
 
 # scan_in through the scan-in gates
 # Each chain's scan data passes an AND gate that scan_en opens (the gates are

@@ -33,6 +33,13 @@ foreach mode {func shift} {
 }
 puts "eco_route: [dict size $changed] cells added or resized"
 
+# nothing to place or route
+if {![dict size $changed]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 
