@@ -173,9 +173,13 @@ by sign-off checks. The first routed run with a full sign-off is r05
        (r05, r06: -24.3 ps func FF, -96.3 ps shift SS). With the derates on
        both clock paths the func ``scan_in`` window did not fit a delay cell
        (r07), so scan data now enters through a gate that ``scan_en`` opens,
-       and the reset pins pass. r08 leaves -2.4 ps in func (not a port path)
-       and -72.1 ps in shift on ``scan_in`` paths. The ECO stage adds delay
-       cells for them, but its route did not converge (r08)
+       and the reset pins pass. r08 left -72.1 ps in shift on ``scan_in``
+       and lane inputs, because the flow still timed the functional budget
+       through the gates and the lane trees landed late in shift. r09 cuts
+       the functional clocks through the gates in the flow only and
+       balances the trees on calibrated wire figures: every port path
+       passes hold in both modes at SS and FF (r09), and the last 1.5 ps
+       misses sit on SRAM input pins, not ports
    * - S1
      - With a high pilot value (28 at 7 taps) the differentiator's gain at
        the pilot is 0.30, so the loop settles on a waveform 3.4 times too

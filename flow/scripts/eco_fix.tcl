@@ -94,6 +94,7 @@ puts "eco: $added hold delay cells in $mode"
 # Every driver of a net over its limit is swapped for the next stronger cell
 # of its kind and threshold voltage.
 set resized 0
+set ::scc_eco_slew_done {}
 for {set pass 0} {$pass < 3} {incr pass} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
@@ -116,6 +117,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
   foreach driver [dict values $drivers] {
+    # A buffered net keeps its old extracted wire in this session, so its
+    # driver still reads the old slew and is left alone after one change.
+    if {[dict exists $::scc_eco_slew_done [get_full_name $driver]]} {
+      continue
+    }
+    dict set ::scc_eco_slew_done [get_full_name $driver] 1
     set inst [get_cells -of_objects $driver]
     set cell [get_name [get_lib_cells -of_objects $inst]]
     if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_[A-Z]+)$} $cell -> base drive flavour]} {

@@ -16,31 +16,34 @@ The same layout with its cells coloured by unit is
 run r08).
 
 **Status: not signed off.** The design is routed to GDS with no router
-violation and no DRC marker beyond a stock block's. The latest full
-`signoff run` of both modes at SS, TT and FF (run r08, variant `gated`,
-built from commit 2511f89) fails on four `scan_in` pins without a port
-buffer and on slew at one net, and leaves hold open: -2.4 ps in `func` on
-three register paths and -72.1 ps in `shift` on the `scan_in` paths. The ECO
-stage's fixes ran on r08, but its detailed route did not converge. The RTL
-is frozen at commit 43cf229 (see `doc/specification.rst`, section RTL
-freeze), and the outline is fixed at its figures.
+violation. Run r09 (variant `r09`, built from commit 10aecfa) closes r08's
+port hold, port buffer and clock misses: its sign-off run, cut off after 14
+of its checks, leaves 1.5 ps of hold at FF on five SRAM input pins in both
+modes and one slew net at 333 ps against 320, and setup has 0.5 ps at SS.
+The ECO stage for these runs on r09 (see `runs/r09_calibrated_balance.rst`).
+The last full sign-off run is r08's. The RTL is frozen at commit 43cf229
+(see `doc/specification.rst`, section RTL freeze), and the outline is fixed
+at its figures.
 
 ## Targets and results
 
-Layout figures come from run r08 (`runs/r08_scan_in_gates.rst`), built by
-`make final FLOW_VARIANT=gated` at commit 2511f89 from the RTL of 43cf229 and
-judged by `signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose
-figures are in `runs/signoff.csv`. Bench figures are from the same run.
+Timing and clock figures come from run r09 (`runs/r09_calibrated_balance.rst`),
+built by `make final FLOW_VARIANT=r09` at commit 10aecfa from the RTL of
+43cf229, and the 14 checks of its sign-off run that finished, with the
+project's clock report on that run's parasitics. The other figures come from
+run r08 (`runs/r08_scan_in_gates.rst`, commit 2511f89), the last full
+`signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose figures
+are in `runs/signoff.csv`. Bench figures are from r08.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
 | release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release (spread 0), also at 64 ns skew | bench, `scripts/release_latency.tcl` |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.9 ps (func SS, to `scan_out[11]`), +74.9 ps between registers, +8.41 ns (shift SS) | r08 sign-off |
-| hold at SS and FF, both modes | no violation | func -2.4 ps at FF on 3 endpoints; shift -72.1 ps (SS), -29.7 ps (FF) on `scan_in` paths | r08 sign-off, open |
-| clock skew, every domain | at most 80 ps | core_clk 47.7 ps (SS), 28.0 (FF); cfg_clk 7.5; lanes 15 to 23 ps; scan_clk over all trees 98.7 ps at SS, 43.8 at FF (open); sign-off `clocks` passes | r08, `scripts/clock_report.tcl` |
-| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 345.3 ps latest, 320.1 ps mean; lanes 159 to 170 ps latest (SS) | r08, `scripts/clock_report.tcl` |
-| cfg_clk against core_clk | means within 30 ps | 38.2 ps at SS (open), 20.3 at FF | r08, `scripts/clock_report.tcl` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps (func SS, to `scan_out[31]`), +8.33 ns (shift SS) | r09 sign-off (14 checks) |
+| hold at SS and FF, both modes | no violation | -1.5 ps at FF in both modes on 5 SRAM input pins (-3.0 ps in all); every port path passes | r09 sign-off, open (ECO) |
+| clock skew, every domain | at most 80 ps | core_clk 44.7 ps (SS), 36.2 (FF); cfg_clk 12.7; lanes 15 to 22 ps; scan_clk over all trees 57.4 ps (SS), 43.8 (FF) | r09, `scripts/clock_report.tcl` |
+| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 339.4 ps latest, 317.8 ps mean; lanes 159 to 170 ps latest (SS) | r09, `scripts/clock_report.tcl` |
+| cfg_clk against core_clk | means within 30 ps | 13.7 ps at SS, 6.6 at FF | r09, `scripts/clock_report.tcl` |
 | Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 101.2 ps, worst delay 163.5 ps (SS) | r08, `scripts/gray_report.tcl` |
 | outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), 53.13% at the floorplan | r08 sign-off `goals`, `scripts/utilization_report.tcl` |
 | signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r08 sign-off `routing` |
@@ -100,16 +103,16 @@ balance hooks, and the project's own scripts: scan shift simulation through
 all 32 chains (passes on r08), Gray bus, clock tree and utilization reports,
 release latency, and the four-state check.
 
-Open, from the r08 sign-off run (`signoff/pending` holds each row):
+Open, from the r09 sign-off run (`signoff/pending` holds each row):
 
 | item | state |
 |---|---|
-| `slack` hold | func: -2.4 ps at FF on 3 paths into the AXI read data register. Shift: -72.1 ps (SS) to -29.7 ps (FF) on 269 to 348 endpoints, the `scan_in` paths through their gates. The flow's session leaves `scan_en` free, so its repair still timed the functional budget through the gates. The ECO stage's fix sessions added 529 (func) and 742 (shift) delay cells on r08, but its route did not converge |
-| `electrical` | slew: 2 pins of one pilot estimator net at 334 ps against 320 ps (the ECO buffers it). `port_buffers`: 4 `scan_in` pins meet their gate with no buffer; the stitch needs one at each pin |
-| scan_clk skew | 98.7 ps over all trees at SS (own clock report): the lane trees' shift delay cells were sized on the flow's estimate and land 40 to 60 ps late |
-| cfg_clk offset | 38.2 ps after the core mean at SS against 30 (own clock report), for the same reason |
-| ECO stage | the fix sessions ran on r08 (529 and 742 delay cells, slew net buffered), but the route session's first detailed route pass stood at 1.3 million violations and was stopped, so no ECO result exists |
-| size | 80,373 cells against the estimate of 50,000: the loop units are about twice their planned size |
+| `slack` hold | -1.5 ps at FF in func and shift on 5 SRAM input pins (-3.0 ps in all); the flow's 5 ps margin fell short of extraction there. The ECO stage adds delay cells |
+| `electrical` slew | 2 pins of one pilot estimator net at 333 ps against 320 ps: a 52 um M6 wire from an AOI211x1 that the placement estimate reads at 229 ps. The ECO stage buffers it |
+| setup margin | +0.5 ps at SS on `scan_out[31]`, so a full reroute by the ECO stage may lose it |
+| ECO stage | the route session now routes the whole block on the kept guides; on r08's database its first three passes went 24,335, 3,477 and 2,534 violations before it was stopped for memory. The r09 ECO route is running |
+| full sign-off of r09 | DRC, IR drop, power, bench, gate-level simulation and mutants of r09 were not reached by the cut-off run |
+| size | 80,373 cells (r08) against the estimate of 50,000: the loop units are about twice their planned size |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
 `next_q` reset, CORDIC stage 5 bit 34) change no port in any run; the bench
