@@ -92,11 +92,11 @@ the run did not reach the stage that gives the figure.
      - 11,486 (cells) + 4,682 (macros)
      - ``r08_scan_in_gates.rst``
    * - r09
-     - GDS, sign-off of 14 checks (run cut off); ECO route started
+     - GDS, full sign-off (OPEN); ECO route started
      - +0.5
      - 0
      - -1.5 (func FF and shift FF)
      - 0
      - 0
-     - -
+     - 11,504 (cells) + 4,682 (macros)
      - ``r09_calibrated_balance.rst``

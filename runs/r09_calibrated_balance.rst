@@ -142,8 +142,58 @@ slower under extraction (173 ps against the estimate's), so the 20% margin
 did not reach it. Both are left to the ECO stage. Setup at SS has only 0.5 ps
 on ``scan_out[31]``, the east end of the last core chain.
 
-A second full run on r09 (``--out build/signoff/r09``) was started beside
-the ECO route.
+A second full run, ``signoff run signoff/scc.toml -D variant=r09 --out
+build/signoff/r09 --record -j 6`` beside the ECO route, judged every check and
+wrote ``runs/signoff.csv``. Its verdict was SIGNOFF OPEN: 26 checks passed,
+and all that failed is on ``signoff/pending`` (the hold and slew items
+above, with the same figures). DRC had no marker beyond the stock block's,
+LVS, IR drop (2.06%, 14.4 mV), power (107.0 mW in the workload), bench (12
+runs), gate-level simulation (24 of 24), mutants, routing and clocks passed.
+
+On that run's database and parasitics the project's own scripts pass:
+``make scan-shift`` (32 chains, 11,137 flops, lengths 137 to 405), the Gray
+report (worst spread 99.9 ps and delay 162.1 ps at SS, 51.2 and 83.5 ps at
+FF), the utilization report (53.13% at the floorplan, SLVT 7.90% of 80,548
+cells) and the release latency (11 cycles in 700 releases at 0 and 64 ns of
+lane skew, on the RTL and the routed netlist). ``doc/gray_report.rst`` and
+``doc/latency.rst`` were made again from these reports.
+
+Hold buffers of the clock tree step, by ``scripts/hold_buffers.tcl`` on
+``4_1_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r08
+     - r09
+   * - register to logic
+     - 1,428
+     - 1,392
+   * - input port to logic
+     - 1,240
+     - 1,211
+   * - register to scan input
+     - 753
+     - 681
+   * - logic to SRAM input
+     - 723
+     - 711
+   * - logic to register data
+     - 424
+     - 581
+   * - ``scan_in`` port to its gate
+     - 28
+     - 63
+   * - reset port to register data
+     - 34
+     - 26
+   * - other
+     - 28
+     - 26
+   * - in all
+     - 4,658
+     - 4,691
 
 Clock trees
 ===========
@@ -190,5 +240,6 @@ now changes each driver once. The route session legalized the 584 new or
 changed cells among locked ones and destroyed every signal wire for a full
 detailed route on the kept guides.
 
-Not checked yet: DRC, IR drop, power, the bench, gate-level simulation and
-mutants of r09, which the cut-off run had not reached.
+The route of the ECO variant was still running when this record was
+written, at 3,169 violations after its second pass, so no ECO result of r09
+has been judged.

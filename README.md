@@ -12,46 +12,44 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 ![routed layout, M1 and M4](doc/images/scc_routed.png)
 
 The same layout with its cells coloured by unit is
-[doc/images/scc_units.png](doc/images/scc_units.png) (`make unit-picture`,
-run r08).
+[doc/images/scc_units.png](doc/images/scc_units.png) (`make unit-picture`).
+Both pictures are of run r09.
 
-**Status: not signed off.** The design is routed to GDS with no router
-violation. Run r09 (variant `r09`, built from commit 10aecfa) closes r08's
-port hold, port buffer and clock misses: its sign-off run, cut off after 14
-of its checks, leaves 1.5 ps of hold at FF on five SRAM input pins in both
-modes and one slew net at 333 ps against 320, and setup has 0.5 ps at SS.
-The ECO stage for these runs on r09 (see `runs/r09_calibrated_balance.rst`).
-The last full sign-off run is r08's. The RTL is frozen at commit 43cf229
-(see `doc/specification.rst`, section RTL freeze), and the outline is fixed
-at its figures.
+**Status: not signed off.** The latest full `signoff run` of both modes at
+SS, TT and FF (run r09, variant `r09`, built from commit 10aecfa) gives
+SIGNOFF OPEN: 26 checks pass, and what fails is on `signoff/pending`. Hold
+misses by 1.5 ps at FF in both modes on five SRAM input pins, one slew net
+reads 333 ps against 320, and setup has 0.5 ps at SS. The ECO stage that
+fixes these runs on r09 and has not been judged yet (see
+`runs/r09_calibrated_balance.rst`). The RTL is frozen at commit 43cf229 (see
+`doc/specification.rst`, section RTL freeze), and the outline is fixed at its
+figures.
 
 ## Targets and results
 
-Timing and clock figures come from run r09 (`runs/r09_calibrated_balance.rst`),
-built by `make final FLOW_VARIANT=r09` at commit 10aecfa from the RTL of
-43cf229, and the 14 checks of its sign-off run that finished, with the
-project's clock report on that run's parasitics. The other figures come from
-run r08 (`runs/r08_scan_in_gates.rst`, commit 2511f89), the last full
-`signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose figures
-are in `runs/signoff.csv`. Bench figures are from r08.
+Figures come from run r09 (`runs/r09_calibrated_balance.rst`), built by
+`make final FLOW_VARIANT=r09` at commit 10aecfa from the RTL of 43cf229,
+judged by `signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose
+figures are in `runs/signoff.csv`, and measured by the project's scripts on
+that run's parasitics.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
-| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in every release (spread 0), also at 64 ns skew | bench, `scripts/release_latency.tcl` |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps (func SS, to `scan_out[31]`), +8.33 ns (shift SS) | r09 sign-off (14 checks) |
+| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in all 700 releases at 0 and 64 ns of lane skew, RTL and routed netlist (`doc/latency.rst`) | r09 sign-off bench and gatesim, `scripts/release_latency.tcl` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps (func SS, to `scan_out[31]`), +8.33 ns (shift SS) | r09 sign-off |
 | hold at SS and FF, both modes | no violation | -1.5 ps at FF in both modes on 5 SRAM input pins (-3.0 ps in all); every port path passes | r09 sign-off, open (ECO) |
 | clock skew, every domain | at most 80 ps | core_clk 44.7 ps (SS), 36.2 (FF); cfg_clk 12.7; lanes 15 to 22 ps; scan_clk over all trees 57.4 ps (SS), 43.8 (FF) | r09, `scripts/clock_report.tcl` |
 | insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 339.4 ps latest, 317.8 ps mean; lanes 159 to 170 ps latest (SS) | r09, `scripts/clock_report.tcl` |
 | cfg_clk against core_clk | means within 30 ps | 13.7 ps at SS, 6.6 at FF | r09, `scripts/clock_report.tcl` |
-| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 101.2 ps, worst delay 163.5 ps (SS) | r08, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), 53.13% at the floorplan | r08 sign-off `goals`, `scripts/utilization_report.tcl` |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r08 sign-off `routing` |
-| static IR drop | within 3% per rail | 2.06% (14.4 mV) | r08 sign-off `ir` |
-| SLVT share | at most 32% of cells | 7.92% of 80,373 cells | r08, `scripts/utilization_report.tcl` |
-| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r08 sign-off |
-| size | about 50,000 placed cells | 69,602 (sign-off count, buffers and ties aside), 80,373 in all, at `DIFF_TAPS` = 7, the smallest corrector | r08 sign-off |
-| power | (no target) | 107.0 mW in the workload | r08 sign-off `power` |
+| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 99.9 ps, worst delay 162.1 ps (SS) (`doc/gray_report.rst`) | r09, `scripts/gray_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), 53.13% at the floorplan | r09 sign-off `goals`, `scripts/utilization_report.tcl` |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r09 sign-off `routing` |
+| static IR drop | within 3% per rail | 2.06% (14.4 mV) | r09 sign-off `ir` |
+| SLVT share | at most 32% of cells | 7.90% of 80,548 cells | r09, `scripts/utilization_report.tcl` |
+| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r09 sign-off |
+| size | about 50,000 placed cells | 69,602 (sign-off count, buffers and ties aside), 80,548 in all, at `DIFF_TAPS` = 7, the smallest corrector | r09 sign-off |
+| power | (no target) | 107.0 mW in the workload | r09 sign-off `power` |
 
 ## Layout of the repository
 
@@ -100,10 +98,10 @@ Closed: the specification, the review table, the reference model, the RTL
 and 99.6% of branches; 27 of 30 mutants and 18 of 20 control mutants caught),
 constraints for `func` and `shift`, the flow to GDS with our clock trunk and
 balance hooks, and the project's own scripts: scan shift simulation through
-all 32 chains (passes on r08), Gray bus, clock tree and utilization reports,
+all 32 chains (passes on r09), Gray bus, clock tree and utilization reports,
 release latency, and the four-state check.
 
-Open, from the r09 sign-off run (`signoff/pending` holds each row):
+Open, from the r09 sign-off run, SIGNOFF OPEN (`signoff/pending` holds each row):
 
 | item | state |
 |---|---|
@@ -111,8 +109,7 @@ Open, from the r09 sign-off run (`signoff/pending` holds each row):
 | `electrical` slew | 2 pins of one pilot estimator net at 333 ps against 320 ps: a 52 um M6 wire from an AOI211x1 that the placement estimate reads at 229 ps. The ECO stage buffers it |
 | setup margin | +0.5 ps at SS on `scan_out[31]`, so a full reroute by the ECO stage may lose it |
 | ECO stage | the route session now routes the whole block on the kept guides; on r08's database its first three passes went 24,335, 3,477 and 2,534 violations before it was stopped for memory. The r09 ECO route is running |
-| full sign-off of r09 | DRC, IR drop, power, bench, gate-level simulation and mutants of r09 were not reached by the cut-off run |
-| size | 80,373 cells (r08) against the estimate of 50,000: the loop units are about twice their planned size |
+| size | 80,548 cells (r09) against the estimate of 50,000: the loop units are about twice their planned size |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
 `next_q` reset, CORDIC stage 5 bit 34) change no port in any run; the bench
