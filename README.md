@@ -82,10 +82,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, early sign-off of the placed database, and the project's own floorplan, flow and four-state checks | about 25 min |
 | `make bench` | `signoff run` of lock, design and bench only | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
-| `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | 75 min |
-| `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run` and the project's own scripts on the ECO variant | about 3 h |
+| `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | about 3 h on 8 threads (r09), most of it detailed routing |
+| `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run` and the project's own scripts on the ECO variant | about 6 h |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the judged design in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
-| `make eco` | hold and slew fixes per sign-off mode on the routed database, then placement and routing of the changed cells only, as the variant `base_eco` | about 40 min after `make final` |
+| `make eco` | hold and slew fixes per sign-off mode on the routed database, placement of the changed cells among locked ones and a detailed route of the whole block on the kept guides, as the variant `base_eco`; with no change it copies the database | about 2 h after `make final` |
 | `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
