@@ -63,7 +63,7 @@ that run's parasitics.
 | `flow/` | ORFS configuration and our hook scripts (floorplan, pins, macros, grid, scan, clock trunk and balance, ECO) |
 | `scripts/` | the project's own checks, reports and generators |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, and the generated Gray bus, latency and pin order documents |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | test inputs written by the project (`cases/`, `scan/`) |
 
