@@ -100,3 +100,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,504 (cells) + 4,682 (macros)
      - ``r09_calibrated_balance.rst``
+   * - r09_eco
+     - ECO on r09, sign-off read to its timing checks
+     - -27.3 (``scan_out[31]``)
+     - -27
+     - 0 (143 nets without parasitics)
+     - -
+     - 0 router violations, 143 open nets
+     - -
+     - ``r09_calibrated_balance.rst``

@@ -240,6 +240,43 @@ now changes each driver once. The route session legalized the 584 new or
 changed cells among locked ones and destroyed every signal wire for a full
 detailed route on the kept guides.
 
-The route of the ECO variant was still running when this record was
-written, at 3,169 violations after its second pass, so no ECO result of r09
-has been judged.
+The route converged to 0 violations in 8 passes and 115 minutes, with no
+antenna violation, and ``make eco`` finished with the report and GDS steps.
+``signoff run signoff/scc.toml -D variant=r09_eco --out build/signoff/full
+--record -j 12`` was started on the result and read, up to its timing
+checks, before this stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r09
+     - r09_eco
+   * - hold, both modes
+     - -1.5 ps at FF on 5 SRAM pins
+     - passes
+   * - slew over 320 ps
+     - 2 pins, 333 ps
+     - none
+   * - setup, func SS
+     - +0.5 ps (``scan_out[31]``)
+     - -27.3 ps (``scan_out[31]``)
+   * - ``lvs`` opens
+     - none
+     - 143 nets
+   * - ``parasitics``
+     - passes
+     - 143 nets without or with partial parasitics at each corner
+
+The fixes worked, but the route did not. 143 nets that the fix sessions
+created are open: each has a via down to its load pin that does not reach
+the new delay cell's output (for example ``eco_hold_func_net111529``, from
+``eco_hold_func_111530/Y`` to ``u_registers.s_axi_rdata[27]`` D). The
+router reported 0 violations, so it took these nets as connected. The likely
+cause lies in the order of the route session, where the legalizer moves the
+new cells after the incremental global route has started, which we have not
+yet confirmed. The full reroute also moved ``scan_out[31]``'s path by 28 ps,
+as the 0.5 ps of margin had warned. The timing figures of r09_eco are not
+final, because 143 nets had no parasitics. The sign-off run was not waited
+for beyond these checks, and the project's own scripts were not run on
+r09_eco.

@@ -19,9 +19,10 @@ Both pictures are of run r09.
 SS, TT and FF (run r09, variant `r09`, built from commit 10aecfa) gives
 SIGNOFF OPEN: 26 checks pass, and what fails is on `signoff/pending`. Hold
 misses by 1.5 ps at FF in both modes on five SRAM input pins, one slew net
-reads 333 ps against 320, and setup has 0.5 ps at SS. The ECO stage that
-fixes these runs on r09 and has not been judged yet (see
-`runs/r09_calibrated_balance.rst`). The RTL is frozen at commit 43cf229 (see
+reads 333 ps against 320, and setup has 0.5 ps at SS. The ECO stage fixed
+the hold and slew misses on r09 (variant `r09_eco`), but 143 of its new nets
+are open and setup fell to -27.3 ps at `scan_out[31]`, so that result is not
+usable (see `runs/r09_calibrated_balance.rst`). The RTL is frozen at commit 43cf229 (see
 `doc/specification.rst`, section RTL freeze), and the outline is fixed at its
 figures.
 
@@ -108,7 +109,7 @@ Open, from the r09 sign-off run, SIGNOFF OPEN (`signoff/pending` holds each row)
 | `slack` hold | -1.5 ps at FF in func and shift on 5 SRAM input pins (-3.0 ps in all); the flow's 5 ps margin fell short of extraction there. The ECO stage adds delay cells |
 | `electrical` slew | 2 pins of one pilot estimator net at 333 ps against 320 ps: a 52 um M6 wire from an AOI211x1 that the placement estimate reads at 229 ps. The ECO stage buffers it |
 | setup margin | +0.5 ps at SS on `scan_out[31]`, so a full reroute by the ECO stage may lose it |
-| ECO stage | the route session now routes the whole block on the kept guides; on r08's database its first three passes went 24,335, 3,477 and 2,534 violations before it was stopped for memory. The r09 ECO route is running |
+| ECO stage | on r09 it fixed hold in both modes and the slew net, and its full detailed route converged, but 143 of the new delay cells' nets are open (sign-off `lvs` and `parasitics` fail) and setup at `scan_out[31]` fell to -27.3 ps at SS (run r09_eco, sign-off read up to its timing checks). The route session's order around legalization is the likely cause of the opens |
 | size | 80,548 cells (r09) against the estimate of 50,000: the loop units are about twice their planned size |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
