@@ -109,7 +109,7 @@ Open, from the r09 sign-off run, SIGNOFF OPEN (`signoff/pending` holds each row)
 | `slack` hold | -1.5 ps at FF in func and shift on 5 SRAM input pins (-3.0 ps in all); the flow's 5 ps margin fell short of extraction there. The ECO stage adds delay cells |
 | `electrical` slew | 2 pins of one pilot estimator net at 333 ps against 320 ps: a 52 um M6 wire from an AOI211x1 that the placement estimate reads at 229 ps. The ECO stage buffers it |
 | setup margin | +0.5 ps at SS on `scan_out[31]`, so a full reroute by the ECO stage may lose it |
-| ECO stage | on r09 it fixed hold in both modes and the slew net, and its full detailed route converged, but 143 of the new delay cells' nets are open (sign-off `lvs` and `parasitics` fail) and setup at `scan_out[31]` fell to -27.3 ps at SS (run r09_eco, sign-off read up to its timing checks). The route session's order around legalization is the likely cause of the opens |
+| ECO stage | on r09 it fixed hold in both modes and the slew net, and its full detailed route converged, but 143 of the new delay cells' nets are open (sign-off `lvs` and `parasitics` fail) and setup at `scan_out[31]` fell to -27.3 ps at SS (run r09_eco, sign-off read up to its timing checks). The open nets carry no routing at all, most likely for want of a guide from the incremental global route; a full global route in the session is the next step |
 | size | 80,548 cells (r09) against the estimate of 50,000: the loop units are about twice their planned size |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
