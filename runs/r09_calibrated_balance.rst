@@ -269,13 +269,13 @@ checks, before this stop:
      - 143 nets without or with partial parasitics at each corner
 
 The fixes worked, but the route did not. 143 nets that the fix sessions
-created are open: each has a via down to its load pin that does not reach
-the new delay cell's output (for example ``eco_hold_func_net111529``, from
-``eco_hold_func_111530/Y`` to ``u_registers.s_axi_rdata[27]`` D). The
-router reported 0 violations, so it took these nets as connected. The likely
-cause lies in the order of the route session, where the legalizer moves the
-new cells after the incremental global route has started, which we have not
-yet confirmed. The full reroute also moved ``scan_out[31]``'s path by 28 ps,
+created are open (for example ``eco_hold_func_net111529``, from
+``eco_hold_func_111530/Y`` to ``u_registers.s_axi_rdata[27]`` D). In the DEF
+these nets carry no routing at all, and the router reported 0 violations, so
+it never saw them: the incremental global route most likely gave them no
+guide. Since the session destroys every wire anyway, the next step is a full
+``global_route`` after legalization in place of the incremental one, which
+has not been tried yet. The full reroute also moved ``scan_out[31]``'s path by 28 ps,
 as the 0.5 ps of margin had warned. The timing figures of r09_eco are not
 final, because 143 nets had no parasitics. The sign-off run was not waited
 for beyond these checks, and the project's own scripts were not run on
