@@ -43,14 +43,19 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCC_MACRO_LIBS)
-export HOLD_SLACK_MARGIN  = 5
+# r09 met hold in the flow at 5 ps of margin and missed it by 1.5 ps at FF
+# under sign-off's extraction on five SRAM input pins (an error of 6.5 ps on
+# the pins at the left edge of the macros), so the flow repairs hold to 10 ps.
+export HOLD_SLACK_MARGIN  = 10
 
 # Sign-off's extraction read up to 334 ps on nets that repair had left just
 # under the 320 ps limit, so repair aims 10% below it. r08 still read 334 ps
 # on a 52 um net from an AOI211x1 to its CORDIC flop, which the global-route
 # estimate had put under 288 ps (repair_design at global route found 12 other
-# nets), so repair now aims 20% below the limit.
-export SLEW_MARGIN = 20
+# nets), so repair aimed 20% below the limit. r09 read the same net at 333 ps
+# against an estimate of 229 ps (1.45 times: a longer route and a slower
+# input under extraction), so repair now aims 33% below the limit (214 ps).
+export SLEW_MARGIN = 33
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan

@@ -10,6 +10,11 @@ read_db $::env(RESULTS_DIR)/$::env(SCC_ECO_IN)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# An endpoint is changed only if it misses hold by this extraction or lies
+# within the trigger of a miss, and it then gets delay cells until it has the
+# margin. r09's ECO changed every endpoint under 8 ps (559 cells in func),
+# where sign-off had found five misses.
+set ::scc_eco_hold_trigger 2
 set ::scc_eco_hold_margin 8
 set ::scc_eco_setup_margin 20
 set ::scc_eco_delay_cell BUFx2_ASAP7_75t_R
@@ -41,9 +46,9 @@ eco_summary "before"
 # pass at a time, while its setup slack allows a cell. A cell's own delay is
 # read from its pins, and the endpoint's net loses its extracted parasitics
 # when the cell splits it, so the slack seen here is pessimistic for hold.
-proc hold_endpoints {} {
+proc hold_endpoints {slack} {
   set found {}
-  foreach path [find_timing_paths -path_delay min -slack_max $::scc_eco_hold_margin -group_path_count 5000 \
+  foreach path [find_timing_paths -path_delay min -slack_max $slack -group_path_count 5000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
@@ -59,8 +64,20 @@ set ::scc_eco_changed {}
 set ::scc_eco_cells 0
 set added 0
 set left {}
+set fixing [dict create]
+foreach pin [hold_endpoints $::scc_eco_hold_trigger] {
+  dict set fixing [get_full_name $pin] 1
+}
+puts "eco: [dict size $fixing] endpoints under the hold trigger of $::scc_eco_hold_trigger ps in $mode"
 for {set pass 0} {$pass < 16} {incr pass} {
-  set endpoints [hold_endpoints]
+  set endpoints {}
+  if {[dict size $fixing]} {
+    foreach pin [hold_endpoints $::scc_eco_hold_margin] {
+      if {[dict exists $fixing [get_full_name $pin]]} {
+        lappend endpoints $pin
+      }
+    }
+  }
   if {![llength $endpoints]} {
     break
   }

@@ -41,10 +41,8 @@ if {![dict size $changed]} {
 }
 
 remove_fillers
-global_route -start_incremental
 
-# The fixes were made in other sessions, so each changed cell's pins are
-# connected again here, which marks their nets for the incremental router.
+# the nets of the changed cells, for the log
 set touched {}
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -52,8 +50,6 @@ dict for {name inst} $changed {
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    $iterm disconnect
-    $iterm connect $net
     dict set touched [$net getName] $net
   }
 }
@@ -75,8 +71,12 @@ check_placement -verbose
 # Detailed routing on a routed database with only the touched nets' wires
 # gone stood at 1.3 million violations in its first pass (r08): the router
 # reads every net's guide and routes against the old wires. So every signal
-# and clock wire is destroyed here and the whole block is routed again on the
-# incremental global route's guides, which the untouched nets keep.
+# and clock wire is destroyed here and the whole block is routed again.
+# The fix sessions create their nets in sessions of their own, so an
+# incremental global route in this one never saw them: on r09 143 of them got
+# no guide and stayed open after a detailed route with 0 violations. So the
+# global route here is a full one, with the flow's own pin access and
+# arguments, and every net gets a new guide.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -86,7 +86,29 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "eco_route: [dict size $touched] nets touched, wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+pin_access
+if {![info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+  error "eco_route: GLOBAL_ROUTE_ARGS is not set"
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# every signal net with two or more pins has a guide now
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    puts "eco_route: [$net getName] has no global route guide"
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco_route: $unguided nets have no guide after the global route"
+}
 
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

@@ -246,6 +246,45 @@ proc scan_in_gate {chain net first} {
   return $output
 }
 
+# The path from a chain's last flop to its scan_out pin is timed in func
+# against an 0.8 ns output delay, and the sweep ends wherever the last band
+# ends: in r09 the last core chain ended 0.5 ps from its setup limit at SS.
+# So each chain ends on its flop nearest the scan_out pin, taken from where
+# the sweep put it. A synchronizer's first stage and its follower stay
+# together and are never moved, and no first stage ends a chain.
+proc end_near_port {order port_name} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port_name] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $order {
+    if {![dict exists $::scc_stitch_paired $inst]} {
+      set distance [expr {abs([x_of $inst] - $px) + abs([y_of $inst] - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    return $order
+  }
+  set last [lindex $order $best]
+  utl::info FLW 945 "$port_name: chain ends on [$last getName], [format %.1f [expr {$best_distance / 1000.0}]] um from the pin"
+  return [concat [lreplace $order $best $best] [list $last]]
+}
+set ::scc_stitch_paired [dict create]
+foreach inst $first_stages {
+  dict set ::scc_stitch_paired $inst 1
+}
+foreach inst $followers {
+  dict set ::scc_stitch_paired $inst 1
+}
+
 # stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tflop"
@@ -257,6 +296,7 @@ dict for {chain chain_flops} $chains {
       lappend order [dict get $follower $inst]
     }
   }
+  set order [end_near_port $order "scan_out\[$chain\]"]
   if {[llength $order] > $::env(SCC_SCAN_CHAIN_LIMIT)} {
     utl::warn FLW 942 "chain $chain holds [llength $order] flops, more than $::env(SCC_SCAN_CHAIN_LIMIT)"
   }
