@@ -153,12 +153,16 @@ ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
 # whole flow, ECO and sign-off, outside CI. The ECO variant is what is judged.
 # The project's own reports run after sign-off, which writes the parasitics
 # that they read, and whatever fails is reported at the end.
+# The judge records its figures in runs/signoff.csv; SIGNOFF_RECORD= leaves
+# the record alone, for a trial variant.
+SIGNOFF_RECORD ?= --record
+
 .PHONY: signoff judge
 signoff: eco
 	$(MAKE) judge FLOW_VARIANT=$(ECO_VARIANT)
 
 judge:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
 	exit $$status

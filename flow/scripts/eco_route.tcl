@@ -42,6 +42,13 @@ if {![dict size $changed]} {
 
 remove_fillers
 
+# SCC_ECO_GLOBAL_ROUTE=incremental routes globally as r09's ECO did, around
+# the legalization only, to show the guide check below failing on it.
+set ::scc_eco_incremental [expr {[info exists ::env(SCC_ECO_GLOBAL_ROUTE)] && $::env(SCC_ECO_GLOBAL_ROUTE) eq "incremental"}]
+if {$::scc_eco_incremental} {
+  global_route -start_incremental
+}
+
 # the nets of the changed cells, for the log
 set touched {}
 dict for {name inst} $changed {
@@ -86,11 +93,15 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "eco_route: [dict size $touched] nets touched, wires of $destroyed nets destroyed"
-pin_access
-if {![info exists ::env(GLOBAL_ROUTE_ARGS)]} {
-  error "eco_route: GLOBAL_ROUTE_ARGS is not set"
+if {$::scc_eco_incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  pin_access
+  if {![info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+    error "eco_route: GLOBAL_ROUTE_ARGS is not set"
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # every signal net with two or more pins has a guide now
 set unguided 0
@@ -108,6 +119,14 @@ foreach net [$block getNets] {
 }
 if {$unguided} {
   error "eco_route: $unguided nets have no guide after the global route"
+}
+puts "eco_route: every net has a guide"
+
+# SCC_ECO_STOP=global_route ends the session here, to try the placement and
+# global route of a change without the detailed route's memory and time.
+if {[info exists ::env(SCC_ECO_STOP)] && $::env(SCC_ECO_STOP) eq "global_route"} {
+  puts "eco_route: stopped after the global route (SCC_ECO_STOP)"
+  exit
 }
 
 set_propagated_clock [all_clocks]
