@@ -3,6 +3,25 @@
 set ::scc_flow_copy 1
 source $::env(SCC_ROOT)/constraints/func.sdc
 
+# scan_out setup guard
+# Each chain's last flop reaches its scan_out pin against an 0.8 ns output
+# delay. Under the ECO's extraction of r10 the fifteen worst func setup
+# endpoints at SS were all scan_out pins (+1.6 ps at scan_out[14], a flop
+# 20 um from its pin with four functional loads on its QN), and the ECO's full
+# reroute of r09 moved such a path by 28 ps. The flow repairs these paths
+# against 825 ps, 25 ps beyond the budget. Flow only: sign-off keeps 800.
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {$chain < 8} {
+    set guard_clock [at_mean_arrival rx_clk_$chain]
+  } elseif {$chain == 8} {
+    set guard_clock [at_mean_arrival cfg_clk]
+  } else {
+    set guard_clock [at_mean_arrival core_clk]
+  }
+  set_output_delay {*}$guard_clock -max 825 [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$guard_clock -min 0 [get_ports scan_out\[$chain\]]
+}
+
 # Both scan controls are released so that the flow times and repairs the shift
 # paths too. Sign-off holds them by case analysis in each mode.
 unset_case_analysis [get_ports {scan_mode scan_en}]
