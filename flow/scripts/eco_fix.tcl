@@ -67,6 +67,7 @@ set left {}
 set fixing [dict create]
 foreach pin [hold_endpoints $::scc_eco_hold_trigger] {
   dict set fixing [get_full_name $pin] 1
+  puts [format "eco: hold %.1f ps at %s" [get_property $pin slack_min] [get_full_name $pin]]
 }
 puts "eco: [dict size $fixing] endpoints under the hold trigger of $::scc_eco_hold_trigger ps in $mode"
 for {set pass 0} {$pass < 16} {incr pass} {
