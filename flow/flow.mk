@@ -32,7 +32,9 @@ eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(SCC_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
 	cp $(SCC_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	cp $(SCC_RESULTS)/1_2_yosys.v $(SCC_RESULTS)/2_1_floorplan.odb $(SCC_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	# the netlist, floorplan, placement and chains, which the judge's own
+	# scripts read from the judged variant (physical-bad reads 3_place.odb)
+	cp $(SCC_RESULTS)/1_2_yosys.v $(SCC_RESULTS)/2_1_floorplan.odb $(SCC_RESULTS)/3_place.odb $(SCC_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
 	SCC_ECO_MODE=func SCC_ECO_IN=6_eco_in.odb SCC_ECO_OUT=6_eco_func.odb \
 	  $(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_func
 	SCC_ECO_MODE=shift SCC_ECO_IN=6_eco_func.odb SCC_ECO_OUT=6_eco_shift.odb \

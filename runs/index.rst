@@ -109,3 +109,21 @@ the run did not reach the stage that gives the figure.
      - 0 router violations, 143 open nets
      - -
      - ``r09_calibrated_balance.rst``
+   * - r10
+     - GDS (judged after its ECO)
+     - +1.2 (ECO session's extraction)
+     - 0
+     - -3.7 (shift FF, ECO session's extraction)
+     - 0
+     - 0
+     - -
+     - ``r10_eco_full_route.rst``
+   * - r10_eco
+     - ECO with a full route, full sign-off (FAIL)
+     - -2.0 (``scan_out[12]``)
+     - -2
+     - +2.2 (func FF and shift FF)
+     - 0
+     - 0
+     - 11,670 (cells) + 4,682 (macros)
+     - ``r10_eco_full_route.rst``
