@@ -16,41 +16,45 @@ The same layout with its cells coloured by unit is
 Both pictures are of run r09.
 
 **Status: not signed off.** The latest full `signoff run` of both modes at
-SS, TT and FF (run r09, variant `r09`, built from commit 10aecfa) gives
-SIGNOFF OPEN: 26 checks pass, and what fails is on `signoff/pending`. Hold
-misses by 1.5 ps at FF in both modes on five SRAM input pins, one slew net
-reads 333 ps against 320, and setup has 0.5 ps at SS. The ECO stage fixed
-the hold and slew misses on r09 (variant `r09_eco`), but 143 of its new nets
-are open and setup fell to -27.3 ps at `scan_out[31]`, so that result is not
-usable (see `runs/r09_calibrated_balance.rst`). The RTL is frozen at commit 43cf229 (see
+SS, TT and FF (run r10_eco: the flow of commit cd9497e, variant `r10`, and
+its ECO stage, variant `r10_eco`) gives SIGNOFF FAIL: 26 checks pass, and
+one path fails, `scan_out[12]` at -2.0 ps of setup at SS (func). Hold
+(+2.2 ps at FF), slew, LVS and every other check pass, and so do the
+project's own scripts (see `runs/r10_eco_full_route.rst`). Run r11 repairs
+the `scan_out` paths 25 ps beyond their budget in the flow; its result is
+not in yet. The RTL is frozen at commit 43cf229 (see
 `doc/specification.rst`, section RTL freeze), and the outline is fixed at its
 figures.
 
 ## Targets and results
 
-Figures come from run r09 (`runs/r09_calibrated_balance.rst`), built by
-`make final FLOW_VARIANT=r09` at commit 10aecfa from the RTL of 43cf229,
-judged by `signoff run` (SS, TT and FF, 5% OCV, extracted parasitics), whose
-figures are in `runs/signoff.csv`, and measured by the project's scripts on
-that run's parasitics.
+Figures come from run r10_eco (`runs/r10_eco_full_route.rst`): the flow of
+commit cd9497e from the RTL of 43cf229 (`make signoff FLOW_VARIANT=r10`),
+then its ECO stage, judged by `signoff run` (SS, TT and FF, 5% OCV,
+extracted parasitics), whose figures are in `runs/signoff.csv`, and measured
+by the project's scripts on that run's parasitics.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
-| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in all 700 releases at 0 and 64 ns of lane skew, RTL and routed netlist (`doc/latency.rst`) | r09 sign-off bench and gatesim, `scripts/release_latency.tcl` |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps (func SS, to `scan_out[31]`), +8.33 ns (shift SS) | r09 sign-off |
-| hold at SS and FF, both modes | no violation | -1.5 ps at FF in both modes on 5 SRAM input pins (-3.0 ps in all); every port path passes | r09 sign-off, open (ECO) |
-| clock skew, every domain | at most 80 ps | core_clk 44.7 ps (SS), 36.2 (FF); cfg_clk 12.7; lanes 15 to 22 ps; scan_clk over all trees 57.4 ps (SS), 43.8 (FF) | r09, `scripts/clock_report.tcl` |
-| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 339.4 ps latest, 317.8 ps mean; lanes 159 to 170 ps latest (SS) | r09, `scripts/clock_report.tcl` |
-| cfg_clk against core_clk | means within 30 ps | 13.7 ps at SS, 6.6 at FF | r09, `scripts/clock_report.tcl` |
-| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 99.9 ps, worst delay 162.1 ps (SS) (`doc/gray_report.rst`) | r09, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), 53.13% at the floorplan | r09 sign-off `goals`, `scripts/utilization_report.tcl` |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r09 sign-off `routing` |
-| static IR drop | within 3% per rail | 2.06% (14.4 mV) | r09 sign-off `ir` |
-| SLVT share | at most 32% of cells | 7.90% of 80,548 cells | r09, `scripts/utilization_report.tcl` |
-| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r09 sign-off |
-| size | about 50,000 placed cells | 69,602 (sign-off count, buffers and ties aside), 80,548 in all, at `DIFF_TAPS` = 7, the smallest corrector | r09 sign-off |
-| power | (no target) | 107.0 mW in the workload | r09 sign-off `power` |
+| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in all 700 releases at 0 and 64 ns of lane skew, RTL and routed netlist | r10_eco sign-off bench and gatesim, `scripts/release_latency.tcl` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup -2.0 ps (func SS, to `scan_out[12]`), +8.38 ns (shift SS) | r10_eco sign-off, open |
+| hold at SS and FF, both modes | no violation | +2.2 ps (func FF and shift FF) | r10_eco sign-off |
+| max transition | 320 ps at SS | no pin over | r10_eco sign-off `electrical` |
+| clock skew, every domain | at most 80 ps | core_clk 45.6 ps (SS), 37.0 (FF); cfg_clk 11.5; lanes 15 to 22 ps; scan_clk over all trees 64.0 ps (SS), 38.3 (FF) | r10_eco, `scripts/clock_report.tcl` |
+| insertion delay | core at most 350 ps, lane trees at most 200 ps at SS | core 341.8 ps latest, 319.0 ps mean; lanes 159 to 171 ps latest (SS) | r10_eco, `scripts/clock_report.tcl` |
+| cfg_clk against core_clk | means within 30 ps | 15.1 ps at SS, 7.1 at FF | r10_eco, `scripts/clock_report.tcl` |
+| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 99.7 ps, worst delay 161.9 ps (SS); 50.0 and 83.0 ps (FF) | r10_eco, `scripts/gray_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), 53.13% at the floorplan | r10_eco sign-off `goals`, `scripts/utilization_report.tcl` |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r10_eco sign-off `routing` |
+| static IR drop | within 3% per rail | 2.06% (14.4 mV) | r10_eco sign-off `ir` |
+| SLVT share | at most 32% of cells | 7.73% of 82,261 cells | r10_eco, `scripts/utilization_report.tcl` |
+| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r10_eco sign-off |
+| size | about 50,000 placed cells | 69,602 (sign-off count, buffers and ties aside), 82,261 in all, at `DIFF_TAPS` = 7, the smallest corrector | r10_eco sign-off |
+| power | (no target) | 107.2 mW in the workload | r10_eco sign-off `power` |
+
+The generated documents `doc/gray_report.rst`, `doc/latency.rst` and
+`doc/pin_order.rst` and the two pictures are still r09's.
 
 ## Layout of the repository
 
@@ -83,10 +87,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, early sign-off of the placed database, and the project's own floorplan, flow and four-state checks | about 25 min |
 | `make bench` | `signoff run` of lock, design and bench only | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
-| `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | about 3 h on 8 threads (r09), most of it detailed routing |
-| `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run` and the project's own scripts on the ECO variant | about 6 h |
+| `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | about 1.5 h on 8 threads (r10), most of it detailed routing |
+| `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run --record` and the project's own scripts on the ECO variant | about 3.5 h (r10) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the judged design in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
-| `make eco` | hold and slew fixes per sign-off mode on the routed database, placement of the changed cells among locked ones and a detailed route of the whole block on the kept guides, as the variant `base_eco`; with no change it copies the database | about 2 h after `make final` |
+| `make eco` | hold and slew fixes per sign-off mode on the routed database (an endpoint under 2 ps of hold gets delay cells up to 8 ps), placement of the changed cells among locked ones, a full global route and a detailed route of the whole block, as the variant `base_eco`; with no change it copies the database | about 1.2 h after `make final` (r10, one cell) |
 | `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
@@ -99,18 +103,18 @@ Closed: the specification, the review table, the reference model, the RTL
 and 99.6% of branches; 27 of 30 mutants and 18 of 20 control mutants caught),
 constraints for `func` and `shift`, the flow to GDS with our clock trunk and
 balance hooks, and the project's own scripts: scan shift simulation through
-all 32 chains (passes on r09), Gray bus, clock tree and utilization reports,
+all 32 chains (passes on r10_eco), Gray bus, clock tree and utilization reports,
 release latency, and the four-state check.
 
-Open, from the r09 sign-off run, SIGNOFF OPEN (`signoff/pending` holds each row):
+Open, from the r10_eco sign-off run, SIGNOFF FAIL (`signoff/pending` is
+empty, so the miss fails the run):
 
 | item | state |
 |---|---|
-| `slack` hold | -1.5 ps at FF in func and shift on 5 SRAM input pins (-3.0 ps in all); the flow's 5 ps margin fell short of extraction there. The ECO stage adds delay cells |
-| `electrical` slew | 2 pins of one pilot estimator net at 333 ps against 320 ps: a 52 um M6 wire from an AOI211x1 that the placement estimate reads at 229 ps. The ECO stage buffers it |
-| setup margin | +0.5 ps at SS on `scan_out[31]`, so a full reroute by the ECO stage may lose it |
-| ECO stage | on r09 it fixed hold in both modes and the slew net, and its full detailed route converged, but 143 of the new delay cells' nets are open (sign-off `lvs` and `parasitics` fail) and setup at `scan_out[31]` fell to -27.3 ps at SS (run r09_eco, sign-off read up to its timing checks). The open nets carry no routing at all, most likely for want of a guide from the incremental global route; a full global route in the session is the next step |
-| size | 80,548 cells (r09) against the estimate of 50,000: the loop units are about twice their planned size |
+| `slack` setup | -2.0 ps at SS on `scan_out[12]` (func): the `scan_out` paths were repaired to 0 ps by the flow's estimate, and the ECO's full reroute moved them by a few ps. r11 repairs them to 25 ps in the flow (`flow/flow.sdc`); its sign-off is not in yet |
+| shift hold at lane chain 5's first flop | the flow leaves it short (-3.7 ps at FF by the ECO's extraction on r10, -4.4 ps on r11), so every build needs the ECO stage and its full reroute of about an hour. The flow's port hold step measures `scan_in` paths at the gate's input, not at the flop |
+| size | 82,261 cells (r10_eco) against the estimate of 50,000: the loop units are about twice their planned size |
+| release 1.0 | needs a signed-off run: `make signoff`, `make handoff` and `signoff run --release`. The hand-off views were last built and checked from r08 |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
 `next_q` reset, CORDIC stage 5 bit 34) change no port in any run; the bench
