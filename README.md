@@ -15,16 +15,14 @@ The same layout with its cells coloured by unit is
 [doc/images/scc_units.png](doc/images/scc_units.png) (`make unit-picture`).
 Both pictures are of run r09.
 
-**Status: not signed off.** The latest full `signoff run` of both modes at
-SS, TT and FF (run r10_eco: the flow of commit cd9497e, variant `r10`, and
-its ECO stage, variant `r10_eco`) gives SIGNOFF FAIL: 26 checks pass, and
-one path fails, `scan_out[12]` at -2.0 ps of setup at SS (func). Hold
-(+2.2 ps at FF), slew, LVS and every other check pass, and so do the
-project's own scripts (see `runs/r10_eco_full_route.rst`). Run r11 repairs
-the `scan_out` paths 25 ps beyond their budget in the flow; its result is
-not in yet. The RTL is frozen at commit 43cf229 (see
-`doc/specification.rst`, section RTL freeze), and the outline is fixed at its
-figures.
+**Status: SIGNOFF PASS (run r11_eco).** `make signoff FLOW_VARIANT=r11`
+(the flow of commit 8d034fb and its ECO stage, variant `r11_eco`) gives
+SIGNOFF PASS for `scc` in `func` and `shift` at SS, TT and FF: 28 checks
+pass and none fails. Setup has +19.6 ps at SS (func, `scan_out[13]`) and
+hold +0.9 ps (shift SS) and +1.8 ps (FF). The figures below are still those
+of the run before it, r10_eco, until they are written again from r11_eco. The
+RTL is frozen at commit 43cf229 (see `doc/specification.rst`, section RTL
+freeze), and the outline is fixed at its figures.
 
 ## Targets and results
 
