@@ -127,3 +127,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,670 (cells) + 4,682 (macros)
      - ``r10_eco_full_route.rst``
+   * - r11
+     - GDS (judged after its ECO)
+     - +24.9 (ECO session's extraction)
+     - 0
+     - -4.4 (shift FF, ECO session's extraction)
+     - 0
+     - 0
+     - -
+     - ``r11_signoff_pass.rst``
+   * - r11_eco
+     - ECO with a full route, full sign-off (PASS)
+     - +19.6 (``scan_out[13]``)
+     - 0
+     - +0.9 (shift SS), +1.8 (FF)
+     - 0
+     - 0
+     - 11,670 (cells) + 4,682 (macros)
+     - ``r11_signoff_pass.rst``
