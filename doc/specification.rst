@@ -971,20 +971,20 @@ estimator west is what keeps the east half from 62%.
 .. figure:: images/scc_units.png
    :width: 100%
 
-   Placement of run r08 by unit, made by ``make unit-picture`` from the routed
+   Placement of run r11 by unit, made by ``make unit-picture`` from the routed
    DEF. Registers are coloured by the unit in their name. The flat netlist
    has lost the names of the other cells, so each of them takes the unit of
    the nets and cells that it connects to.
 
-Run r08 follows the plan in the south, with the lanes, their register files
+Run r11 follows the plan in the south, with the lanes, their register files
 and readers in the south-west and the corrector in the south-east beside the
 DDC pins. The pilot estimator fills the north-west as planned. The placer put
-the sideband accumulator, now about 1,800 µm² of cells, in a band across the
-middle of the block, most of it west of the centre, with the synthesizer
-north of the corrector and the register block at the north edge east of the
-centre. The standard cells cover 6,278 µm² in the west half and 5,208 µm² in
-the east half of the core, against 12,854 and 11,917 µm² left beside the
-macros, so the halves are at about 49% and 44%.
+the sideband accumulator (about 1,800 µm² of cells in run r08) in a band
+across the middle of the block, most of it west of the centre, with the
+synthesizer north of the corrector and the register block at the north edge
+east of the centre. In run r08 the standard cells covered 6,278 µm² in the
+west half and 5,208 µm² in the east half of the core, against 12,854 and
+11,917 µm² left beside the macros, so the halves were at about 49% and 44%.
 
 Pins
 ----

@@ -84,6 +84,30 @@ stock blocks break too), LVS and parasitics passed, bench 12 runs, gate-level
 simulation 24 of 24, mutants 90% (27 of 30, 18 of 20 in control logic),
 coverage 100% of lines and 99.6% of branches.
 
+Release run and hand-off
+========================
+
+``signoff run signoff/scc.toml -D variant=r11_eco --release --out
+build/signoff/release -j 7`` ran beside the judge and gave SIGNOFF PASS with
+29 checks (the ``record`` check compared this run with ``runs/signoff.csv``).
+``make handoff HANDOFF_VARIANT=r11_eco`` wrote GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and SDC in ``build/handoff``, and ``make handoff-check``
+passed. Its least Liberty margins are 21.2 ps at SS and 90.0 ps at FF on
+``scan_out[13]`` (output max against core_clk). ``make handoff-check-bad``
+first failed on its tight-budget case: with 20 ps more core_clk uncertainty
+r11's views still met their budget by 1.2 ps, so the case now adds 270 ps and
+fails as it should. Every other bad copy failed for its own reason.
+
+The project's scripts on r11_eco's parasitics (``make -k xcheck xcheck-bad
+scan-shift scan-shift-bad physical physical-bad``) passed: four-state check,
+scan shift through 32 chains (11,137 flops, lengths 137 to 405), Gray report
+(worst spread 98.7 ps and delay 160.9 ps at SS, 50.3 and 83.2 ps at FF),
+clock report (core_clk skew 46.2 ps and latest insertion 342.0 ps at SS,
+``scan_clk`` over all trees 65.0 ps, cfg_clk 14.4 ps from the core mean),
+utilization (53.13% at the floorplan, SLVT 7.74% of 82,267 cells) and
+release latency (11 cycles in 700 releases at 0 and 64 ns on the RTL and the
+routed netlist), and each bad twin failed.
+
 Weak points
 ===========
 
