@@ -169,7 +169,7 @@ by sign-off checks. The first routed run with a full sign-off is r05
        hold needs only about 35 ps of path delay, which hold repair adds.
      - sign-off ``timing``, hold in ``func`` and ``shift`` and the port
        budgets on ``s_axi_*`` and ``scan_*``
-     - open. The case showed up as misses on ``scan_in`` and the reset pins
+     - closed (r11). The case showed up as misses on ``scan_in`` and the reset pins
        (r05, r06: -24.3 ps func FF, -96.3 ps shift SS). With the derates on
        both clock paths the func ``scan_in`` window did not fit a delay cell
        (r07), so scan data now enters through a gate that ``scan_en`` opens,
@@ -178,8 +178,10 @@ by sign-off checks. The first routed run with a full sign-off is r05
        through the gates and the lane trees landed late in shift. r09 cuts
        the functional clocks through the gates in the flow only and
        balances the trees on calibrated wire figures: every port path
-       passes hold in both modes at SS and FF (r09), and the last 1.5 ps
-       misses sit on SRAM input pins, not ports
+       passes hold in both modes at SS and FF (r09). Closed in r11: sign-off
+       passes hold in both modes at every corner, with +0.9 ps on
+       ``scan_in[6]`` in shift at SS, after the ECO stage's one delay cell at
+       lane chain 5's first flop
    * - S1
      - With a high pilot value (28 at 7 taps) the differentiator's gain at
        the pilot is 0.30, so the loop settles on a waveform 3.4 times too

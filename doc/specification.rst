@@ -1154,16 +1154,17 @@ open.
   alone.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.
-* Hold in ``shift`` misses by up to 72 ps on the ``scan_in`` paths through
-  their gates in run r08, and four ``scan_in`` pins meet their gate with no
-  port buffer. The flow's session leaves ``scan_en`` free, so its repair
-  still times the functional ``scan_in`` budget through each gate.
-* The shift delay cells of the lane trees and the ``cfg_clk`` delay buffers
-  are sized on the flow's placement estimate, so ``scan_clk`` skew over all
-  trees is 98.7 ps at SS and ``cfg_clk`` comes 38 ps after ``core_clk``
-  (r08).
-* ``core_clk`` insertion is 345 ps at SS against 350 ps, after the trunk
-  balance added 14 ps.
-* The ECO stage (``make eco``) makes its fixes on r08, but its incremental
-  detailed route stood at 1.3 million violations in its first pass and was
-  stopped, so no ECO result exists.
+* Hold passes with little to spare in run r11: +0.9 ps in ``shift`` at SS on
+  ``scan_in[6]`` and +1.8 ps at FF on an SRAM address pin. The flow leaves
+  lane chain 5's first flop short of shift hold (-4.4 ps at FF by the ECO's
+  extraction on r11), so every build needs the ECO stage. The flow's port
+  hold step measures the ``scan_in`` paths at the gate's input, and its
+  estimate most likely reads these long wires slower than extraction does.
+* The ECO stage routes the whole block again after any change, so one delay
+  cell costs a full detailed route (53 minutes in r11) and moves setup by a
+  few ps. The flow repairs the ``scan_out`` paths 25 ps beyond their budget
+  for that reason.
+* ``core_clk`` insertion is 342.0 ps at SS against 350 ps, and ``scan_clk``
+  skew over all trees 65.0 ps against 80 ps (r11). The shift delay cells of
+  the lane trees and the ``cfg_clk`` delay buffers are sized on the flow's
+  calibrated placement estimate, not on extraction.
