@@ -397,10 +397,11 @@ written.
        ``PILOT_REJECTED``
    * - 0x0C
      - ``LOOP_SHIFT``
-     - 12
+     - 13
      - bits 4:0, the loop gain 2^-LOOP_SHIFT, 12 to 24. A write of another
        value is ignored. The loop is unstable at 11 and below, because the
-       waveform is refreshed only about every 65 spur periods
+       waveform is refreshed only about every 65 spur periods. Release 1.0
+       reset this register to 12
    * - 0x10
      - ``STATUS``
      - 0

@@ -644,12 +644,12 @@ and settles fastest near K = 1/4, that is at ``LOOP_SHIFT`` near
      - 1.01
      -
      - unstable, refused by the register
-   * - 12 (reset value)
+   * - 12
      - 0.51
      - 0.71
      - 14
      - stable, rings
-   * - 13
+   * - 13 (reset value)
      - 0.25
      - 0.50
      - 7
@@ -661,9 +661,14 @@ and settles fastest near K = 1/4, that is at ``LOOP_SHIFT`` near
      - no overshoot
 
 One refresh is 65 x 256 ns, 16.6 µs, so at the reset value the loop settles
-to 1% in about 0.23 ms and at 13 in about 0.12 ms. ``LOOP_SHIFT`` accepts 12
+to 1% in about 0.12 ms and at 12 in about 0.23 ms. ``LOOP_SHIFT`` accepts 12
 to 24 only. At 11 the pole sits on the unit circle within the gain tolerance,
 and the reference model diverges there and below.
+
+From release 1.1 the register resets to 13. Release 1.0 reset it to 12, where
+the largest pole is 0.71 and the loop rings for 14 refreshes before it is
+within 1%. At 13 it takes 7 refreshes, and in the reference model the
+sideband suppression rises from 43.3 dB to 46.0 dB (see the figures below).
 
 The reference model (``model/scc_model.py``, 7 taps, pilot value 4 at
 -20 dBFS, a second tone at -6 dBFS and 0.5 LSB of noise) gives these figures:
@@ -1138,9 +1143,6 @@ open.
   its frequency plan against.
 * A noise-free periodic input is learned as spur through its quantization
   error.
-* At its reset value of 12 the loop rings and reaches 43.3 dB of suppression
-  in the model, against 46.0 dB at 13. Software has to write 13 to get the
-  fastest loop.
 * A ``FILL`` or ``HARMONIC`` write accepted on the edge on which the core reset
   asserts gets OKAY and is lost, whereas a write during the reset gets
   SLVERR.

@@ -3,11 +3,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+# another design file and output folder, for a patched copy of the RTL
+design=${SCC_DESIGN:-design.json}
+out=${SCC_XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 
 # Yosys elaborates the SystemVerilog, so Icarus reads plain Verilog only. Kit cells
 # and macros stay instances and get their models in Icarus.
