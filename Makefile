@@ -2,6 +2,8 @@
 
 include flow/flow.mk
 include scripts/physical.mk
+include eco/eco.mk
+include eco/flow.mk
 
 SIGNOFF_CONFIG = signoff/scc.toml
 
@@ -37,7 +39,7 @@ scan-shift:
 
 scan-shift-bad:
 	! scripts/scan_shift.sh --break 5 $(SCC_RESULTS)/6_final.odb $(SCC_RESULTS)/scan_chains.tsv
-	grep -q "^SCAN SHIFT FAIL: .*misses at scan_out 1," build/scanwork/6_final-break5/scan_shift.rpt
+	grep -q "^SCAN SHIFT FAIL: .*misses at scan_out 1," build/scanwork/$(FLOW_VARIANT)/6_final-break5/scan_shift.rpt
 
 # layout picture of the routed design, or of another database by PICTURE_ODB
 PICTURE_ODB ?= $(SCC_RESULTS)/6_final.odb
@@ -50,11 +52,11 @@ picture:
 	openroad -no_init -exit build/picture/def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/scc.def -rd png_file=build/picture/scc.png
 
-# hand-off views of the judged variant: GDS, LEF, Liberty per corner,
+# hand-off views of release 1.1 (the functional ECO variant): GDS, LEF, Liberty per corner,
 # netlist, SPEF and SDC. HANDOFF_PARASITICS holds sign-off's SS.spef and
 # FF.spef of the same database.
-HANDOFF_VARIANT    ?= $(ECO_VARIANT)
-HANDOFF_PARASITICS ?= build/signoff/full/parasitics
+HANDOFF_VARIANT    ?= $(V1_1_VARIANT)
+HANDOFF_PARASITICS ?= $(V1_1_SIGNOFF)/parasitics
 HANDOFF_RESULTS     = build/flow/results/asap7/scc/$(HANDOFF_VARIANT)
 HANDOFF             = build/handoff
 HANDOFF_WORK        = build/handoff-work
@@ -145,24 +147,67 @@ handoff-check-bad:
 	! SCC_HANDOFF=$(HANDOFF) SCC_REPORT=$(HANDOFF_BAD)/tight.rpt $(call handoff_views,tests/cases/handoff_budgets_tight.toml)
 	grep -q "^FAIL: scc_slow.lib: .* output max arc .* against core_clk misses its budget by" $(HANDOFF_BAD)/tight.rpt
 
-# CI: function, flow through placement, early sign-off and the project's checks
-.PHONY: ci
-ci: function xcheck xcheck-bad place check-floorplan check-flow signoff-early
+# CI: release 1.1's function checks in full, release 1.0's bench (its mutants
+# and coverage run in make signoff), the four-state checks of both, and the
+# flow through placement with the early sign-off. The function checks and the
+# flow run side by side, each in its own order, and each one's output is
+# printed when it ends.
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 	@echo "ci: every step passed"
 
-# whole flow, ECO and sign-off, outside CI. The ECO variant is what is judged.
-# The project's own reports run after sign-off, which writes the parasitics
-# that they read, and whatever fails is reported at the end.
-# The judge records its figures in runs/signoff.csv; SIGNOFF_RECORD= leaves
-# the record alone, for a trial variant.
+ci-function:
+	$(MAKE) function-v1_1
+	$(MAKE) bench
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
+	$(MAKE) xcheck-v1_1
+	$(MAKE) xcheck-v1_1-bad
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan check-flow signoff-early
+
+# Whole flow, both releases and their judges, outside CI. Release 1.0 is the
+# flow and its closure ECO (the ECO variant); release 1.1 is the functional ECO
+# on that database. The 1.0 judge leaves the record alone, so that its record
+# check compares the rebuild with the release's rows, and its synthesized
+# netlist is compared with the release's checksum. The 1.1 judge records its
+# own rows. The two judges run side by side. The project's own reports run
+# after each judge, which writes the parasitics that they read, and whatever
+# fails is reported at the end.
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff judge
-signoff: eco
-	$(MAKE) judge FLOW_VARIANT=$(ECO_VARIANT)
+.PHONY: signoff judge judge-1_0
+signoff: eco synth-v1_1
+	$(MAKE) netlist-check netlist-check-bad compare-registers compare-registers-bad
+	$(MAKE) eco-v1_1
+	status=0; \
+	$(MAKE) -k -j2 judge-1_0 judge-v1_1 || status=1; \
+	$(MAKE) touched-timing || status=1; \
+	exit $$status
+
+judge-1_0:
+	$(MAKE) judge FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_RECORD=
 
 judge:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
+	$(MAKE) -j1 -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
 	exit $$status
+
+# release 1.0's synthesized netlist against the checksum in its record, and a
+# netlist with one cell line dropped, which must fail
+RELEASE_1_0_SUM = runs/r11_netlist.sha256
+
+.PHONY: netlist-check netlist-check-bad
+netlist-check:
+	scripts/netlist_sum.sh $(SCC_RESULTS)/1_2_yosys.v > build/netlist_sum.txt
+	grep -v "^#" $(RELEASE_1_0_SUM) | diff - build/netlist_sum.txt
+
+netlist-check-bad:
+	mkdir -p build/netlist-bad
+	sed '0,/^  NAND2x1_ASAP7_75t_R /{/^  NAND2x1_ASAP7_75t_R /d}' $(SCC_RESULTS)/1_2_yosys.v > build/netlist-bad/1_2_yosys.v
+	scripts/netlist_sum.sh build/netlist-bad/1_2_yosys.v > build/netlist-bad/netlist_sum.txt
+	! grep -v "^#" $(RELEASE_1_0_SUM) | diff - build/netlist-bad/netlist_sum.txt

@@ -24,7 +24,8 @@ for input in "$odb" "$chains"; do
   [ -s "$input" ] || fail "missing input $input"
 done
 
-out=build/scanwork/$(basename "$odb" .odb)${break_chain:+-break$break_chain}
+# a folder for each variant and database, so that two judges can run side by side
+out=build/scanwork/$(basename "$(dirname "$odb")")/$(basename "$odb" .odb)${break_chain:+-break$break_chain}
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
