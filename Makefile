@@ -151,7 +151,8 @@ handoff-check-bad:
 # and coverage run in make signoff), the four-state checks of both, and the
 # flow through placement with the early sign-off. The function checks and the
 # flow run side by side, each in its own order, and each one's output is
-# printed when it ends.
+# printed when it ends. The flow's own make is not safe in parallel, so it
+# runs with one job.
 .PHONY: ci ci-function ci-flow
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
@@ -166,7 +167,7 @@ ci-function:
 	$(MAKE) xcheck-v1_1-bad
 
 ci-flow:
-	$(MAKE) place
+	$(MAKE) -j1 place
 	$(MAKE) check-floorplan check-flow signoff-early
 
 # Whole flow, both releases and their judges, outside CI. Release 1.0 is the

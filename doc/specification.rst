@@ -464,8 +464,9 @@ true error. That gives the highest pilot values in ``interface.rst``
 For example, at 7 taps and a pilot value of 28 (3.5 GHz), g is 0.30, and the
 loop would settle on a waveform 3.4 times too large. Nearer the limit the
 error is smaller but still over 1%. In the reference model a pilot value of
-14 at 7 taps learns harmonics 3.1% too large. Rounding the coefficients
-to 14 bits moves the low-frequency gain by at most 0.04%.
+14 at 7 taps learns harmonics 3.45% too large, which is 1 / g there.
+Rounding the coefficients to 14 bits moves the low-frequency gain by at most
+0.04%.
 
 The largest derivative that 16-bit inputs can give is about 74,800 (11 taps),
 which fits 18 bits, so the saturation of ``interface.rst`` can never act and
@@ -538,7 +539,8 @@ following of its input:
 
 * The pilot must stand clear of other signals near it in frequency. In the
   reference model a -6 dBFS tone at 703 MHz with a -20 dBFS pilot at 500 MHz
-  saturates the error samples, and the sideband suppression falls to 1.9 dB.
+  saturates the error samples, and after 20 waveform computations (0.33 ms)
+  the sideband suppression is only 1.5 dB.
   Tones on a null of the window, a multiple of 250 MHz away from the pilot,
   are rejected, as is the 1.25 GHz second tone of the testbench's workload.
   The margin needed elsewhere has not been derived.
@@ -547,7 +549,7 @@ following of its input:
   model figures below use 0.5 LSB of noise.
 * The pilot must lie exactly on its 125 MHz grid. An external pilot at
   1,007.8125 MHz puts its image beside a null of the window, and the model
-  learns 2.23 ps of false error at harmonic 4.
+  learns 1.59 ps of false error at harmonic 4.
 
 Sideband accumulator
 ====================
@@ -669,9 +671,13 @@ From release 1.1 the register resets to 13. Release 1.0 reset it to 12, where
 the largest pole is 0.71 and the loop rings for 14 refreshes before it is
 within 1%. At 13 it takes 7 refreshes, and in the reference model the
 sideband suppression rises from 43.3 dB to 46.0 dB (see the figures below).
+Release 1.0 quoted the model's other loop figures at 12 as well, where the
+off-grid pilot learns 2.23 ps and pilot value 14 learns harmonics 3.1% too
+large.
 
 The reference model (``model/scc_model.py``, 7 taps, pilot value 4 at
--20 dBFS, a second tone at -6 dBFS and 0.5 LSB of noise) gives these figures:
+-20 dBFS, a second tone at -6 dBFS and 0.5 LSB of noise) gives these figures
+at ``LOOP_SHIFT`` 13 unless a row names another value:
 
 .. list-table::
    :header-rows: 1
@@ -688,12 +694,14 @@ The reference model (``model/scc_model.py``, 7 taps, pilot value 4 at
    * - pilot at 179.8 degrees from the mixer's reference
      - converges (the absolute phase, without the average, fails)
    * - pilot off the grid, 1,007.8125 MHz
-     - 2.23 ps learned at harmonic 4
+     - 1.59 ps learned at harmonic 4
    * - pilot value 14 at 7 taps
-     - harmonics 3.1% too large
+     - harmonics 3.45% too large
 
-The testbench's workload, with the spur on harmonics 1, 3 and 6, ends with the
-sidebands 32.9 dB lower.
+The testbench's ``workload`` run (seed 1), with the spur on harmonics 1, 3
+and 6, ends with the sidebands 23.6 dB lower in both releases. It starts from
+harmonics preloaded at 87.5% of the spur and runs three computations at
+``LOOP_SHIFT`` 13, so its figure does not compare with the model's.
 
 Registers
 =========

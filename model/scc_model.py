@@ -20,6 +20,11 @@ AVERAGE_SHIFT = 10
 # a computation takes 64.1 periods and swaps at the next period start
 FILL_PERIODS = 65
 
+# LOOP_SHIFT resets to 13 from release 1.1. Release 1.0 reset it to 12, where
+# the loop rings (largest pole 0.71) and needs 14 refreshes to settle to 1%,
+# against 7 at 13.
+LOOP_SHIFT_RESET = 13
+
 COEFFICIENTS = {
     5: (10923, -1365),
     7: (12288, -2458, 273),
@@ -583,7 +588,7 @@ class Scenario:
         self.noise_lsb = 0.5
         self.spur_ps = ((1, 1.5, 20.0), (2, 0.8, -60.0), (3, 0.5, 135.0), (5, 0.3, 10.0),
                         (8, 0.2, -100.0))
-        self.loop_shift = 12
+        self.loop_shift = LOOP_SHIFT_RESET
         self.fills = 20
         self.seed = 1
         self.pilot_change = None
@@ -991,7 +996,7 @@ def main(argv=None):
                                  "gain", "framing", "exact", "vectors"])
     parser.add_argument("--taps", type=int, default=7, choices=sorted(COEFFICIENTS))
     parser.add_argument("--pilot", type=int, default=4)
-    parser.add_argument("--loop-shift", type=int, default=12)
+    parser.add_argument("--loop-shift", type=int, default=LOOP_SHIFT_RESET)
     parser.add_argument("--fills", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tone-mhz", type=float, default=None,
