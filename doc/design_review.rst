@@ -6,7 +6,8 @@ The architecture was reviewed against the requirements before design work.
 The review worked concrete cases through it and recomputed its budgets, and
 each fault that it could show is a row below, R1 to R15. A second review of
 the plan found S1 to S4. The fixes are in ``specification.rst`` and
-``interface.rst``.
+``interface.rst``. The functional ECO of release 1.1 had a review of its
+own, whose findings E1 to E5 close this document.
 
 Tests are runs of the top-level testbench, named by their ``+test=``
 argument, as listed in ``tb/runs.list``. All twelve runs (``all_resets`` with
@@ -83,7 +84,8 @@ by sign-off checks. The first routed run with a full sign-off is r05
        false error at harmonic 4.
      - serious
      - ``PILOT`` is a multiple of 125 MHz, so the image falls on a null. The
-       reference model now gives 2.23 ps for the off-grid case.
+       reference model gives 2.23 ps for the off-grid case at ``LOOP_SHIFT``
+       12 and 1.59 ps at 13, the reset value from release 1.1.
      - ``no_spur``, two grid pilots with no spur and no harmonic learned,
        and ``workload`` with a second tone
      - passes
@@ -217,4 +219,85 @@ by sign-off checks. The first routed run with a full sign-off is r05
        cycles, then cleared, and 32 more cycles pass before a release. The
        lanes qualify the flag for four lane cycles.
      - ``lane_reset``, ``core_reset`` and ``all_resets``
+     - passes
+
+Functional ECO (release 1.1)
+============================
+
+The plan of release 1.1, in which ``LOOP_SHIFT`` resets to 13 by a
+functional ECO on the release 1.0 layout, was reviewed once against the
+sign-off command's documentation and the project as released. Its findings
+are E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - Judged from inside a patched copy under ``build/``, ``lock`` finds no
+       lock to compare, ``record`` writes a file that is never committed,
+       and the hand-off reads release 1.0's parasitics. Judged from the
+       root with the 1.0 design file, ``rtl`` and the bench judge the 1.0
+       RTL.
+     - serious
+     - ``signoff/scc_v1_1.toml``, run from the root under the name
+       ``scc_v1_1``, whose design file ``eco/design.json`` lists the patched
+       copy's RTL and bench. Its rows in ``runs/signoff.csv`` are committed,
+       and ``make handoff`` reads its parasitics.
+     - The 1.1 judge's report, ``lock`` compared and ``record`` on the rows
+       named ``scc_v1_1``
+     - open (the 1.1 database is not routed yet)
+   * - E2
+     - ``make signoff`` judged with ``--record``, which leaves the record
+       check out and overwrites r11's rows, so a drifting rebuild went
+       unseen, and nothing compared the netlist.
+     - serious
+     - The 1.0 judge runs without ``--record``, and ``make netlist-check``
+       compares the synthesized 1.0 netlist with ``runs/r11_netlist.sha256``.
+     - The 1.0 judge of this session's rebuild of r11 (``make judge-1_0
+       FLOW_VARIANT=r11``): SIGNOFF PASS with ``record`` comparing 18
+       figures with r11's rows; ``make netlist-check`` and its failing twin
+       ``netlist-check-bad``
+     - passes
+   * - E3
+     - The bench already has 12 runs, the most that ``design`` accepts, so a
+       thirteenth run for the new reset value fails CI.
+     - serious
+     - The workload relies on the reset value, reads 13 back and checks the
+       learned harmonics against the bench's loop model at 13. The reset
+       readback of every run expects 13.
+     - ``make bench-v1_1-bad``: the 1.1 bench on the 1.0 RTL fails all 12
+       runs at the readback, and the workload also at harmonic 1
+     - passes
+   * - E4
+     - Bit 0's reset value goes from 0 to 1. Swapping its reset gate removes
+       a start cell, which ``placement`` counts; a ``nets_rerouted`` ceiling
+       taken from the change list alone fails because the router moves
+       neighbours; a whole-block reroute as a fallback moves the +0.9 ps
+       shift hold with no hold fix after it.
+     - serious
+     - The change only adds one AO21, so nothing is listed under
+       ``except``. The ceiling on rerouted nets comes from a trial route.
+       A fallback reroute would run the hold fixes of ``make eco`` first.
+     - The 1.1 judge's ``frozen`` and ``goals`` items. On a trial database
+       stopped after global route, ``frozen`` found no change and
+       ``cells_added`` 1
+     - open (the 1.1 database is not routed yet)
+   * - E5
+     - CI kept 1.0's mutants and coverage and added only the patched copy's
+       bench, so the 1.1 RTL's mutants and coverage were seen only in the
+       hours-long ``make signoff``.
+     - minor
+     - CI runs the patched copy's function checks in full and 1.0's bench;
+       1.0's mutants and coverage run in ``make signoff``.
+     - ``make ci`` in a clean clone: ``scc_v1_1`` lock, design, bench,
+       coverage and mutants, then ``scc`` lock, design and bench, beside the
+       flow through placement, in 1,479 s with a detailed route running on
+       the same machine
      - passes

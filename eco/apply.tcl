@@ -10,9 +10,10 @@ set db [ord::get_db]
 source $::env(FASTROUTE_TCL)
 
 # Change list
-# Lines of tab-separated fields: add INSTANCE MASTER REASON, or connect
-# INSTANCE/PIN NET REASON. NET is new:NAME for a new net, or INSTANCE/PIN for
-# the net on that pin in the start database.
+# Lines of tab-separated fields: add INSTANCE MASTER REASON, connect
+# INSTANCE/PIN NET REASON, or reroute INSTANCE/PIN - REASON. NET is new:NAME
+# for a new net, or INSTANCE/PIN for the net on that pin in the start
+# database. A reroute step routes the net on that pin again, unchanged.
 proc split_pin {text} {
   set slash [string last / $text]
   if {$slash < 1} {
@@ -36,6 +37,7 @@ proc start_iterm {block text} {
 
 set additions {}
 set connections {}
+set reroutes {}
 set file [open $::env(SCC_CHANGE_LIST)]
 set number 0
 foreach line [split [read $file] \n] {
@@ -73,6 +75,13 @@ foreach line [split [read $file] \n] {
         }
         lappend connections $object [list start [$net getName]]
       }
+    }
+    reroute {
+      set net [[start_iterm $block $object] getNet]
+      if {$net eq "NULL"} {
+        error "eco: line $number: $object is not connected"
+      }
+      lappend reroutes $net
     }
     default {
       error "eco: line $number: unknown step $step"
@@ -160,8 +169,12 @@ foreach inst $added {
 }
 
 # Routing
-# Only the nets whose pins changed lose their wires. The incremental global
-# route gives them new guides, and the detailed route keeps the other wires.
+# Only the nets whose pins changed, and those of reroute steps, lose their
+# wires. The incremental global route gives them new guides, and the detailed
+# route keeps the other wires.
+foreach net $reroutes {
+  dict set touched [$net getName] $net
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -175,6 +188,17 @@ foreach net [dict values $touched] {
   }
 }
 
+# SCC_ECO_STOP=global_route fills and writes the database here, to judge the
+# change's logic and placement without the detailed route's time and memory.
+if {[info exists ::env(SCC_ECO_STOP)] && $::env(SCC_ECO_STOP) eq "global_route"} {
+  filler_placement $::env(FILL_CELLS)
+  source $::env(SCC_ROOT)/flow/scripts/supplies.tcl
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco: stopped after the global route (SCC_ECO_STOP)"
+  exit
+}
+
 # the flow's own detailed route settings
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_function_drc.rpt -verbose 1]
@@ -185,7 +209,35 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# On a routed database the router can find no access point for a pin of an
+# untouched net and stop (DRT-1231). The nets of such pins lose their wires
+# too, and the route runs again, twice at most. Each pin found so is printed,
+# to go into the change list as a reroute step.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+    error "eco: detailed route stops: $message"
+  }
+  set file [open $log_file]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  foreach {line pin} $pins {
+    set iterm [start_iterm $block $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is on no net"
+    }
+    set net [$iterm getNet]
+    puts "eco: DRT-1231 at $pin, net [$net getName] routed again (reroute step for the change list)"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+  }
+}
 
 # A rerouted net can break an antenna rule again, so repair and route repeat
 # until the check is clean, three rounds at most.

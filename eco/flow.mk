@@ -24,7 +24,8 @@ eco-v1_1:
 	  build/flow/reports/asap7/scc/$(V1_1_VARIANT)
 	mkdir -p $(V1_1_RESULTS) build/flow/reports/asap7/scc/$(V1_1_VARIANT)
 	cp $(ECO_RESULTS)/6_final.odb $(V1_1_RESULTS)/6_eco_in.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(V1_1_RESULTS)/6_eco_in.sdc
+	# the ECO variant writes no 6_final.sdc; its fill step's SDC is the same
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(V1_1_RESULTS)/6_eco_in.sdc
 	cp $(ECO_RESULTS)/2_1_floorplan.odb $(ECO_RESULTS)/3_place.odb $(ECO_RESULTS)/scan_chains.tsv $(V1_1_RESULTS)/
 	start=$$(date +%s); \
 	SCC_CHANGE_LIST=$(CURDIR)/$(V1_1_CHANGES) SCC_ECO_IN=6_eco_in.odb \
@@ -77,3 +78,27 @@ compare-registers-bad:
 	mkdir -p $(V1_1_PHYSICAL)
 	! python3 eco/compare_registers.py $(SCC_RESULTS)/1_2_yosys.v $(SCC_RESULTS)/1_2_yosys.v > $(V1_1_PHYSICAL)/registers_bad.rpt
 	grep -q "^FAIL: no register differs$$" $(V1_1_PHYSICAL)/registers_bad.rpt
+
+# Release 1.0's views beside 1.1's, and their Liberty compared: pins and arcs
+# must be the same, and the largest change of each table kind is reported.
+# A view with one port removed must fail.
+.PHONY: handoff-1_0 handoff-compare handoff-compare-bad
+handoff-1_0:
+	$(MAKE) handoff HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_PARASITICS=build/signoff/full/parasitics
+	rm -rf build/handoff-1_0
+	mv build/handoff build/handoff-1_0
+
+handoff-compare:
+	for corner in slow fast; do \
+	  python3 scripts/liberty_compare.py build/handoff-1_0/scc_$$corner.lib build/handoff/scc_$$corner.lib \
+	    > build/handoff-compare-$$corner.rpt || { cat build/handoff-compare-$$corner.rpt; exit 1; }; \
+	  cat build/handoff-compare-$$corner.rpt; \
+	done
+
+handoff-compare-bad:
+	mkdir -p build/handoff-compare-bad
+	awk '/^    pin\("ddc_valid"\) \{$$/ {skip = 1} !skip; skip && /^    \}$$/ {skip = 0}' build/handoff/scc_fast.lib \
+	  > build/handoff-compare-bad/scc_fast.lib
+	! python3 scripts/liberty_compare.py build/handoff/scc_fast.lib build/handoff-compare-bad/scc_fast.lib \
+	  > build/handoff-compare-bad/compare.rpt
+	grep -q "^pins differ: only old \['ddc_valid'\], only new \[\]$$" build/handoff-compare-bad/compare.rpt

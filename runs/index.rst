@@ -145,3 +145,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,670 (cells) + 4,682 (macros)
      - ``r11_signoff_pass.rst``
+   * - r12
+     - release 1.1 ECO on ``r11_eco``: first route stopped (DRT-1231), second running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r11_eco with one AO21 added
+     - ``r12_release_1_1_eco.rst``

@@ -96,3 +96,16 @@ reason = "release 1.1 changes one register's reset value on the signed-off layou
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The change list adds one AO21 and touches no start cell.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -13,23 +13,57 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 
 The same layout with its cells coloured by unit is
 [doc/images/scc_units.png](doc/images/scc_units.png) (`make unit-picture`).
-Both pictures are of run r11 (variant `r11_eco`).
+Both pictures are of run r11 (variant `r11_eco`); release 1.1 adds one cell
+to that layout.
+
+## Release 1.1
+
+**Status: release 1.1 is not signed off yet; release 1.0 is (below).** The
+1.1 sources pass their function checks (`make function-v1_1`: bench,
+coverage 100% of lines and 99.6% of branches, 27 of 30 and 18 of 20
+mutants, as 1.0), and its bench fails on the 1.0 RTL as it must. The ECO
+stage's change was proved equivalent to the synthesized 1.1 RTL on a trial
+database, with nothing frozen moved. Its route on `r11_eco` (run r12) is
+open: the first one stopped on a pin of an untouched net without access
+point (DRT-1231), and the second had not ended at this commit
+(`runs/r12_release_1_1_eco.rst`).
+
+What changed since 1.0, and why: `LOOP_SHIFT` resets to 13 instead of 12.
+At 12 the loop rings (largest pole 0.71, 14 refreshes to settle to 1%) and
+reaches 43.3 dB of sideband suppression in the reference model; at 13 it
+settles in 7 refreshes and reaches 46.0 dB. The accepted range stays 12 to
+24, and nothing else in the function changes. The change was made as a
+functional ECO on the signed-off 1.0 database, so the placement, clock trees,
+pins and outline of release 1.0 stay, and one AO21 is added in front of
+`LOOP_SHIFT[0]` (`eco/loop_shift_13.changes`, `runs/r12_release_1_1_eco.rst`).
+For the chip only the register's reset value changes; pins, outline and
+views are given in `doc/integration.rst`, section Release 1.1.
+
+How each release rebuilds:
+
+| release | sources | database | configuration |
+|---|---|---|---|
+| 1.0 | `rtl/`, `tb/`, `design.json` as frozen | `make eco FLOW_VARIANT=r11`, the flow and its closure ECO (variant `r11_eco`) | `signoff/scc.toml` |
+| 1.1 | the 1.0 sources with `eco/loop_shift_13.patch`, copied to `build/v1_1` by `make v1_1-copy` (`eco/design.json`) | `make eco-v1_1 FLOW_VARIANT=r11` on `r11_eco` (variant `r11_eco_v1_1`), `make synth-v1_1` for equivalence | `signoff/scc_v1_1.toml` |
+
+`make signoff FLOW_VARIANT=r11` builds both and judges both.
 
 ## Release 1.0
 
-**Status: signed off, release 1.0.** Run r11 gives SIGNOFF PASS for `scc`
-in `func` and `shift` at SS, TT and FF: the flow of commit 8d034fb and its ECO
-stage (variant `r11_eco`), built and judged by `make signoff
-FLOW_VARIANT=r11`, 28 checks passed and none failed. `signoff run
-signoff/scc.toml -D variant=r11_eco --release` then gave SIGNOFF PASS with
-29 checks, the record compared too. The hand-off views in `build/handoff`
-were built from r11_eco by `make handoff HANDOFF_VARIANT=r11_eco` and read
-back by `make handoff-check`, which passes. The run's ECO stage and judge
-used the scripts of commit a8e7a9c, which differ from 8d034fb only in the
-ECO's log and in the files that `make eco` copies (see
-`runs/r11_signoff_pass.rst`). Every figure below comes from r11. The RTL is
-frozen at commit 43cf229 (see `doc/specification.rst`, section RTL freeze),
-and the outline is fixed at its figures.
+Run r11 gave SIGNOFF PASS for `scc` in `func` and `shift` at SS, TT and FF:
+the flow of commit 8d034fb and its ECO stage (variant `r11_eco`), built and
+judged by `make signoff FLOW_VARIANT=r11`, 28 checks passed and none failed.
+`signoff run signoff/scc.toml -D variant=r11_eco --release` then gave
+SIGNOFF PASS with 29 checks, the record compared too. The run's ECO stage
+and judge used the scripts of commit a8e7a9c, which differ from 8d034fb only
+in the ECO's log and in the files that `make eco` copies (see
+`runs/r11_signoff_pass.rst`). The RTL is frozen at commit 43cf229 (see
+`doc/specification.rst`, section RTL freeze), and the outline is fixed at
+its figures.
+A rebuild of r11 from commit 898b853 (`make eco FLOW_VARIANT=r11`, 3 h 57 min
+at 8 threads with other runs beside it) has the synthesized netlist of
+`runs/r11_netlist.sha256` and gave SIGNOFF PASS without `--record`, every
+figure equal to r11's. Every figure in the table below comes from r11.
 
 ## Targets and results
 
@@ -85,14 +119,17 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, early sign-off of the placed database, and the project's own floorplan, flow and four-state checks | about 23 min |
-| `make bench` | `signoff run` of lock, design and bench only | 2 min |
+| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them the flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 24.7 min in a clean clone, with a detailed route running beside it |
+| `make bench`, `make bench-v1_1` | `signoff run` of lock, design and bench, on the 1.0 and the 1.1 sources | 2 min |
+| `make function`, `make function-v1_1` | the same with mutants and coverage | about 11 min |
+| `make bench-v1_1-bad` | the 1.1 bench on the 1.0 RTL, which must fail | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
-| `make final` | the whole flow to GDS in `build/flow/results/asap7/scc/base` | about 1.5 h on 8 threads (r10), most of it detailed routing |
-| `make signoff` | the whole flow to GDS, the ECO stage, then `signoff run --record` and the project's own scripts on the ECO variant | about 3.5 h (r10) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the judged design in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
-| `signoff run signoff/scc.toml -D variant=VARIANT_eco --release` | the release bars on a judged variant; nothing may be open | about 35 min |
-| `make eco` | hold and slew fixes per sign-off mode on the routed database (an endpoint under 2 ps of hold gets delay cells up to 8 ps), placement of the changed cells among locked ones, a full global route and a detailed route of the whole block, as the variant `base_eco`; with no change it copies the database | about 1.2 h after `make final` (r10, one cell) |
+| `make eco FLOW_VARIANT=r11` | the whole 1.0 flow to GDS, then hold and slew fixes per sign-off mode on the routed database (an endpoint under 2 ps of hold gets delay cells up to 8 ps), a full global route and a detailed route of the whole block, as the variant `r11_eco` | 3 h 57 min on 8 threads (this rebuild of r11), about 1 h of it the closure ECO |
+| `make synth-v1_1` | the 1.1 sources through the flow's synthesis, for equivalence | 5 min |
+| `make eco-v1_1 FLOW_VARIANT=r11` | release 1.1's change list on `r11_eco`: one cell placed among locked ones, its nets routed, fill, GDS, as `r11_eco_v1_1` | not measured to the end yet (r12) |
+| `make signoff FLOW_VARIANT=r11` | both releases from a clean checkout: `make eco`, `make synth-v1_1`, the 1.0 netlist checksum and the register comparison, `make eco-v1_1`, then the 1.0 judge (no `--record`) beside the 1.1 judge (`--record`), each followed by the project's own scripts, and the timing of the touched paths | not measured as one run; its parts took 4 h (1.0 flow and closure ECO), 5 min (synthesis of 1.1), 38 min (1.0 judge) and the times above |
+| `make release-v1_1 FLOW_VARIANT=r11` | `signoff run --release` on the 1.1 configuration | about 35 min (r11, 1.0) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1 in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
 | `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
@@ -104,16 +141,20 @@ Closed: the specification, the review table, the reference model, the RTL
 (frozen), the testbench (12 runs, every one passing; coverage 100% of lines
 and 99.6% of branches; 27 of 30 mutants and 18 of 20 control mutants caught),
 constraints for `func` and `shift`, the flow to GDS with our clock trunk and
-balance hooks, the ECO stage, sign-off of both modes (r11), the hand-off
-views and their read-back check, and the project's own scripts on r11: scan
-shift simulation through all 32 chains, Gray bus, clock tree and utilization
-reports, release latency, and the four-state check. `signoff/pending` is
-empty.
+balance hooks, the ECO stage, sign-off of both modes (r11, and a rebuild of
+r11 judged against its record), the hand-off views and their read-back
+check, and the project's own scripts on r11: scan shift simulation through
+all 32 chains, Gray bus, clock tree and utilization reports, release latency,
+and the four-state check. For release 1.1: its patch, function checks and
+four-state check, its bench failing on the 1.0 RTL, the change list and its
+equivalence on a trial database. `signoff/pending` is empty.
 
 Open or thin:
 
 | item | state |
 |---|---|
+| release 1.1 | the ECO stage's route on `r11_eco` (r12) had not ended at this commit; the 1.1 judge, release run, own scripts on the 1.1 database, timing of the touched paths and 1.1 hand-off views are not done |
+| ECO route time | on a routed database the router works over the whole die in every pass (15 minutes each at 8 threads), however small the change |
 | hold margin | +0.9 ps in shift at SS and +1.8 ps at FF (r11). Sign-off passes, but a reroute can move these by a few ps |
 | shift hold at lane chain 5's first flop | the flow leaves it short (-4.4 ps at FF by the ECO's extraction on r11), so every build needs the ECO stage and its full reroute of about an hour. The flow's port hold step measures `scan_in` paths at the gate's input, not at the flop |
 | size | 82,267 cells against the estimate of 50,000: the loop units are about twice their planned size |
