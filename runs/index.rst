@@ -146,7 +146,7 @@ the run did not reach the stage that gives the figure.
      - 11,670 (cells) + 4,682 (macros)
      - ``r11_signoff_pass.rst``
    * - r12
-     - release 1.1 ECO on ``r11_eco``: first route stopped (DRT-1231), second running
+     - release 1.1 ECO on ``r11_eco``: detailed route stopped twice (DRT-1231), third stopped with the session
      - -
      - -
      - -

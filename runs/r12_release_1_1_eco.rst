@@ -79,12 +79,40 @@ now routed again as a ``reroute`` step of the change list, and the stage
 destroys the wires of any further pin that DRT-1231 names and routes again,
 twice at most, printing each one for the list.
 
-The second route, with that step, had not ended when this record was
-written.
+The second route, with that step, went the same way: 228 and 183
+violations in its first two passes, 15 minutes each, and in the third pass,
+again at 70%::
+
+  [ERROR DRT-1231] Pin u_pilot_estimator.g_slot\[2\].g_lane\[1\].taps\[0\]\[18\]$_SDFF_PN0_/SE does not have access point
+  eco: DRT-1231 at u_pilot_estimator.g_slot\[2\].g_lane\[1\].taps\[0\]\[18\]$_SDFF_PN0_/SE, net net6251 routed again (reroute step for the change list)
+
+The stage's retry then routed again with that net's wires gone too. Its
+first pass ended at 439 violations, and the retry had not ended when this
+record was written. It was stopped there with the session.
+
+Cause and next step
+===================
+
+On a routed database the router checks and reworks every region of the die
+in each of its first passes, so the route costs as much time as a full one
+(about 15 minutes a pass at 8 threads, 26 to 28 GB) however small the
+change. Its first pass leaves about 200 violations spread over the die, and
+while it rips them up it reaches scan enable pins of untouched nets for
+which this session finds no access point. Rerouting one such net at a time
+costs a whole route each and has not converged.
+
+The next step routes the changed nets alone, with every other net held as
+it is. A scratch session reads the start DEF, turns every untouched net into
+a special net with its wires as special wiring, routes the five changed
+nets, and splices their wiring into the changed database. If that fails
+too, the fallback is a whole-block reroute like the closure ECO's, after the
+func and shift hold fixes of ``make eco``, with the goals stated again
+(``nets_rerouted`` without a ceiling from a trial route).
 
 Not done yet
 ============
 
-The routed 1.1 database, its judge with ``signoff/scc_v1_1.toml``, the
+A routed 1.1 database, the ``nets_rerouted`` ceiling that a trial route
+would give, its judge with ``signoff/scc_v1_1.toml``, the
 release run, the project's own scripts on it, the timing of the touched
 paths before and after, and the 1.1 hand-off views.

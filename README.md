@@ -24,9 +24,11 @@ coverage 100% of lines and 99.6% of branches, 27 of 30 and 18 of 20
 mutants, as 1.0), and its bench fails on the 1.0 RTL as it must. The ECO
 stage's change was proved equivalent to the synthesized 1.1 RTL on a trial
 database, with nothing frozen moved. Its route on `r11_eco` (run r12) is
-open: the first one stopped on a pin of an untouched net without access
-point (DRT-1231), and the second had not ended at this commit
-(`runs/r12_release_1_1_eco.rst`).
+open. On a routed database the router reworks the whole die in every pass
+(15 minutes each), and twice it stopped in its third pass on a scan enable
+pin of an untouched net without an access point (DRT-1231). Rerouting such
+nets one at a time has not converged, so the next step routes the changed
+nets alone with every other net held (`runs/r12_release_1_1_eco.rst`).
 
 What changed since 1.0, and why: `LOOP_SHIFT` resets to 13 instead of 12.
 At 12 the loop rings (largest pole 0.71, 14 refreshes to settle to 1%) and
@@ -46,7 +48,7 @@ How each release rebuilds:
 | 1.0 | `rtl/`, `tb/`, `design.json` as frozen | `make eco FLOW_VARIANT=r11`, the flow and its closure ECO (variant `r11_eco`) | `signoff/scc.toml` |
 | 1.1 | the 1.0 sources with `eco/loop_shift_13.patch`, copied to `build/v1_1` by `make v1_1-copy` (`eco/design.json`) | `make eco-v1_1 FLOW_VARIANT=r11` on `r11_eco` (variant `r11_eco_v1_1`), `make synth-v1_1` for equivalence | `signoff/scc_v1_1.toml` |
 
-`make signoff FLOW_VARIANT=r11` builds both and judges both.
+`make signoff FLOW_VARIANT=r11` builds both and judges both; its 1.1 part stops at the ECO stage's route for now (see Open items).
 
 ## Release 1.0
 
@@ -126,7 +128,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
 | `make eco FLOW_VARIANT=r11` | the whole 1.0 flow to GDS, then hold and slew fixes per sign-off mode on the routed database (an endpoint under 2 ps of hold gets delay cells up to 8 ps), a full global route and a detailed route of the whole block, as the variant `r11_eco` | 3 h 57 min on 8 threads (this rebuild of r11), about 1 h of it the closure ECO |
 | `make synth-v1_1` | the 1.1 sources through the flow's synthesis, for equivalence | 5 min |
-| `make eco-v1_1 FLOW_VARIANT=r11` | release 1.1's change list on `r11_eco`: one cell placed among locked ones, its nets routed, fill, GDS, as `r11_eco_v1_1` | not measured to the end yet (r12) |
+| `make eco-v1_1 FLOW_VARIANT=r11` | release 1.1's change list on `r11_eco`: one cell placed among locked ones, its nets routed, fill, GDS, as `r11_eco_v1_1` | does not complete yet: its detailed route stops with DRT-1231 after about 40 min (r12) |
 | `make signoff FLOW_VARIANT=r11` | both releases from a clean checkout: `make eco`, `make synth-v1_1`, the 1.0 netlist checksum and the register comparison, `make eco-v1_1`, then the 1.0 judge (no `--record`) beside the 1.1 judge (`--record`), each followed by the project's own scripts, and the timing of the touched paths | not measured as one run; its parts took 4 h (1.0 flow and closure ECO), 5 min (synthesis of 1.1), 38 min (1.0 judge) and the times above |
 | `make release-v1_1 FLOW_VARIANT=r11` | `signoff run --release` on the 1.1 configuration | about 35 min (r11, 1.0) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1 in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
@@ -153,8 +155,8 @@ Open or thin:
 
 | item | state |
 |---|---|
-| release 1.1 | the ECO stage's route on `r11_eco` (r12) had not ended at this commit; the 1.1 judge, release run, own scripts on the 1.1 database, timing of the touched paths and 1.1 hand-off views are not done |
-| ECO route time | on a routed database the router works over the whole die in every pass (15 minutes each at 8 threads), however small the change |
+| release 1.1 | the ECO stage's detailed route on `r11_eco` (r12) stops with DRT-1231 on untouched scan enable pins; no routed 1.1 database exists, so the 1.1 judge, release run, own scripts on the 1.1 database, timing of the touched paths, the `nets_rerouted` ceiling and the 1.1 hand-off views are not done |
+| ECO route time | on a routed database the router works over the whole die in every pass (15 minutes each at 8 threads, 26 to 28 GB), however small the change |
 | hold margin | +0.9 ps in shift at SS and +1.8 ps at FF (r11). Sign-off passes, but a reroute can move these by a few ps |
 | shift hold at lane chain 5's first flop | the flow leaves it short (-4.4 ps at FF by the ECO's extraction on r11), so every build needs the ECO stage and its full reroute of about an hour. The flow's port hold step measures `scan_in` paths at the gate's input, not at the flop |
 | size | 82,267 cells against the estimate of 50,000: the loop units are about twice their planned size |
