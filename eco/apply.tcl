@@ -199,56 +199,158 @@ if {[info exists ::env(SCC_ECO_STOP)] && $::env(SCC_ECO_STOP) eq "global_route"}
   exit
 }
 
-# the flow's own detailed route settings
-set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_function_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# On a routed database the router can find no access point for a pin of an
-# untouched net and stop (DRT-1231). The nets of such pins lose their wires
-# too, and the route runs again, twice at most. Each pin found so is printed,
-# to go into the change list as a reroute step.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-    error "eco: detailed route stops: $message"
-  }
-  set file [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  foreach {line pin} $pins {
-    set iterm [start_iterm $block $pin]
-    if {[$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names $pin, which is on no net"
-    }
-    set net [$iterm getNet]
-    puts "eco: DRT-1231 at $pin, net [$net getName] routed again (reroute step for the change list)"
+# Detailed route of the touched nets alone. On the whole routed database the
+# router reworks every region of the die in each pass and stops on scan
+# enable pins of untouched nets without an access point (DRT-1231, run r12).
+# So a scratch session reads the patched database as DEF, holds every other
+# net as fixed special wiring, routes the touched nets along their guides,
+# and writes their wiring, which is copied into this database. Every other
+# net keeps its wires exactly.
+source $::env(SCC_ROOT)/eco/wires.tcl
+proc scratch_attempt {block nets dir} {
+  file delete -force $dir
+  file mkdir $dir
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set touched [$net getName] $net
   }
+  set file [open $dir/changed.txt w]
+  puts $file [join $names \n]
+  close $file
+  # the touched nets' guides, from the guides of all nets
+  write_guides $dir/all.guide
+  set in [open $dir/all.guide]
+  set out [open $dir/changed.guide w]
+  set inside 0
+  set keep 0
+  set kept {}
+  foreach line [split [read $in] \n] {
+    if {!$inside && $line ne "(" && $line ne ""} {
+      set keep [expr {[lsearch -exact $names $line] >= 0}]
+      if {$keep} {
+        lappend kept $line
+      }
+    }
+    if {$line eq "("} {
+      set inside 1
+    }
+    if {$keep} {
+      puts $out $line
+    }
+    if {$line eq ")"} {
+      set inside 0
+    }
+  }
+  close $in
+  close $out
+  file delete $dir/all.guide
+  if {[llength $kept] != [llength $names]} {
+    error "eco: guides found for [llength $kept] of [llength $names] nets to route"
+  }
+  write_def $dir/patched.def
+  set log $dir/scratch.log
+  set ::env(SCC_SCRATCH_DIR) $dir
+  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(SCC_ROOT)/eco/scratch_route.tcl >& $log} message]
+  file copy -force $log $::env(LOG_DIR)/6_0_eco_[file tail $dir].log
+  file delete $dir/patched.def
+  if {!$failed} {
+    set copied [read_wire_steps $block $dir/wires.txt]
+    if {[lsort $copied] ne [lsort $names]} {
+      error "eco: the scratch route gave wires for [lsort $copied], not for [lsort $names]"
+    }
+    return {}
+  }
+  if {![file exists $dir/drc.rpt] || [file size $dir/drc.rpt] == 0} {
+    error "eco: the scratch route stops ($message); see $log"
+  }
+  # held nets that the violations name
+  set file [open $dir/drc.rpt]
+  set report [read $file]
+  close $file
+  set neighbours {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the scratch route's report names net $name, which is not in the database"
+      }
+      if {[lsearch -exact $names $name] < 0 && ![$net isSpecial]} {
+        dict set neighbours $name $net
+      }
+    }
+  }
+  puts "eco: the scratch route leaves violations ([regexp -all -line {^violation type} $report]) against held nets [lsort [dict keys $neighbours]]"
+  if {![dict size $neighbours]} {
+    error "eco: the scratch route leaves violations that no held net causes; see $dir/drc.rpt"
+  }
+  return [dict values $neighbours]
+}
+
+# Routes the nets; a held net that the route cannot pass is routed with them
+# (three such widenings at most). Returns the nets routed.
+proc scratch_route {block nets round} {
+  set start [clock seconds]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set neighbours [scratch_attempt $block $nets $::env(OBJECTS_DIR)/eco_scratch_${round}_$attempt]
+    if {![llength $neighbours]} {
+      puts "eco: scratch route $round: [llength $nets] nets routed and copied in [expr {[clock seconds] - $start}] s"
+      return $nets
+    }
+    foreach net $neighbours {
+      puts "eco: [$net getName] is routed again too: its wires stop the route of a touched net"
+    }
+    lappend nets {*}$neighbours
+  }
+  error "eco: the scratch route of round $round leaves violations after widening three times"
+}
+set ::env(SCC_SCRATCH_END_ITER) 10
+foreach net [scratch_route $block [dict values $touched] 1] {
+  dict set touched [$net getName] $net
 }
 
 # A rerouted net can break an antenna rule again, so repair and route repeat
-# until the check is clean, three rounds at most.
+# until the check is clean, three rounds at most. Diodes go into free sites
+# with every other cell locked, and their nets are routed as above.
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_function_antennas.log]
   puts "eco: antenna check, round $round: $violations nets in violation"
   if {!$violations} {
     break
   }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
   repair_antennas
-  detailed_route {*}$route_args
+  set diode_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst]} {
+      $inst setPlacementStatus [dict get $before $inst]
+      continue
+    }
+    puts "eco: antenna diode [$inst getName] ([[$inst getMaster] getName])"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set diode_nets [$net getName] $net
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $diode_nets]} {
+    error "eco: repair_antennas added no diode for $violations nets"
+  }
+  foreach net [scratch_route $block [dict values $diode_nets] [expr {$round + 1}]] {
+    dict set touched [$net getName] $net
+  }
 }
 if {$violations} {
   error "eco: $violations nets still break antenna rules after three rounds"
@@ -256,6 +358,7 @@ if {$violations} {
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+puts "eco: [dict size $touched] nets routed: [lsort [dict keys $touched]]"
 
 filler_placement $::env(FILL_CELLS)
 check_placement

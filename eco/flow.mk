@@ -40,7 +40,7 @@ eco-v1_1:
 judge-v1_1:
 	status=0; \
 	signoff run $(V1_1_CONFIG) -D variant=$(V1_1_VARIANT) -D start=$(ECO_VARIANT) --out $(V1_1_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -j1 -k xcheck-v1_1 xcheck-v1_1-bad scan-shift scan-shift-bad physical physical-bad \
+	$(MAKE) -j1 -k xcheck-v1_1 xcheck-v1_1-bad scan-shift scan-shift-bad physical physical-bad wires-check wires-check-bad \
 	  FLOW_VARIANT=$(V1_1_VARIANT) SIGNOFF_OUT=$(V1_1_SIGNOFF) PHYSICAL=$(V1_1_PHYSICAL) || status=1; \
 	exit $$status
 
@@ -102,3 +102,20 @@ handoff-compare-bad:
 	! python3 scripts/liberty_compare.py build/handoff/scc_fast.lib build/handoff-compare-bad/scc_fast.lib \
 	  > build/handoff-compare-bad/compare.rpt
 	grep -q "^pins differ: only old \['ddc_valid'\], only new \[\]$$" build/handoff-compare-bad/compare.rpt
+
+# The stage's wire copy on the 1.1 database: the change list's nets written,
+# copied back and written again must be the same, and a copy with one point
+# dropped must fail.
+V1_1_WIRES_NETS = net6112 _010598_ _048085_ eco_loop_shift_next
+.PHONY: wires-check wires-check-bad
+wires-check:
+	mkdir -p $(V1_1_PHYSICAL)
+	SCC_ODB=$(V1_1_RESULTS)/6_final.odb SCC_WIRES_DIR=$(V1_1_PHYSICAL)/wires SCC_WIRES_NETS="$(V1_1_WIRES_NETS)" \
+	  openroad -no_init -exit eco/wires_check.tcl > $(V1_1_PHYSICAL)/wires_check.log 2>&1 || { cat $(V1_1_PHYSICAL)/wires_check.log; exit 1; }
+	grep "^wires_check:" $(V1_1_PHYSICAL)/wires_check.log
+
+wires-check-bad:
+	mkdir -p $(V1_1_PHYSICAL)
+	! SCC_ODB=$(V1_1_RESULTS)/6_final.odb SCC_WIRES_DIR=$(V1_1_PHYSICAL)/wires-bad SCC_WIRES_NETS="$(V1_1_WIRES_NETS)" SCC_WIRES_BAD=1 \
+	  openroad -no_init -exit eco/wires_check.tcl > $(V1_1_PHYSICAL)/wires_check_bad.log 2>&1
+	grep -q "wire steps after the copy" $(V1_1_PHYSICAL)/wires_check_bad.log

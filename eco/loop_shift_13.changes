@@ -10,4 +10,3 @@ connect	eco_loop_shift_reset/A2	_103350_/B	inverted second stage of the cfg rese
 connect	eco_loop_shift_reset/B	u_registers.loop_shift\[0\]$_SDFFE_PN0P_/D	release 1.0 next state, which is 0 in reset
 connect	eco_loop_shift_reset/Y	new:eco_loop_shift_next	release 1.1 next state
 connect	u_registers.loop_shift\[0\]$_SDFFE_PN0P_/D	new:eco_loop_shift_next	the flop takes the release 1.1 next state; its scan input and enable stay as they are
-reroute	u_pilot_estimator.in_word\[3\]$_SDFF_PN0_/SE	-	the router found no access point for this scan enable pin on the routed database and stopped (DRT-1231, r12's first route), so its net is routed again

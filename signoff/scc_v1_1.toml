@@ -109,3 +109,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The stage routes the change list's four nets (three start nets rewired and
+# the new one) and any held net whose wires stop their route. In its route
+# (run r12) one neighbour, an M2 wire over the new cell's A2 pin, moved too:
+# five nets in all.
+[[goal]]
+figure = "nets_rerouted"
+max = 5
