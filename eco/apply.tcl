@@ -207,7 +207,70 @@ if {[info exists ::env(SCC_ECO_STOP)] && $::env(SCC_ECO_STOP) eq "global_route"}
 # and writes their wiring, which is copied into this database. Every other
 # net keeps its wires exactly.
 source $::env(SCC_ROOT)/eco/wires.tcl
-proc scratch_attempt {block nets dir} {
+
+# The violations of a router report, each a dict of type, sources (the
+# report's line), nets (their names), layer and box (database units).
+proc read_violations {block path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set units [$block getDbUnitsPerMicron]
+  set result {}
+  set current {}
+  foreach line $lines {
+    if {[regexp {^violation type: (.*)$} $line - type]} {
+      if {[dict size $current]} {
+        lappend result $current
+      }
+      set current [dict create type $type sources {} nets {} layer {} box {}]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line - sources]} {
+      dict set current sources [string trim $sources]
+      foreach source [split [string trim $sources]] {
+        if {![string match net:* $source]} {
+          continue
+        }
+        set name [string range $source 4 end]
+        if {[$block findNet $name] eq "NULL"} {
+          error "eco: $path names net $name, which is not in the database"
+        }
+        dict lappend current nets $name
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x0 y0 x1 y1 layer]} {
+      dict set current layer $layer
+      dict set current box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+    } elseif {[string trim $line] ne ""} {
+      error "eco: $path: can't read '$line'"
+    }
+  }
+  if {[dict size $current]} {
+    lappend result $current
+  }
+  foreach violation $result {
+    if {[dict get $violation layer] eq "" || [dict get $violation sources] eq ""} {
+      error "eco: $path has a violation without sources or box: $violation"
+    }
+  }
+  return $result
+}
+
+# the violations that name one of the nets
+proc naming {violations names} {
+  set result {}
+  foreach violation $violations {
+    foreach name [dict get $violation nets] {
+      if {[lsearch -exact $names $name] >= 0} {
+        lappend result $violation
+        break
+      }
+    }
+  }
+  return $result
+}
+
+# One route of the nets in a scratch session, with keep-outs (a layer and a
+# box each) that the scratch session adds as obstructions. Returns "copied"
+# and nothing, or "violations" and those that the route left.
+proc scratch_attempt {block nets keepouts dir} {
   file delete -force $dir
   file mkdir $dir
   set names {}
@@ -220,7 +283,12 @@ proc scratch_attempt {block nets dir} {
   set file [open $dir/changed.txt w]
   puts $file [join $names \n]
   close $file
-  # the touched nets' guides, from the guides of all nets
+  set file [open $dir/keepouts.txt w]
+  foreach keepout $keepouts {
+    puts $file $keepout
+  }
+  close $file
+  # the nets' guides, from the guides of all nets
   write_guides $dir/all.guide
   set in [open $dir/all.guide]
   set out [open $dir/changed.guide w]
@@ -256,59 +324,117 @@ proc scratch_attempt {block nets dir} {
   set failed [catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(SCC_ROOT)/eco/scratch_route.tcl >& $log} message]
   file copy -force $log $::env(LOG_DIR)/6_0_eco_[file tail $dir].log
   file delete $dir/patched.def
-  if {!$failed} {
-    set copied [read_wire_steps $block $dir/wires.txt]
-    if {[lsort $copied] ne [lsort $names]} {
-      error "eco: the scratch route gave wires for [lsort $copied], not for [lsort $names]"
+  if {$failed} {
+    if {![file exists $dir/drc.rpt] || [file size $dir/drc.rpt] == 0} {
+      error "eco: the scratch route stops ($message); see $log"
     }
-    return {}
+    return [list violations [read_violations $block $dir/drc.rpt]]
   }
-  if {![file exists $dir/drc.rpt] || [file size $dir/drc.rpt] == 0} {
-    error "eco: the scratch route stops ($message); see $log"
+  set copied [read_wire_steps $block $dir/wires.txt]
+  if {[lsort $copied] ne [lsort $names]} {
+    error "eco: the scratch route gave wires for [lsort $copied], not for [lsort $names]"
   }
-  # held nets that the violations name
-  set file [open $dir/drc.rpt]
-  set report [read $file]
-  close $file
-  set neighbours {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: the scratch route's report names net $name, which is not in the database"
-      }
-      if {[lsearch -exact $names $name] < 0 && ![$net isSpecial]} {
-        dict set neighbours $name $net
-      }
-    }
-  }
-  puts "eco: the scratch route leaves violations ([regexp -all -line {^violation type} $report]) against held nets [lsort [dict keys $neighbours]]"
-  if {![dict size $neighbours]} {
-    error "eco: the scratch route leaves violations that no held net causes; see $dir/drc.rpt"
-  }
-  return [dict values $neighbours]
+  return [list copied {}]
 }
 
-# Routes the nets; a held net that the route cannot pass is routed with them
-# (three such widenings at most). Returns the nets routed.
+# The router's rule check over the area of the nets' wires, 2 um around, in
+# a session of its own (eco/check_route.tcl). Returns the violations that
+# name one of the nets.
+proc check_new_wires {block nets path} {
+  set x0 {}
+  set path_item [odb::new_dbWirePath]
+  set shape_item [odb::new_dbWirePathShape]
+  foreach net $nets {
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path_item]} {
+      while {[$iterator getNextShape $shape_item]} {
+        set shape [$shape_item cget -shape]
+        if {$x0 eq {}} {
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, [$shape xMin])}]
+        set y0 [expr {min($y0, [$shape yMin])}]
+        set x1 [expr {max($x1, [$shape xMax])}]
+        set y1 [expr {max($y1, [$shape yMax])}]
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set dir [file dirname $path]
+  write_def $dir/checked.def
+  set ::env(SCC_CHECK_DEF) $dir/checked.def
+  set ::env(SCC_CHECK_BOX) [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  set ::env(SCC_CHECK_REPORT) $path
+  set log $dir/check_route.log
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::env(SCC_ROOT)/eco/check_route.tcl >& $log} message]} {
+    error "eco: the router's rule check stops ($message); see $log"
+  }
+  file copy -force $log $::env(LOG_DIR)/6_0_eco_[file tail $dir]_check.log
+  file delete $dir/checked.def
+  return [naming [read_violations $block $path] [lmap net $nets {$net getName}]]
+}
+
+# Routes the nets, five retries at most. A held net that the scratch route
+# cannot pass is routed with them. The scratch route does not hold new wires
+# to corner spacing against special wiring, nor did it mend such corners
+# between routed nets (run r12: four M3 corners at 18 nm, which the
+# router's rule check finds once the wires are copied). Each violation that
+# the rule check finds on the new wires becomes a keep-out on its layer for
+# the next route: its area and 20 nm around, the corner rule's spacing on
+# M2 and M3 (keep-outs of 2 nm around left the route as it was). Returns the
+# nets routed.
 proc scratch_route {block nets round} {
   set start [clock seconds]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set neighbours [scratch_attempt $block $nets $::env(OBJECTS_DIR)/eco_scratch_${round}_$attempt]
-    if {![llength $neighbours]} {
-      puts "eco: scratch route $round: [llength $nets] nets routed and copied in [expr {[clock seconds] - $start}] s"
-      return $nets
+  set keepouts {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set dir $::env(OBJECTS_DIR)/eco_scratch_${round}_$attempt
+    lassign [scratch_attempt $block $nets $keepouts $dir] status violations
+    set names [lmap net $nets {$net getName}]
+    if {$status eq "copied"} {
+      set violations [check_new_wires $block $nets $dir/check_drc.rpt]
+      if {![llength $violations]} {
+        puts "eco: scratch route $round: [llength $nets] nets routed, copied and checked in [expr {[clock seconds] - $start}] s"
+        return $nets
+      }
+      set margin [expr {round(0.020 * [$block getDbUnitsPerMicron])}]
+      foreach violation $violations {
+        lassign [dict get $violation box] x0 y0 x1 y1
+        set keepout [list [dict get $violation layer] [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        lappend keepouts $keepout
+        puts "eco: [dict get $violation type] ([dict get $violation sources]) in the rule check: keep-out $keepout"
+      }
+      continue
     }
-    foreach net $neighbours {
+    set neighbours {}
+    foreach violation [naming $violations $names] {
+      set held 0
+      foreach name [dict get $violation nets] {
+        set net [$block findNet $name]
+        if {[lsearch -exact $names $name] >= 0} {
+          continue
+        }
+        if {[$net isSpecial]} {
+          error "eco: [dict get $violation type] against supply net $name, which the stage cannot move"
+        }
+        dict set neighbours $name $net
+        incr held
+      }
+      if {!$held} {
+        error "eco: the scratch route leaves [dict get $violation type] among routed nets alone ([dict get $violation sources])"
+      }
+    }
+    if {![dict size $neighbours]} {
+      error "eco: the scratch route leaves violations that name no routed net; see $dir/drc.rpt"
+    }
+    foreach net [dict values $neighbours] {
       puts "eco: [$net getName] is routed again too: its wires stop the route of a touched net"
+      lappend nets $net
     }
-    lappend nets {*}$neighbours
   }
-  error "eco: the scratch route of round $round leaves violations after widening three times"
+  error "eco: the scratch route of round $round leaves violations after five retries"
 }
 set ::env(SCC_SCRATCH_END_ITER) 10
 foreach net [scratch_route $block [dict values $touched] 1] {

@@ -7,8 +7,9 @@
 # global route guides. Their wiring is written as wire-encoder steps for
 # eco/apply.tcl to copy into the patched database.
 #
-# In SCC_SCRATCH_DIR: patched.def, changed.txt (one net a line) and
-# changed.guide. Writes wires.txt and drc.rpt there. LEFs as the flow reads
+# In SCC_SCRATCH_DIR: patched.def, changed.txt (one net a line),
+# changed.guide and keepouts.txt (obstructions that eco/apply.tcl asks for).
+# Writes wires.txt and drc.rpt there. LEFs as the flow reads
 # them (TECH_LEF, SC_LEF, ADDITIONAL_LEFS).
 
 source [file join [file dirname [info script]] wires.tcl]
@@ -25,6 +26,22 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
 }
 read_def $dir/patched.def
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# keep-outs: obstructions on a layer, one a line (LAYER X0 Y0 X1 Y1)
+set file [open $dir/keepouts.txt]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line layer x0 y0 x1 y1
+  if {[$tech findLayer $layer] eq "NULL"} {
+    error "scratch: keep-out on unknown layer $layer"
+  }
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  puts "scratch: keep-out on $layer at $x0 $y0 $x1 $y1"
+}
+close $file
 
 set file [open $dir/changed.txt]
 set changed {}
