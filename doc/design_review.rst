@@ -250,9 +250,11 @@ are E1 to E5.
        ``scc_v1_1``, whose design file ``eco/design.json`` lists the patched
        copy's RTL and bench. Its rows in ``runs/signoff.csv`` are committed,
        and ``make handoff`` reads its parasitics.
-     - The 1.1 judge's report, ``lock`` compared and ``record`` on the rows
-       named ``scc_v1_1``
-     - open (the 1.1 database is not routed yet)
+     - Run r12: ``make judge-v1_1 FLOW_VARIANT=r11`` from the root gave
+       SIGNOFF PASS with ``lock`` compared (1 of 1) and wrote 16 rows named
+       ``scc_v1_1``; ``make release-v1_1`` then compared them in ``record``.
+       ``make handoff`` read ``build/signoff/v1_1/parasitics``
+     - passes
    * - E2
      - ``make signoff`` judged with ``--record``, which leaves the record
        check out and overwrites r11's rows, so a drifting rebuild went
@@ -283,12 +285,15 @@ are E1 to E5.
        shift hold with no hold fix after it.
      - serious
      - The change only adds one AO21, so nothing is listed under
-       ``except``. The ceiling on rerouted nets comes from a trial route.
-       A fallback reroute would run the hold fixes of ``make eco`` first.
-     - The 1.1 judge's ``frozen`` and ``goals`` items. On a trial database
-       stopped after global route, ``frozen`` found no change and
-       ``cells_added`` 1
-     - open (the 1.1 database is not routed yet)
+       ``except``. The touched nets are routed alone with every other net
+       held, and the ceiling on rerouted nets (5) comes from the stage's
+       route, which also moved one neighbour. No whole-block reroute was
+       needed, so shift hold is not moved.
+     - Run r12's judge: ``frozen`` 6 of 6, ``goals`` 9 of 9 with
+       ``cells_added`` 1, ``cells_moved``, ``cells_removed`` and
+       ``cells_resized`` 0, ``nets_rerouted`` 5; worst hold +0.9 ps (shift
+       SS) and +1.8 ps (FF), as in 1.0
+     - passes
    * - E5
      - CI kept 1.0's mutants and coverage and added only the patched copy's
        bench, so the 1.1 RTL's mutants and coverage were seen only in the

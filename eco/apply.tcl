@@ -378,13 +378,12 @@ proc check_new_wires {block nets path} {
 
 # Routes the nets, five retries at most. A held net that the scratch route
 # cannot pass is routed with them. The scratch route does not hold new wires
-# to corner spacing against special wiring, nor did it mend such corners
-# between routed nets (run r12: four M3 corners at 18 nm, which the
-# router's rule check finds once the wires are copied). Each violation that
-# the rule check finds on the new wires becomes a keep-out on its layer for
-# the next route: its area and 20 nm around, the corner rule's spacing on
-# M2 and M3 (keep-outs of 2 nm around left the route as it was). Returns the
-# nets routed.
+# to corner spacing against special wiring (run r12: four M3 corners at
+# 18 nm against held nets, which the router's rule check finds once the
+# wires are copied). Each violation that the rule check finds on the new
+# wires becomes a keep-out on its layer for the next route: its area and
+# 20 nm around, the corner rule's spacing on M2 and M3. Returns the nets
+# routed.
 proc scratch_route {block nets round} {
   set start [clock seconds]
   set keepouts {}

@@ -41,7 +41,7 @@ judge-v1_1:
 	status=0; \
 	signoff run $(V1_1_CONFIG) -D variant=$(V1_1_VARIANT) -D start=$(ECO_VARIANT) --out $(V1_1_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -j1 -k xcheck-v1_1 xcheck-v1_1-bad scan-shift scan-shift-bad physical physical-bad wires-check wires-check-bad \
-	  FLOW_VARIANT=$(V1_1_VARIANT) SIGNOFF_OUT=$(V1_1_SIGNOFF) PHYSICAL=$(V1_1_PHYSICAL) || status=1; \
+	  FLOW_VARIANT=$(V1_1_VARIANT) V1_1_RESULTS=$(V1_1_RESULTS) SIGNOFF_OUT=$(V1_1_SIGNOFF) PHYSICAL=$(V1_1_PHYSICAL) BENCH_SOURCE=build/v1_1/tb/scc_tb.sv || status=1; \
 	exit $$status
 
 # setup and hold through the changed pins, before and after, at SS and FF

@@ -3,8 +3,9 @@ Runs
 ====
 
 One row for each run of the flow. ``runs/signoff.csv`` holds the main figures of the
-latest full sign-off run, written by ``signoff run --record`` (r06), and sign-off's
-``record`` check compares later runs with it. Figures are at SS with 5% OCV; a dash means
+latest full sign-off run of each configuration, written by ``signoff run --record``:
+rows ``scc`` for release 1.0 (r11) and ``scc_v1_1`` for release 1.1 (r12). Sign-off's
+``record`` check compares later runs with them. Figures are at SS with 5% OCV; a dash means
 the run did not reach the stage that gives the figure.
 
 .. list-table::
@@ -146,11 +147,11 @@ the run did not reach the stage that gives the figure.
      - 11,670 (cells) + 4,682 (macros)
      - ``r11_signoff_pass.rst``
    * - r12
-     - release 1.1 ECO on ``r11_eco``: detailed route stopped twice (DRT-1231), third stopped with the session
-     - -
-     - -
-     - -
-     - -
-     - -
-     - r11_eco with one AO21 added
+     - release 1.1 ECO on ``r11_eco`` (``r11_eco_v1_1``), full sign-off and release run (PASS)
+     - +19.6 (``scan_out[13]``)
+     - 0
+     - +0.9 (shift SS), +1.8 (FF)
+     - 0
+     - 0
+     - 11,670 (cells) + 4,682 (macros)
      - ``r12_release_1_1_eco.rst``

@@ -43,10 +43,12 @@ utilization-report:
 	SCC_FLOORPLAN_ODB=$(FLOORPLAN_ODB) SCC_ODB=$(ODB) SCC_REPORT=$(PHYSICAL)/utilization.rpt \
 	  $(OPENROAD) scripts/utilization_report.tcl
 
-# bench and netlist logs of sign-off's bench and gatesim checks
+# bench and netlist logs of sign-off's bench and gatesim checks; BENCH_SOURCE
+# is the bench as the judged configuration's design file names it
+BENCH_SOURCE ?= tb/scc_tb.sv
 release-latency:
 	mkdir -p $(PHYSICAL)
-	tclsh scripts/release_latency.tcl $(SIGNOFF_OUT) $(PHYSICAL)/release_latency.rpt
+	tclsh scripts/release_latency.tcl $(SIGNOFF_OUT) $(PHYSICAL)/release_latency.rpt $(BENCH_SOURCE)
 
 # documents and pictures made from the reports above, named after the run and
 # commit that built the database (make gray-doc RUN=r08 COMMIT=2511f89)

@@ -1,10 +1,12 @@
 #!/usr/bin/env tclsh
 # Release latency at zero and at the largest lane skew, on the RTL and on the routed netlist, from sign-off's logs
-# tclsh scripts/release_latency.tcl [SIGNOFF_FOLDER (build/signoff/full)] [REPORT]
+# tclsh scripts/release_latency.tcl [SIGNOFF_FOLDER (build/signoff/full)] [REPORT] [BENCH (tb/scc_tb.sv)]
+# BENCH is the bench source as the sign-off configuration's design file names it.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set folder [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/signoff/full"}]
 set report [expr {[llength $argv] > 1 ? [lindex $argv 1] : ""}]
+set bench_name [expr {[llength $argv] > 2 ? [lindex $argv 2] : "tb/scc_tb.sv"}]
 set limit_cycles 12
 set worst_skew_ns 64.0
 set failures 0
@@ -42,19 +44,20 @@ proc read_file {path} {
 
 # The skew of each run is read from the bench source, so that source must be
 # the one that sign-off ran.
-set bench_path $root/tb/scc_tb.sv
+set bench_path $root/$bench_name
 set bench [read_file $bench_path]
 set bench_hash [lindex [exec sha256sum $bench_path] 0]
 say "sign-off folder $folder"
+set quoted [string map {. \\. / \\/} $bench_name]
 if {![file readable $folder/report.json]} {
   miss "no report.json in $folder, so the bench that made the logs is unknown"
-} elseif {![regexp {"tb/scc_tb.sv":\s*"([0-9a-f]{64})"} [read_file $folder/report.json] -> run_hash]} {
-  miss "report.json in $folder names no hash of tb/scc_tb.sv"
+} elseif {![regexp "\"$quoted\":\\s*\"(\[0-9a-f\]{64})\"" [read_file $folder/report.json] -> run_hash]} {
+  miss "report.json in $folder names no hash of $bench_name"
 } elseif {$run_hash ne $bench_hash} {
-  miss "tb/scc_tb.sv (sha256 [string range $bench_hash 0 11]) is not the bench that sign-off ran\
+  miss "$bench_name (sha256 [string range $bench_hash 0 11]) is not the bench that sign-off ran\
         ([string range $run_hash 0 11])"
 } else {
-  say "bench tb/scc_tb.sv, sha256 [string range $bench_hash 0 11], the one that sign-off ran"
+  say "bench $bench_name, sha256 [string range $bench_hash 0 11], the one that sign-off ran"
 }
 
 # Lane skew of each profile: the spread of its fixed lane delays plus the

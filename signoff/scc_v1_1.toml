@@ -112,8 +112,8 @@ max = 0
 
 # The stage routes the change list's four nets (three start nets rewired and
 # the new one) and any held net whose wires stop their route. In its route
-# (run r12) one neighbour, an M2 wire over the new cell's A2 pin, moved too:
-# five nets in all.
+# (run r12) one such neighbour moved too, an M2 wire beside the new cell that
+# the old D net could not pass: five nets in all.
 [[goal]]
 figure = "nets_rerouted"
 max = 5

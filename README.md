@@ -18,17 +18,29 @@ to that layout.
 
 ## Release 1.1
 
-**Status: release 1.1 is not signed off yet; release 1.0 is (below).** The
-1.1 sources pass their function checks (`make function-v1_1`: bench,
-coverage 100% of lines and 99.6% of branches, 27 of 30 and 18 of 20
-mutants, as 1.0), and its bench fails on the 1.0 RTL as it must. The ECO
-stage's change was proved equivalent to the synthesized 1.1 RTL on a trial
-database, with nothing frozen moved. Its route on `r11_eco` (run r12) is
-open. On a routed database the router reworks the whole die in every pass
-(15 minutes each), and twice it stopped in its third pass on a scan enable
-pin of an untouched net without an access point (DRT-1231). Rerouting such
-nets one at a time has not converged, so the next step routes the changed
-nets alone with every other net held (`runs/r12_release_1_1_eco.rst`).
+**Status: release 1.1 is signed off.** Run r12 (variant `r11_eco_v1_1`,
+made by the ECO stage of commit f056877 on a rebuild of r11) gave SIGNOFF
+PASS for `scc_v1_1` in `func` and `shift` at SS, TT and FF: 29 checks
+passed, none failed (`make judge-v1_1 FLOW_VARIANT=r11`, whose 16 record
+figures are the `scc_v1_1` rows of `runs/signoff.csv`). `signoff run --release` on the same configuration then gave
+SIGNOFF PASS with 30 checks, its `record` comparing those rows
+(`make release-v1_1 FLOW_VARIANT=r11`).
+The 1.1 sources pass their function checks (bench, coverage 100% of lines
+and 99.6% of branches, 27 of 30 and 18 of 20 mutants, as 1.0), and the 1.1
+bench fails on the 1.0 RTL as it must.
+
+The ECO kept release 1.0's ports, pins, pin order, outline, clock trees
+and placement (`frozen`, 6 of 6), added one cell and moved, removed or
+resized none, and rerouted five nets; every other net keeps its wires.
+Against the 1.0 rebuild's judge, setup in `func` is the same at every
+corner (+19.6 ps at SS) and in `shift` within 0.4 ps, worst hold is +0.9 ps
+(shift SS) and +1.8 ps (FF) as before, no figure lost more than 0.4 ps,
+and power (107.2 mW) and drop (2.06%) are equal. The project's own scripts
+pass on the 1.1 database: scan shift through all 32 chains, the four-state
+check of the 1.1 RTL, Gray, clock and utilization reports, release latency
+(11 cycles in all 700 releases) and the ECO's wire copy.
+The record of the stage, its route and its figures is
+`runs/r12_release_1_1_eco.rst`.
 
 What changed since 1.0, and why: `LOOP_SHIFT` resets to 13 instead of 12.
 At 12 the loop rings (largest pole 0.71, 14 refreshes to settle to 1%) and
@@ -48,7 +60,7 @@ How each release rebuilds:
 | 1.0 | `rtl/`, `tb/`, `design.json` as frozen | `make eco FLOW_VARIANT=r11`, the flow and its closure ECO (variant `r11_eco`) | `signoff/scc.toml` |
 | 1.1 | the 1.0 sources with `eco/loop_shift_13.patch`, copied to `build/v1_1` by `make v1_1-copy` (`eco/design.json`) | `make eco-v1_1 FLOW_VARIANT=r11` on `r11_eco` (variant `r11_eco_v1_1`), `make synth-v1_1` for equivalence | `signoff/scc_v1_1.toml` |
 
-`make signoff FLOW_VARIANT=r11` builds both and judges both; its 1.1 part stops at the ECO stage's route for now (see Open items).
+`make signoff FLOW_VARIANT=r11` builds both and judges both (see Commands).
 
 ## Release 1.0
 
@@ -121,18 +133,18 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them the flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 24.7 min in a clean clone, with a detailed route running beside it |
+| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them the flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 21.3 min in a clean clone of f056877, with the 1.1 judge running beside it |
 | `make bench`, `make bench-v1_1` | `signoff run` of lock, design and bench, on the 1.0 and the 1.1 sources | 2 min |
 | `make function`, `make function-v1_1` | the same with mutants and coverage | about 11 min |
 | `make bench-v1_1-bad` | the 1.1 bench on the 1.0 RTL, which must fail | 2 min |
 | `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
 | `make eco FLOW_VARIANT=r11` | the whole 1.0 flow to GDS, then hold and slew fixes per sign-off mode on the routed database (an endpoint under 2 ps of hold gets delay cells up to 8 ps), a full global route and a detailed route of the whole block, as the variant `r11_eco` | 3 h 57 min on 8 threads (this rebuild of r11), about 1 h of it the closure ECO |
 | `make synth-v1_1` | the 1.1 sources through the flow's synthesis, for equivalence | 5 min |
-| `make eco-v1_1 FLOW_VARIANT=r11` | release 1.1's change list on `r11_eco`: one cell placed among locked ones, its nets routed, fill, GDS, as `r11_eco_v1_1` | does not complete yet: its detailed route stops with DRT-1231 after about 40 min (r12) |
-| `make signoff FLOW_VARIANT=r11` | both releases from a clean checkout: `make eco`, `make synth-v1_1`, the 1.0 netlist checksum and the register comparison, `make eco-v1_1`, then the 1.0 judge (no `--record`) beside the 1.1 judge (`--record`), each followed by the project's own scripts, and the timing of the touched paths | not measured as one run; its parts took 4 h (1.0 flow and closure ECO), 5 min (synthesis of 1.1), 38 min (1.0 judge) and the times above |
-| `make release-v1_1 FLOW_VARIANT=r11` | `signoff run --release` on the 1.1 configuration | about 35 min (r11, 1.0) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1 in `build/handoff`; `make handoff-check` reads them back | 4 min after `make signoff` |
-| `make scan-shift`, `make physical` | the project's own scripts on the routed design (and their `-bad` twins, which must fail) | 5 to 20 min |
+| `make eco-v1_1 FLOW_VARIANT=r11` | release 1.1's change list on `r11_eco`: one cell placed among locked ones, its nets routed alone in a scratch session with every other net held, the router's rule check on the new wires, fill, GDS, as `r11_eco_v1_1` | 12 min at 8 threads (r12) |
+| `make signoff FLOW_VARIANT=r11` | both releases from a clean checkout: `make eco`, `make synth-v1_1`, the 1.0 netlist checksum and the register comparison, `make eco-v1_1`, then the 1.0 judge (no `--record`) beside the 1.1 judge (`--record`), each followed by the project's own scripts, and the timing of the touched paths | not measured as one run. Its parts took 3 h 57 min (1.0 flow and closure ECO), 5 min (synthesis of 1.1), 12 min (1.1 ECO stage), about 70 min for each judge with its own scripts (measured apart, each with other runs beside it), and 10 min (touched paths): about 5 h 40 min in all, if the two judges side by side take no longer than one |
+| `make release-v1_1 FLOW_VARIANT=r11` | `signoff run --release` on the 1.1 configuration, after the 1.1 judge has recorded its rows | 24 min (r12) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1 in `build/handoff`; `make handoff-check` reads them back; `make handoff-1_0` and `make handoff-compare` set release 1.0's views beside them and compare their Liberty | 2 min for the views after `make signoff`, 4 min with the checks and comparison |
+| `make scan-shift`, `make physical`, `make wires-check` | the project's own scripts on the routed design, and the ECO's wire copy on the 1.1 database (each with a `-bad` twin, which must fail) | 5 to 20 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
 `build/` holds every output. `.ci/run` runs `make ci`.
@@ -147,19 +159,22 @@ balance hooks, the ECO stage, sign-off of both modes (r11, and a rebuild of
 r11 judged against its record), the hand-off views and their read-back
 check, and the project's own scripts on r11: scan shift simulation through
 all 32 chains, Gray bus, clock tree and utilization reports, release latency,
-and the four-state check. For release 1.1: its patch, function checks and
-four-state check, its bench failing on the 1.0 RTL, the change list and its
-equivalence on a trial database. `signoff/pending` is empty.
+and the four-state check. Release 1.1 (r12): its patch and function checks,
+its bench failing on the 1.0 RTL, the change list, the functional ECO stage,
+SIGNOFF PASS of its judge and of its release run, the project's own scripts
+on its database, the timing of the touched paths before and after, its
+hand-off views with their read-back check and the Liberty comparison with
+1.0's. `signoff/pending` is empty.
 
 Open or thin:
 
 | item | state |
 |---|---|
-| release 1.1 | the ECO stage's detailed route on `r11_eco` (r12) stops with DRT-1231 on untouched scan enable pins; no routed 1.1 database exists, so the 1.1 judge, release run, own scripts on the 1.1 database, timing of the touched paths, the `nets_rerouted` ceiling and the 1.1 hand-off views are not done |
-| ECO route time | on a routed database the router works over the whole die in every pass (15 minutes each at 8 threads, 26 to 28 GB), however small the change |
-| hold margin | +0.9 ps in shift at SS and +1.8 ps at FF (r11). Sign-off passes, but a reroute can move these by a few ps |
-| shift hold at lane chain 5's first flop | the flow leaves it short (-4.4 ps at FF by the ECO's extraction on r11), so every build needs the ECO stage and its full reroute of about an hour. The flow's port hold step measures `scan_in` paths at the gate's input, not at the flop |
-| size | 82,267 cells against the estimate of 50,000: the loop units are about twice their planned size |
+| `make signoff` as one run | not timed from a clean checkout with release 1.1 in it; the times above are of its parts, measured in separate runs on a shared machine |
+| router corner spacing | the router does not hold M3 corner spacing (20 nm) everywhere: its own rule check finds such corners in release 1.0's wiring too (25 markers among untouched nets in the 45 by 35 um box around the ECO, r12), which sign-off did not fail in 1.0. In the ECO's scratch session it holds none against special wiring at all, so the stage checks the copied wires and keeps the next route out of each corner it finds |
+| hold margin | +0.9 ps in shift at SS and +1.8 ps at FF (r11 and r12). Sign-off passes, but a reroute can move these by a few ps |
+| shift hold at lane chain 5's first flop | the flow leaves it short (-4.4 ps at FF by the ECO's extraction on r11), so every build of 1.0 needs the closure ECO stage and its full reroute of about an hour. The flow's port hold step measures `scan_in` paths at the gate's input, not at the flop |
+| size | 82,268 cells against the estimate of 50,000: the loop units are about twice their planned size |
 
 Three surviving mutants (synthesizer phase bit 4 while idle, the corrector's
 `next_q` reset, CORDIC stage 5 bit 34) change no port in any run; the bench
