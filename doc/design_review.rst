@@ -303,6 +303,6 @@ are E1 to E5.
        1.0's mutants and coverage run in ``make signoff``.
      - ``make ci`` in a clean clone: ``scc_v1_1`` lock, design, bench,
        coverage and mutants, then ``scc`` lock, design and bench, beside the
-       flow through placement, in 1,479 s with a detailed route running on
-       the same machine
+       flow through placement: 1,479 s with a detailed route running on the
+       same machine, and 1,259 s at commit d498f1a with nothing beside it
      - passes

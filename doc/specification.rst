@@ -1170,9 +1170,15 @@ open.
   extraction on r11), so every build needs the ECO stage. The flow's port
   hold step measures the ``scan_in`` paths at the gate's input, and its
   estimate most likely reads these long wires slower than extraction does.
-* The ECO stage routes the whole block again after any change, so one delay
-  cell costs a full detailed route (53 minutes in r11) and moves setup by a
-  few ps. The flow repairs the ``scan_out`` paths 25 ps beyond their budget
+* The closure ECO stage (``make eco``) routes the whole block again after
+  any change, so one delay cell costs a full detailed route (53 minutes in
+  r11) and moves setup by a few ps. The functional ECO stage of release 1.1
+  routes only the nets that it touches (run r12).
+* The router does not hold the 20 nm corner spacing of M3 everywhere. Its
+  own rule check finds such corners in release 1.0's wiring (25 among
+  untouched nets in the 45 by 35 µm box around the release 1.1 change),
+  which sign-off did not fail. The functional ECO stage checks its new
+  wires for them. The flow repairs the ``scan_out`` paths 25 ps beyond their budget
   for that reason.
 * ``core_clk`` insertion is 342.0 ps at SS against 350 ps, and ``scan_clk``
   skew over all trees 65.0 ps against 80 ps (r11). The shift delay cells of

@@ -133,7 +133,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them the flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 21.3 min in a clean clone of f056877, with the 1.1 judge running beside it |
+| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them the flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 21.0 min in a clean clone of d498f1a with nothing else running (21.3 min at f056877 beside the 1.1 judge) |
 | `make bench`, `make bench-v1_1` | `signoff run` of lock, design and bench, on the 1.0 and the 1.1 sources | 2 min |
 | `make function`, `make function-v1_1` | the same with mutants and coverage | about 11 min |
 | `make bench-v1_1-bad` | the 1.1 bench on the 1.0 RTL, which must fail | 2 min |
