@@ -143,6 +143,9 @@ it the three tries, run r12's ``eco_time.txt``). Nets rerouted: the change
 list's four (``net6112``, ``_010598_``, ``_048085_``, the new
 ``eco_loop_shift_next``) and ``_005042_``, five in all; no other net's wires
 changed. The antenna check found no net in violation, so no diode was added.
+A second run of the stage from the same start database (``make eco-v1_1
+FLOW_VARIANT=r11 V1_1_VARIANT=r11_eco_v1_1_repeat``, commit d498f1a, 744 s)
+wrote the same DEF and the same netlist, so the route repeats at 8 threads.
 
 The 2nd try's rule check is the check failing on a bad input: its four
 corners are the ones that a first judge of the 2nd try's database (commit
