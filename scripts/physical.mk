@@ -50,6 +50,33 @@ release-latency:
 	mkdir -p $(PHYSICAL)
 	tclsh scripts/release_latency.tcl $(SIGNOFF_OUT) $(PHYSICAL)/release_latency.rpt $(BENCH_SOURCE)
 
+# Hold-fix cells, cells by kind and power by group of a signed-off database.
+# The hold report reads the logs of the variant and of those that it was made
+# from (r11, r11_eco, r11_eco_v1_1). HOLD_MAX, if given, is the most hold-fix
+# cells allowed.
+SIGNOFF_LIMITS ?= signoff/scc.limits.toml
+HOLD_VARIANTS  ?= $(sort $(FLOW_VARIANT) $(FLOW_VARIANT:%_v1_1=%) $(patsubst %_eco,%,$(FLOW_VARIANT:%_v1_1=%)))
+HOLD_LOGS      ?= $(wildcard $(foreach variant,$(HOLD_VARIANTS),build/flow/logs/asap7/scc/$(variant)/*.log))
+HOLD_MAX       ?=
+
+.PHONY: physical-breakdown hold-cells cell-kinds power-breakdown
+physical-breakdown: hold-cells cell-kinds power-breakdown
+
+hold-cells:
+	mkdir -p $(PHYSICAL)
+	SCC_ODB=$(ODB) SCC_HOLD_LOGS="$(HOLD_LOGS)" SCC_HOLD_MAX=$(HOLD_MAX) SCC_REPORT=$(PHYSICAL)/hold_cells.rpt \
+	  $(OPENROAD) scripts/hold_buffers.tcl
+
+cell-kinds:
+	mkdir -p $(PHYSICAL)
+	SCC_ODB=$(ODB) SCC_KINDS=$(PHYSICAL)/cell_kinds.tsv SCC_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  SCC_REPORT=$(PHYSICAL)/cell_kinds.rpt $(OPENROAD) scripts/cell_kinds.tcl
+
+power-breakdown: cell-kinds
+	python3 scripts/power_breakdown.py --power $(SIGNOFF_OUT)/power/instances.tsv --kinds $(PHYSICAL)/cell_kinds.tsv \
+	  --limits $(SIGNOFF_LIMITS) --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --report $(PHYSICAL)/power_breakdown.rpt --table $(PHYSICAL)/power_breakdown.rst
+
 # documents and pictures made from the reports above, named after the run and
 # commit that built the database (make gray-doc RUN=r08 COMMIT=2511f89)
 .PHONY: gray-doc latency-doc pin-doc unit-picture
@@ -118,3 +145,41 @@ release-latency-bad:
 	! python3 scripts/latency_doc.py --run r00 --commit 0000000 --report $(PHYSICAL)/bad/release_latency.rpt \
 	  --output $(PHYSICAL)/bad/latency.rst 2> $(PHYSICAL)/bad/latency_doc.txt
 	grep -q "release_latency.rpt:2: the report fails" $(PHYSICAL)/bad/latency_doc.txt
+
+# each breakdown report on a bad input, which must fail for the reason named
+.PHONY: physical-breakdown-bad hold-cells-bad cell-kinds-bad power-breakdown-bad
+physical-breakdown-bad: hold-cells-bad cell-kinds-bad power-breakdown-bad
+
+# a limit one cell under the count, and a repair log in a wording that the
+# report does not know
+hold-cells-bad: hold-cells
+	mkdir -p $(PHYSICAL)/bad
+	count=$$(sed -n 's/^ *\([0-9][0-9]*\)  in all$$/\1/p' $(PHYSICAL)/hold_cells.rpt) && test -n "$$count" && \
+	! SCC_ODB=$(ODB) SCC_HOLD_MAX=$$((count - 1)) SCC_REPORT=$(PHYSICAL)/bad/hold_cells_max.rpt $(OPENROAD) scripts/hold_buffers.tcl && \
+	grep -q "^FAIL: $$count hold-fix cells, over the limit of $$((count - 1))$$" $(PHYSICAL)/bad/hold_cells_max.rpt
+	! SCC_ODB=$(ODB) SCC_HOLD_LOGS=tests/cases/hold_log_unparsed.log SCC_REPORT=$(PHYSICAL)/bad/hold_cells_log.rpt \
+	  $(OPENROAD) scripts/hold_buffers.tcl
+	grep -q "^FAIL: tests/cases/hold_log_unparsed.log:4: can't read" $(PHYSICAL)/bad/hold_cells_log.rpt
+
+# the placed database against the routed database's sign-off figures
+cell-kinds-bad:
+	mkdir -p $(PHYSICAL)/bad
+	! SCC_ODB=$(PLACED_ODB) SCC_KINDS=$(PHYSICAL)/bad/cell_kinds_placed.tsv SCC_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  SCC_REPORT=$(PHYSICAL)/bad/cell_kinds_placed.rpt $(OPENROAD) scripts/cell_kinds.tcl
+	grep -q "^FAIL: placed cells: .* against sign-off's .*, over 0.1%$$" $(PHYSICAL)/bad/cell_kinds_placed.rpt
+
+# an instance table without its rows, and a kinds table without its first
+# instance
+power_breakdown_bad = python3 scripts/power_breakdown.py --limits $(SIGNOFF_LIMITS) --signoff-report $(SIGNOFF_OUT)/report.json
+
+power-breakdown-bad: cell-kinds
+	mkdir -p $(PHYSICAL)/bad
+	head -n 1 $(SIGNOFF_OUT)/power/instances.tsv > $(PHYSICAL)/bad/instances_header.tsv
+	! $(power_breakdown_bad) --power $(PHYSICAL)/bad/instances_header.tsv --kinds $(PHYSICAL)/cell_kinds.tsv \
+	  --report $(PHYSICAL)/bad/power_no_rows.rpt --table $(PHYSICAL)/bad/power_no_rows.rst
+	grep -q "^FAIL: $(PHYSICAL)/bad/instances_header.tsv has no instance rows$$" $(PHYSICAL)/bad/power_no_rows.rpt
+	sed 2d $(PHYSICAL)/cell_kinds.tsv > $(PHYSICAL)/bad/cell_kinds_short.tsv
+	! $(power_breakdown_bad) --power $(SIGNOFF_OUT)/power/instances.tsv --kinds $(PHYSICAL)/bad/cell_kinds_short.tsv \
+	  --report $(PHYSICAL)/bad/power_short.rpt --table $(PHYSICAL)/bad/power_short.rst
+	grep -qxF "FAIL: power table instances not in $(PHYSICAL)/bad/cell_kinds_short.tsv: 1 ($$(sed -n '2s/\t.*//p' $(PHYSICAL)/cell_kinds.tsv))" \
+	  $(PHYSICAL)/bad/power_short.rpt

@@ -318,3 +318,17 @@ proc late_path_pins {pin transitions clock} {
 proc plain_name {object} {
   return [string map {\\ {}} [get_full_name $object]]
 }
+
+# Cells that a hold fix added, by name: repair_timing at the clock tree and
+# global route steps (hold*), the flow's port_hold.tcl (port_hold_*) and any
+# ECO (eco_hold_*). Their masters vary (BUF*, HB* delay cells).
+set hold_origins {hold* port_hold_* eco_hold_*}
+
+proc hold_origin {name} {
+  foreach origin $::hold_origins {
+    if {[string match $origin $name]} {
+      return $origin
+    }
+  }
+  return ""
+}
