@@ -4,6 +4,7 @@ include flow/flow.mk
 include scripts/physical.mk
 include eco/eco.mk
 include eco/flow.mk
+include release_1_2/flow.mk
 
 SIGNOFF_CONFIG = signoff/scc.toml
 
@@ -147,12 +148,12 @@ handoff-check-bad:
 	! SCC_HANDOFF=$(HANDOFF) SCC_REPORT=$(HANDOFF_BAD)/tight.rpt $(call handoff_views,tests/cases/handoff_budgets_tight.toml)
 	grep -q "^FAIL: scc_slow.lib: .* output max arc .* against core_clk misses its budget by" $(HANDOFF_BAD)/tight.rpt
 
-# CI: release 1.1's function checks in full, release 1.0's bench (its mutants
-# and coverage run in make signoff), the four-state checks of both, and the
-# flow through placement with the early sign-off. The function checks and the
-# flow run side by side, each in its own order, and each one's output is
-# printed when it ends. The flow's own make is not safe in parallel, so it
-# runs with one job.
+# CI: release 1.1's function checks in full (release 1.2 has the same
+# sources), release 1.0's bench (its mutants and coverage run in make
+# signoff-1_1), the four-state checks, and release 1.2's flow through placement
+# with the early sign-off and the floorplan and flow checks. The function checks and the flow run side by side, each in
+# its own order, and each one's output is printed when it ends. The flow's own
+# make is not safe in parallel, so it runs with one job.
 .PHONY: ci ci-function ci-flow
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
@@ -167,21 +168,32 @@ ci-function:
 	$(MAKE) xcheck-v1_1-bad
 
 ci-flow:
-	$(MAKE) -j1 place
-	$(MAKE) check-floorplan check-flow signoff-early
+	$(MAKE) -j1 place-v1_2
+	$(MAKE) check-floorplan check-flow signoff-early FLOW_VARIANT=$(V1_2_VARIANT) \
+	  FLOW_SDC_PAIR="release_1_2/func.sdc release_1_2/shift.sdc" EARLY_CONFIG=$(V1_2_CONFIG)
 
-# Whole flow, both releases and their judges, outside CI. Release 1.0 is the
-# flow and its closure ECO (the ECO variant); release 1.1 is the functional ECO
-# on that database. The 1.0 judge leaves the record alone, so that its record
-# check compares the rebuild with the release's rows, and its synthesized
-# netlist is compared with the release's checksum. The 1.1 judge records its
-# own rows. The two judges run side by side. The project's own reports run
-# after each judge, which writes the parasitics that they read, and whatever
-# fails is reported at the end.
-SIGNOFF_RECORD ?= --record
+# Release 1.2, the current release, from a clean checkout: its flow to GDS
+# beside release 1.0's floorplan, which shows the footprint that the frozen
+# check compares, then its judge and the project's own scripts. The flow's
+# own make is not safe in parallel, so each branch runs with one job. The
+# judge compares with the committed rows of release 1.2; the run that makes
+# them passes V1_2_RECORD=--record.
+.PHONY: signoff
+signoff:
+	$(MAKE) -j2 --output-sync=recurse flow-v1_2 start-v1_2
+	$(MAKE) judge-v1_2
 
-.PHONY: signoff judge judge-1_0
-signoff: eco synth-v1_1
+# Releases 1.0 and 1.1 as they were released. Release 1.0 is the flow and
+# its closure ECO (the ECO variant); release 1.1 is the functional ECO on that
+# database. Both judges compare with their committed rows, and release 1.0's
+# synthesized netlist is compared with the checksum in its record. The two
+# judges run side by side. The project's own reports run after each judge,
+# which writes the parasitics that they read, and whatever fails is reported
+# at the end.
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff-1_1 judge judge-1_0
+signoff-1_1: eco synth-v1_1
 	$(MAKE) netlist-check netlist-check-bad compare-registers compare-registers-bad
 	$(MAKE) eco-v1_1
 	status=0; \

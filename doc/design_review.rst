@@ -7,7 +7,8 @@ The review worked concrete cases through it and recomputed its budgets, and
 each fault that it could show is a row below, R1 to R15. A second review of
 the plan found S1 to S4. The fixes are in ``specification.rst`` and
 ``interface.rst``. The functional ECO of release 1.1 had a review of its
-own, whose findings E1 to E5 close this document.
+own, whose findings are E1 to E5, and the power and area recovery of
+release 1.2 another, whose findings P1 to P7 close this document.
 
 Tests are runs of the top-level testbench, named by their ``+test=``
 argument, as listed in ``tb/runs.list``. All twelve runs (``all_resets`` with
@@ -305,4 +306,77 @@ are E1 to E5.
        coverage and mutants, then ``scc`` lock, design and bench, beside the
        flow through placement: 1,479 s with a detailed route running on the
        same machine, and 1,259 s at commit d498f1a with nothing beside it
+     - passes
+   * - P1
+     - Power ends above its goal (for example 103 mW against 101.8). The
+       ``power_mw`` row gives SIGNOFF OPEN and ``--release`` fails, where
+       the plan expected release 1.2 to pass.
+     - serious
+     - A goal still missed after three different, well-founded attempts
+       stays in ``signoff/pending`` with its best figure and cause, release
+       1.2 is then not signed off, release 1.1 stays the released design,
+       and the README says both.
+     - Release 1.2's judge and release run (see the README's results), or
+       the pending row with its best figure
+     - see README
+   * - P2
+     - One exception added to ``constraints/func.sdc`` or ``shift.sdc`` for
+       1.2 changes release 1.0's ``exceptions`` figure (16 against the
+       recorded 15) and fails its ``record``; one that names a cell only
+       1.2 has stops the read.
+     - serious
+     - ``constraints/`` stays as released. Release 1.2 has its own pair,
+       ``release_1_2/func.sdc`` and ``shift.sdc``, which source the released
+       files, and its flow's additions are in ``release_1_2/flow.sdc``.
+     - ``make signoff-1_1``'s judges, compared with r11's and r12's rows
+     - open, not run in this release (the target takes about 5 h 40 min)
+   * - P3
+     - ``judge-v1_1`` ran with ``--record``, which writes rows and compares
+       nothing, so a drifted rebuild of 1.1 would replace r12's rows
+       without a failure.
+     - serious
+     - Both old judges run without ``--record`` (``SIGNOFF_RECORD`` is
+       empty by default); the record is written only on request.
+     - ``make signoff-1_1``, its ``record`` items compared
+     - fixed, not run in this release
+   * - P4
+     - The hold goal's reason is a 4 to 6 ps loss inside the top, so a
+       block signed off at +5.0 ps reads -1.0 ps in the receiver.
+     - serious
+     - The goal is ``hold_slack_ns`` at least 0.006. The flow keeps its
+       10 ps margin and adds 10 ps on SRAM clock pins, 5 ps from core_clk
+       to cfg_clk and 30 ps at the scan and reset ports, where release 1.1
+       read less than the estimate.
+     - Release 1.2's judge, ``goals``
+     - see README
+   * - P5
+     - ``make ci`` runs the function and flow branches side by side, and
+       each function target of 1.1 starts with ``make v1_1-copy``, which
+       empties ``build/v1_1``. A 1.2 flow that synthesizes from there loses
+       its files.
+     - serious
+     - Release 1.2's sources are made by ``make v1_2-copy`` in
+       ``build/v1_2``, which no other target empties or patches. The copy is
+       patched in a folder of its own and synchronized by content, so two
+       1.2 targets at once do not meet a half-patched file and an unchanged
+       source keeps its date.
+     - CI from a clean clone
+     - see README
+   * - P6
+     - Comparing Liberty with 1.1 on a fresh machine needs a 1.1 rebuild,
+       about 4.5 hours beside 1.2's own build.
+     - minor
+     - The comparison uses 1.1's views where r12's build is at hand, else
+       the port tables of ``integration.rst``.
+     - The comparison in ``integration.rst``, which names its source
+     - see README
+   * - P7
+     - ``scripts/hold_buffers.tcl`` counted only ``hold*`` buffers, so port
+       hold cells, ECO delay cells and HB delay cells went uncounted.
+     - serious
+     - The count takes every cell named ``hold*``, ``port_hold_*`` or
+       ``eco_hold_*``, of any master, and checks each origin against the
+       repair logs' insertion lines.
+     - Run r13: 6,502 cells on r12's database, equal to the logs' 6,090,
+       390, 21 and 1; ``make hold-cells-bad``
      - passes

@@ -34,8 +34,9 @@ eco-v1_1:
 	echo "eco-v1_1: $$(( $$(date +%s) - start )) s from the start database to GDS at $(NUM_CORES) threads" \
 	  | tee build/flow/reports/asap7/scc/$(V1_1_VARIANT)/eco_time.txt
 
-# The 1.1 judge records its own rows in runs/signoff.csv. Its own scripts read
-# its parasitics and write to folders of their own.
+# The 1.1 judge compares with its rows in runs/signoff.csv (SIGNOFF_RECORD=--record
+# writes them anew). Its own scripts read its parasitics and write to folders
+# of their own.
 .PHONY: judge-v1_1
 judge-v1_1:
 	status=0; \

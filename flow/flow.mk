@@ -53,12 +53,17 @@ check-floorplan:
 	SCC_FLOORPLAN_ODB=$(SCC_RESULTS)/2_1_floorplan.odb SCC_PLACED_ODB=$(SCC_RESULTS)/3_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
+# the constraints of both modes, and the configuration of the release built
+FLOW_SDC_PAIR ?= constraints/func.sdc constraints/shift.sdc
+EARLY_CONFIG  ?= signoff/scc.toml
+
 check-flow:
-	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/func.sdc openroad -no_init -exit scripts/check_flow.tcl
-	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/shift.sdc openroad -no_init -exit scripts/check_flow.tcl
+	for sdc in $(FLOW_SDC_PAIR); do \
+	  SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=$$sdc openroad -no_init -exit scripts/check_flow.tcl || exit 1; \
+	done
 
 signoff-early:
-	signoff run signoff/scc.toml --early $(SCC_RESULTS)/3_place.odb --out build/signoff-early
+	signoff run $(EARLY_CONFIG) -D variant=$(FLOW_VARIANT) --early $(SCC_RESULTS)/3_place.odb --out build/signoff-early
 
 timing-placed:
 	SCC_ODB=$(SCC_RESULTS)/3_place.odb SCC_SDC=constraints/func.sdc SCC_REPORT=build/flow/reports/asap7/scc/$(FLOW_VARIANT)/placed_func.rpt \

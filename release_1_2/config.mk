@@ -1,0 +1,15 @@
+# ORFS design configuration of release 1.2: release 1.0's flow settings on
+# release 1.1's sources, with the recovery's own constraints and tree hooks
+
+SCC_RELEASE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SCC_RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(SCC_RELEASE_DIR)/design.json'))['files']))")
+
+include $(SCC_RELEASE_DIR)/../flow/config.mk
+
+# constraints
+export SDC_FILE     = $(SCC_RELEASE_DIR)/flow.sdc
+export SCC_SDC_FILE = $(SCC_RELEASE_DIR)/flow.sdc
+
+# clock tree
+export PRE_CTS_TCL  = $(SCC_RELEASE_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(SCC_RELEASE_DIR)/clock_balance.tcl
