@@ -53,11 +53,12 @@ picture:
 	openroad -no_init -exit build/picture/def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/scc.def -rd png_file=build/picture/scc.png
 
-# hand-off views of release 1.1 (the functional ECO variant): GDS, LEF, Liberty per corner,
-# netlist, SPEF and SDC. HANDOFF_PARASITICS holds sign-off's SS.spef and
-# FF.spef of the same database.
-HANDOFF_VARIANT    ?= $(V1_1_VARIANT)
-HANDOFF_PARASITICS ?= $(V1_1_SIGNOFF)/parasitics
+# hand-off views of release 1.2: GDS, LEF, Liberty per corner, netlist, SPEF
+# and SDC. HANDOFF_PARASITICS holds sign-off's SS.spef and FF.spef of the same
+# database. Release 1.2's constraint pair sources constraints/ and adds
+# nothing, so the released files are handed off.
+HANDOFF_VARIANT    ?= $(V1_2_VARIANT)
+HANDOFF_PARASITICS ?= $(V1_2_SIGNOFF)/parasitics
 HANDOFF_RESULTS     = build/flow/results/asap7/scc/$(HANDOFF_VARIANT)
 HANDOFF             = build/handoff
 HANDOFF_WORK        = build/handoff-work

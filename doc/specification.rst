@@ -1184,3 +1184,19 @@ open.
   skew over all trees 65.0 ps against 80 ps (r11). The shift delay cells of
   the lane trees and the ``cfg_clk`` delay buffers are sized on the flow's
   calibrated placement estimate, not on extraction.
+* Release 1.2 clocks each SRAM ahead of the registers of its tree (40 ps on
+  the core tree, 30 ps on the lane trees, by the flow's estimate at SS) to
+  spare hold cells on the SRAM inputs, and aims the lane trees 20 ps ahead
+  of the core tree in shift for the lane data pins. Both spend the 80 ps
+  skew limit, which counts the SRAM clock pins, and in shift the two leads
+  add up against the core tree. The split rests on the flow's estimate and
+  release 1.1's extraction, not on a sweep.
+* About 12% of the scan hops (QN to SI) come within the flow's 10 ps hold
+  margin, and they take about 1,400 delay cells in every release. The chains
+  are stitched by location before the tree exists, so their order ignores
+  the leaf clusters' arrivals. Reordering them by arrival lengthens the SI
+  wires, which switch with QN in the functional mode.
+* Capture under ``scan_clk`` (``scan_en`` low in test) is not a timed mode.
+  Within each tree it has the functional mode's skew, but paths between
+  trees and from the pins are not checked for it.
+

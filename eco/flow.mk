@@ -80,18 +80,25 @@ compare-registers-bad:
 	! python3 eco/compare_registers.py $(SCC_RESULTS)/1_2_yosys.v $(SCC_RESULTS)/1_2_yosys.v > $(V1_1_PHYSICAL)/registers_bad.rpt
 	grep -q "^FAIL: no register differs$$" $(V1_1_PHYSICAL)/registers_bad.rpt
 
-# Release 1.0's views beside 1.1's, and their Liberty compared: pins and arcs
-# must be the same, and the largest change of each table kind is reported.
-# A view with one port removed must fail.
-.PHONY: handoff-1_0 handoff-compare handoff-compare-bad
+# An earlier release's views beside the current ones, and their Liberty
+# compared: pins and arcs must be the same, and the largest change of each
+# table kind is reported. A view with one port removed must fail.
+HANDOFF_BEFORE ?= build/handoff-1_1
+
+.PHONY: handoff-1_0 handoff-1_1 handoff-compare handoff-compare-bad
 handoff-1_0:
 	$(MAKE) handoff HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_PARASITICS=build/signoff/full/parasitics
 	rm -rf build/handoff-1_0
 	mv build/handoff build/handoff-1_0
 
+handoff-1_1:
+	$(MAKE) handoff HANDOFF_VARIANT=$(V1_1_VARIANT) HANDOFF_PARASITICS=$(V1_1_SIGNOFF)/parasitics
+	rm -rf build/handoff-1_1
+	mv build/handoff build/handoff-1_1
+
 handoff-compare:
 	for corner in slow fast; do \
-	  python3 scripts/liberty_compare.py build/handoff-1_0/scc_$$corner.lib build/handoff/scc_$$corner.lib \
+	  python3 scripts/liberty_compare.py $(HANDOFF_BEFORE)/scc_$$corner.lib build/handoff/scc_$$corner.lib \
 	    > build/handoff-compare-$$corner.rpt || { cat build/handoff-compare-$$corner.rpt; exit 1; }; \
 	  cat build/handoff-compare-$$corner.rpt; \
 	done

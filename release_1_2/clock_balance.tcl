@@ -123,15 +123,20 @@ set ::scc_macro_buffer_delay 60
 # setup had over 600 ps to spare at SS in release 1.1, and before repair its
 # hold lay up to 27 ps short at FF. Each SRAM clock pin is therefore aimed
 # ahead of its tree's mean at SS, which spares most of the delay cells on
-# those inputs and gives the read data the same time. The lead is as large as
-# the 80 ps skew limit allows over the tree's registers with 8 ps of aim
-# (core 296 to 342 ps, lanes 145 to 162 ps at SS in release 1.1). A lane
-# tree is shallow, so its root, the clock mux's output, may feed the buffer.
+# those inputs and gives the read data the same time. The leads keep the
+# 80 ps skew limit over the tree's registers and SRAMs with 8 ps of aim: on
+# the core tree (296 to 342 ps at SS in release 1.1) in both modes, and on
+# scan_clk over all trees in shift, where a lane SRAM comes its lead and the
+# lane tree's own shift lead (below) ahead of the core tree's mean (core 408
+# to 451 ps in release 1.1). A lane tree is shallow, so its root, the clock
+# mux's output, may feed the SRAM's buffer. Each buffer's input wire loads
+# the tree net that feeds it, and a core lead of 50 ps made the core tree's
+# latest register 9 ps later by the estimate (run r16), so the core keeps 40.
 proc macro_lead {net_name} {
   if {$net_name eq [dict get $::scc_clock_roots core]} {
     return 40
   }
-  return 55
+  return 30
 }
 set ::scc_macro_buffers {}
 set count 0
@@ -275,7 +280,9 @@ update_arrivals
 # driver's size in front of them, and leaves that come late move their driver
 # to an earlier net of the tree, so that every register lies within the
 # window of the mean.
-set ::scc_leaf_window 25
+# Release 1.2 holds the leaves to 15 ps of the mean, where release 1.0 had
+# 25, because the tree now has no dummy loads to even out its branches.
+set ::scc_leaf_window 15
 proc leaf_trim {root_name} {
   set block [ord::get_db_block]
   set leaves {}
@@ -416,9 +423,9 @@ set ::scc_scan_scale 0.96
 # over every register. Release 1.1's lane trees, aimed at the core target,
 # came 3 to 27 ps after that mean under extraction at SS, and each of the 536
 # lane pins took about three delay cells. The lane trees are aimed this much
-# earlier, which also narrows scan_clk's skew over all trees (65 ps in 1.1,
-# the core tree spanning 408 to 451 ps).
-set ::scc_scan_lane_lead 35
+# earlier. Their SRAMs' lead adds to it against the core tree in scan_clk's
+# skew, so the two share about 55 ps (run r15 took 35 and 55).
+set ::scc_scan_lane_lead 20
 set ::scc_scan_delay_cell BUFx2_ASAP7_75t_R
 set_case_analysis 1 [get_ports scan_mode]
 update_arrivals

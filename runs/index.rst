@@ -4,7 +4,8 @@ Runs
 
 One row for each run of the flow. ``runs/signoff.csv`` holds the main figures of the
 latest full sign-off run of each configuration, written by ``signoff run --record``:
-rows ``scc`` for release 1.0 (r11) and ``scc_v1_1`` for release 1.1 (r12). Sign-off's
+rows ``scc`` for release 1.0 (r11), ``scc_v1_1`` for release 1.1 (r12) and
+``scc_v1_2`` for release 1.2. Sign-off's
 ``record`` check compares later runs with them. Figures are at SS with 5% OCV; a dash means
 the run did not reach the stage that gives the figure.
 
@@ -155,3 +156,30 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,670 (cells) + 4,682 (macros)
      - ``r12_release_1_1_eco.rst``
+   * - r13
+     - analysis of r12's database and r11's tree step, no build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,670 (r12's cells)
+     - ``r13_release_1_1_breakdown.rst``
+   * - r14
+     - release 1.2 flow to the tree step (v1_2a to v1_2e)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,189 to 11,390 (after the tree)
+     - ``r14_release_1_2_tree_step.rst``
+   * - r15
+     - release 1.2 ``make signoff`` from a clean clone of 4613c99, full sign-off (FAIL: goals)
+     - +23.3 (``func`` SS)
+     - 0
+     - +4.1 (shift FF)
+     - 0
+     - 0
+     - 11,357 (cells) + 4,682 (macros)
+     - ``r15_release_1_2_first_build.rst``
