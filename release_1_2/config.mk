@@ -6,6 +6,11 @@ SCC_RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(ope
 
 include $(SCC_RELEASE_DIR)/../flow/config.mk
 
+# Run r15 repaired hold to release 1.0's 10 ps and read 6.1 ps on scan hops
+# at FF under extraction, against the 6 ps that the release must keep, so
+# the margin is one picosecond wider.
+export HOLD_SLACK_MARGIN = 11
+
 # constraints
 export SDC_FILE     = $(SCC_RELEASE_DIR)/flow.sdc
 export SCC_SDC_FILE = $(SCC_RELEASE_DIR)/flow.sdc
