@@ -316,9 +316,10 @@ are E1 to E5.
        stays in ``signoff/pending`` with its best figure and cause, release
        1.2 is then not signed off, release 1.1 stays the released design,
        and the README says both.
-     - Release 1.2's judge and release run (see the README's results), or
-       the pending row with its best figure
-     - see README
+     - Release 1.2's judges: r15 and r16 miss power (103.98 and 105.08
+       mW), cell area and hold, which stand in ``signoff/pending`` with
+       their figures; the release run has not been made
+     - open, as designed
    * - P2
      - One exception added to ``constraints/func.sdc`` or ``shift.sdc`` for
        1.2 changes release 1.0's ``exceptions`` figure (16 against the
@@ -347,8 +348,10 @@ are E1 to E5.
        10 ps margin and adds 10 ps on SRAM clock pins, 5 ps from core_clk
        to cfg_clk and 30 ps at the scan and reset ports, where release 1.1
        read less than the estimate.
-     - Release 1.2's judge, ``goals``
-     - see README
+     - Release 1.2's judge, ``goals``: +4.1 ps (r15) and +3.9 ps (r16) on
+       core to cfg_clk paths in shift at FF, which the margin of commit
+       c25199b covers in both modes
+     - open, fix not yet built
    * - P5
      - ``make ci`` runs the function and flow branches side by side, and
        each function target of 1.1 starts with ``make v1_1-copy``, which
@@ -360,16 +363,18 @@ are E1 to E5.
        patched in a folder of its own and synchronized by content, so two
        1.2 targets at once do not meet a half-patched file and an unchanged
        source keeps its date.
-     - CI from a clean clone
-     - see README
+     - ``make ci`` in a clean clone of 4613c99, passed in 901 s with
+       release 1.2's detailed route beside it; run once, not twice
+     - passes once
    * - P6
      - Comparing Liberty with 1.1 on a fresh machine needs a 1.1 rebuild,
        about 4.5 hours beside 1.2's own build.
      - minor
      - The comparison uses 1.1's views where r12's build is at hand, else
        the port tables of ``integration.rst``.
-     - The comparison in ``integration.rst``, which names its source
-     - see README
+     - The comparison in ``integration.rst``, against 1.1's views from
+       r12's build, on r16's database
+     - see ``integration.rst``
    * - P7
      - ``scripts/hold_buffers.tcl`` counted only ``hold*`` buffers, so port
        hold cells, ECO delay cells and HB delay cells went uncounted.

@@ -13,6 +13,33 @@ release 1.0's layout with one cell added. Figures named after run r11
 (variant ``r11_eco``, commit 8d034fb) are release 1.0's and hold for 1.1
 unless Release 1.1 gives another.
 
+Release 1.2
+===========
+
+Release 1.2 is a rebuild of release 1.1's function for less power and
+area. It is not signed off (see the README), so release 1.1 stays the
+block that the chip takes, and nothing below is a hand-off.
+
+Its views were written for comparison from run r16's database (variant
+``v1_2h``) and its sign-off parasitics (``make handoff
+HANDOFF_VARIANT=v1_2h HANDOFF_PARASITICS=build/signoff/v1_2h/parasitics``),
+read back by ``make handoff-check`` (pass) and set against release 1.1's
+views from run r12's build (``make handoff-compare``, with
+``build/handoff-1_1``). For the chip:
+
+* Pins, pin shapes, pin order and outline are release 1.1's, as sign-off's
+  ``frozen`` check shows. In the LEF only the obstructions' west edge moves,
+  from 2.119 to 2.16 um, with the block's own wiring.
+* The Liberty views have the same 870 pins and 3,212 arc tables, but every
+  port path is new. The largest changes at SS are 90 ps in the
+  clock-to-output arc of ``scan_out[20]`` and 84 ps in that of
+  ``ddc_data[77]``, 147 ps in the setup constraint of ``s_axi_araddr[4]``,
+  54 ps in the hold constraint of ``s_axi_arvalid``, and 13 ps in the lane
+  clock tree paths; at FF about half as much. Each stays within its port
+  budget, as the block's sign-off shows.
+* Power in the workload is 105.1 mW against 107.2 mW, of which the SRAMs'
+  figures are the same 59.7 mW. Static drop is the same (2.06%).
+
 Release 1.1
 ===========
 

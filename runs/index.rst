@@ -183,3 +183,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,357 (cells) + 4,682 (macros)
      - ``r15_release_1_2_first_build.rst``
+   * - r16
+     - release 1.2 tree variants v1_2f to v1_2h from r15's placement, v1_2h to GDS, full sign-off (FAIL: goals, record)
+     - +26.8 (``scan_out[14]``)
+     - 0
+     - +3.9 (shift FF)
+     - 0
+     - 0
+     - 11,489 (cells) + 4,682 (macros)
+     - ``r16_release_1_2_skew_budget.rst``

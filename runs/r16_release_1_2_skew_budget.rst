@@ -82,3 +82,92 @@ v1_2h keeps BUFx8 leaves and drops only the dummy loads; that costs about
 ``scan_clk`` skew over all trees is 14.6 ps longer, which r11's ratio puts
 near 75 ps at sign-off. It is the variant built to GDS (commit of this record, tree hooks
 ``release_1_2/clock_trunk.tcl`` and ``clock_balance.tcl``).
+
+Build and sign-off of v1_2h
+===========================
+
+v1_2h went on from its tree step to GDS (global route added 475 hold cells,
+detailed route 59 min 37 s, no violation left) and was judged with
+``signoff run signoff/scc_v1_2.toml -D variant=v1_2h -D start=r11``:
+SIGNOFF FAIL, 28 checks passed, ``goals`` failed on power (105.08 mW), cell
+area (11,489 um2) and hold (+3.9 ps, shift FF, ``u_aligner.release_cycle[23]``
+to ``u_registers.s_axi_rdata[23]``), and ``record`` failed because no
+``scc_v1_2`` rows are committed. Scan hops came to +5.6 ps at FF in func.
+The judge ran beside a detailed route of the next variant, which the kernel
+then stopped for want of memory (signal 9 after 13 minutes), so that route
+was started again alone.
+
+The project's own scripts on v1_2h (``make own-v1_2 V1_2_VARIANT=v1_2h
+V1_2_SIGNOFF=build/signoff/v1_2h V1_2_PHYSICAL=build/physical-v1_2h``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12 (release 1.1)
+     - r15
+     - v1_2h
+     - limit
+   * - core_clk latest insertion, SS
+     - 342.0 ps
+     - 351.2 ps
+     - 350.4 ps (fails)
+     - 350 ps
+   * - core_clk skew, SS (registers only)
+     - 46.2 ps
+     - 61.0 ps (47.4)
+     - 55.5 ps (34.5)
+     - 80 ps
+   * - scan_clk skew over all trees, SS / FF
+     - 65.0 / 37.5 ps
+     - 122.3 / 86.9 ps
+     - 58.6 / 55.1 ps
+     - 80 ps
+   * - lane trees' skew with their SRAMs, SS
+     - 15 to 22 ps
+     - 55 to 61 ps
+     - 25 to 38 ps
+     - 80 ps
+   * - cfg_clk mean less core_clk mean, SS
+     - 14.8 ps
+     - 2.5 ps
+     - -5.4 ps
+     - 30 ps
+   * - Gray bus worst spread and delay, SS
+     - 98.7 and 160.9 ps
+     - 99.3 and 166.4 ps
+     - 97.4 and 161.6 ps
+     - 250 and 1,000 ps
+   * - starting utilization, SLVT share
+     - 53.13%, 7.74%
+     - 53.20%, 8.47%
+     - 53.20%, 8.38%
+     - 53% within 0.5, 32%
+   * - release latency
+     - 11 cycles
+     - 11 cycles
+     - 11 cycles
+     - 12 cycles
+
+Scan shift through all 32 chains, the four-state check, the breakdown
+reports and every failing twin passed as they must. Hold-fix cells came to
+5,433: 1,468 on scan hops, 1,313 from the lane data pins, 1,087 register to
+logic, 566 logic to SRAM input, 541 logic to register data, 130 at the
+``scan_in`` gates, 44 at the resets and 284 others. The clock network took
+9.07 mW, the hold cells 0.64 mW and the repair buffers 2.70 mW. The core tree without dummy loads is tighter over
+its registers than release 1.1's (34.5 against 46.2 ps) but 14 ps later on
+its mean: each SRAM buffer's input wire loads the trunk net that feeds it,
+and the 15 ps leaf window delays the early leaves. Its latest register came
+0.4 ps over the limit.
+
+What the next build needs
+=========================
+
+Commit c25199b adds 5 ps of hold margin on every cfg_clk register in both
+modes and raises the flow's margin to 11 ps, for the two hold misses; its
+build (variant v1_2i, from r15's placement) has 5,507 hold cells by global
+route. The core insertion needs the SRAM buffers placed at their feed
+rather than at the SRAM, so that the long wire hangs on the buffer's output.
+Power and area stay short of their goals in every variant: the share that
+layout moves (clock network, hold cells, repair buffers) is about 15 mW of
+107 mW, and the variants here recovered 2 to 3 mW of it.

@@ -16,6 +16,72 @@ The same layout with its cells coloured by unit is
 Both pictures are of run r11 (variant `r11_eco`); release 1.1 adds one cell
 to that layout.
 
+## Release 1.2
+
+**Status: release 1.2 is not signed off, and release 1.1 stays the released
+design.** Release 1.2 is a new build of release 1.1's function on the same
+footprint, for less power and area with hold closed by the flow. Its goals
+(`signoff/scc_v1_2.toml`) are power at most 101.8 mW, cell area at most
+11,087 um2, hold at least +6 ps and setup at least +15 ps, with at most 3,000
+hold-fix cells by the project's count. No build so far meets the power and
+area goals, which stand in `signoff/pending` with their best figures and
+causes (see Open items).
+
+| figure | release 1.1 (r12) | r15 (commit 4613c99) | r16 (variant `v1_2h`) | goal |
+|---|---|---|---|---|
+| power in the workload | 107.24 mW | 103.98 mW | 105.08 mW | at most 101.8 mW |
+| clock network power | 11.11 mW | 8.13 mW | 9.07 mW | |
+| cell area | 11,670.4 um2 | 11,357.0 um2 | 11,489.2 um2 | at most 11,087 um2 |
+| placed cells | 82,268 | 79,441 | 80,351 | |
+| hold-fix cells (`make hold-cells`) | 6,502 | 4,051 | 5,433 | at most 3,000 |
+| worst hold, both modes and corners | +0.9 ps | +4.1 ps | +3.9 ps (shift FF, core to cfg_clk) | at least +6 ps |
+| worst setup (between registers) | +19.6 ps (+68.6) | +23.3 ps (+49.4) | +26.8 ps (+56.0) | at least +15 ps |
+| core_clk latest insertion, SS | 342.0 ps | 351.2 ps | 350.4 ps | at most 350 ps |
+| core_clk skew, SS | 46.2 ps | 61.0 ps | 55.5 ps | at most 80 ps |
+| scan_clk skew over all trees, SS | 65.0 ps | 122.3 ps | 58.6 ps | at most 80 ps |
+| static IR drop | 2.06% | 2.05% | 2.06% | at most 3% |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | none |
+
+Every other sign-off check passed in both builds, the frozen footprint
+included (27 checks in r15; 28 in r16, whose `record` failed for want of
+committed rows). r15 is `make signoff` in a clean clone of commit 4613c99
+(2 h 25 min at 8 threads); r16's `v1_2h` is the tree of commit 64d77a6
+built from r15's placement, which the tree hooks do not change, and judged
+by `signoff run signoff/scc_v1_2.toml -D variant=v1_2h -D start=r11`. The
+project's own scripts pass on r16 but for the core insertion, 0.4 ps over:
+scan shift through all 32 chains, the four-state check, Gray, utilization,
+release latency and the breakdown reports. Commit c25199b widens the flow's
+hold margins for the two hold misses above; it has not been built to GDS.
+
+What changed since 1.1, and why (records `runs/r13_release_1_1_breakdown.rst`
+to `runs/r16_release_1_2_skew_budget.rst`):
+
+- The breakdown of release 1.1 (r13) put 59.7 of its 107.2 mW in the SRAMs'
+  models and figures, 17.6 mW in the registers' clock pins, 11.1 mW in the
+  clock network (1.8 mW of it in 1,109 dummy loads) and 18.8 mW in the logic.
+  Its 6,502 hold-fix cells came mostly from SRAM inputs clocked at their
+  tree's mean (about 2,700), the lane data pins in shift (1,441) and the scan
+  hops (about 1,570).
+- Each SRAM clock pin is aimed ahead of its tree (40 ps on the core tree, 30
+  ps on the lane trees), and the lane trees are aimed 20 ps ahead in shift,
+  within the 80 ps skew limit, which counts the SRAMs and, in shift, all
+  trees together. An exception that cut the lane pins' hold in shift was
+  tried and withdrawn, because sign-off keeps a clocked port's hold check.
+- The tree builder places no dummy loads, and the leaf trim holds the
+  leaves to 15 ps of the mean. BUFx4 leaves were tried (r15) and dropped:
+  they made the core tree later and wider.
+- The flow repairs hold to 11 ps, with 5 ps more on the SRAM clock pins and
+  on every cfg_clk register, and the scan and reset ports to 30 ps, where
+  release 1.1's extraction read less than the flow's estimate.
+- Power recovery by `repair_timing -recover_power`, ABC's other synthesis
+  script and dropping global placement's repair buffers were measured and
+  left out (r14): they saved nothing or cost more.
+
+Release 1.2 reads release 1.1's sources from `build/v1_2` (`make
+v1_2-copy`), which no other target empties or patches. Its settings,
+constraint pair and tree hooks are in `release_1_2/`; release 1.0's flow
+files and `constraints/` are unchanged.
+
 ## Release 1.1
 
 **Status: release 1.1 is signed off.** Run r12 (variant `r11_eco_v1_1`,
@@ -59,8 +125,11 @@ How each release rebuilds:
 |---|---|---|---|
 | 1.0 | `rtl/`, `tb/`, `design.json` as frozen | `make eco FLOW_VARIANT=r11`, the flow and its closure ECO (variant `r11_eco`) | `signoff/scc.toml` |
 | 1.1 | the 1.0 sources with `eco/loop_shift_13.patch`, copied to `build/v1_1` by `make v1_1-copy` (`eco/design.json`) | `make eco-v1_1 FLOW_VARIANT=r11` on `r11_eco` (variant `r11_eco_v1_1`), `make synth-v1_1` for equivalence | `signoff/scc_v1_1.toml` |
+| 1.2 | release 1.1's sources, copied to `build/v1_2` by `make v1_2-copy` (`release_1_2/design.json`) | `make flow-v1_2` (variant `v1_2`, `release_1_2/config.mk`), and release 1.0's floorplan (`make start-v1_2`, variant `base`) for the frozen footprint | `signoff/scc_v1_2.toml` |
 
-`make signoff FLOW_VARIANT=r11` builds both and judges both (see Commands).
+`make signoff` builds and judges release 1.2. `make signoff-1_1
+FLOW_VARIANT=r11` rebuilds releases 1.0 and 1.1 and judges both against
+their committed rows (see Commands).
 
 ## Release 1.0
 
@@ -133,18 +202,21 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them the flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 21.0 min in a clean clone of d498f1a with nothing else running (21.3 min at f056877 beside the 1.1 judge) |
+| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`; release 1.2 has the same sources), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them release 1.2's flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 15.0 min in a clean clone of 4613c99 (beside release 1.2's detailed route) |
 | `make bench`, `make bench-v1_1` | `signoff run` of lock, design and bench, on the 1.0 and the 1.1 sources | 2 min |
 | `make function`, `make function-v1_1` | the same with mutants and coverage | about 11 min |
 | `make bench-v1_1-bad` | the 1.1 bench on the 1.0 RTL, which must fail | 2 min |
-| `make place` | synthesis, floorplan and placement in `build/flow` | 15 min |
+| `make place`, `make place-v1_2` | synthesis, floorplan and placement of release 1.0 or release 1.2 in `build/flow` | 12 to 15 min |
 | `make eco FLOW_VARIANT=r11` | the whole 1.0 flow to GDS, then hold and slew fixes per sign-off mode on the routed database (an endpoint under 2 ps of hold gets delay cells up to 8 ps), a full global route and a detailed route of the whole block, as the variant `r11_eco` | 3 h 57 min on 8 threads (this rebuild of r11), about 1 h of it the closure ECO |
 | `make synth-v1_1` | the 1.1 sources through the flow's synthesis, for equivalence | 5 min |
 | `make eco-v1_1 FLOW_VARIANT=r11` | release 1.1's change list on `r11_eco`: one cell placed among locked ones, its nets routed alone in a scratch session with every other net held, the router's rule check on the new wires, fill, GDS, as `r11_eco_v1_1` | 12 min at 8 threads (r12) |
-| `make signoff FLOW_VARIANT=r11` | both releases from a clean checkout: `make eco`, `make synth-v1_1`, the 1.0 netlist checksum and the register comparison, `make eco-v1_1`, then the 1.0 judge (no `--record`) beside the 1.1 judge (`--record`), each followed by the project's own scripts, and the timing of the touched paths | not measured as one run. Its parts took 3 h 57 min (1.0 flow and closure ECO), 5 min (synthesis of 1.1), 12 min (1.1 ECO stage), about 70 min for each judge with its own scripts (measured apart, each with other runs beside it), and 10 min (touched paths): about 5 h 40 min in all, if the two judges side by side take no longer than one |
+| `make signoff` | release 1.2 from a clean checkout: its flow to GDS beside release 1.0's floorplan, then its judge (`make judge-v1_2`, which compares with the committed rows; `V1_2_RECORD=--record` writes them) and the project's own scripts (`make own-v1_2`) | 2 h 25 min in a clean clone of 4613c99 at 8 threads (run r15): 1 h 38 min to GDS, 20 min for the judge, the rest for the own scripts |
+| `make signoff-1_1 FLOW_VARIANT=r11` | releases 1.0 and 1.1: `make eco`, `make synth-v1_1`, the 1.0 netlist checksum and the register comparison, `make eco-v1_1`, then both judges side by side, each compared with its committed rows (no `--record`), each followed by the project's own scripts, and the timing of the touched paths | not run as one; its parts took about 5 h 40 min (release 1.1's record) |
+| `make release-v1_2` | `signoff run --release` on the 1.2 configuration | not run: the judge has not passed |
 | `make release-v1_1 FLOW_VARIANT=r11` | `signoff run --release` on the 1.1 configuration, after the 1.1 judge has recorded its rows | 24 min (r12) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1 in `build/handoff`; `make handoff-check` reads them back; `make handoff-1_0` and `make handoff-compare` set release 1.0's views beside them and compare their Liberty | 2 min for the views after `make signoff`, 4 min with the checks and comparison |
-| `make scan-shift`, `make physical`, `make wires-check` | the project's own scripts on the routed design, and the ECO's wire copy on the 1.1 database (each with a `-bad` twin, which must fail) | 5 to 20 min |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.2 in `build/handoff`; `make handoff-check` reads them back; `make handoff-1_1` (and `handoff-1_0`) and `make handoff-compare` set an earlier release's views beside them and compare their Liberty | 2 min for the views after the judge, 4 min with the checks and comparison |
+| `make scan-shift`, `make physical`, `make physical-breakdown`, `make wires-check` | the project's own scripts on the routed design (scan shift, clock, Gray, utilization, release latency, hold-fix cells, cells by kind, power by group), and the ECO's wire copy on the 1.1 database (each with a `-bad` twin, which must fail) | 5 to 20 min |
+| `make hold-endpoints` | the endpoints that the tree step's repair finds under its margin, by class, on a tree step database | 10 min |
 | `python3 model/scc_model.py` | the reference model's cases | 10 s |
 
 `build/` holds every output. `.ci/run` runs `make ci`.
@@ -164,13 +236,20 @@ its bench failing on the 1.0 RTL, the change list, the functional ECO stage,
 SIGNOFF PASS of its judge and of its release run, the project's own scripts
 on its database, the timing of the touched paths before and after, its
 hand-off views with their read-back check and the Liberty comparison with
-1.0's. `signoff/pending` is empty.
+1.0's. Release 1.2 (r13 to r16): the breakdown of release 1.1, the hold-fix
+count of every hold cell, its own flow, constraints and sign-off
+configuration, `make signoff` timed from a clean clone, CI on its flow.
 
 Open or thin:
 
 | item | state |
 |---|---|
-| `make signoff` as one run | not timed from a clean checkout with release 1.1 in it; the times above are of its parts, measured in separate runs on a shared machine |
+| release 1.2 goals | power, cell area and hold miss their goals (`signoff/pending`, with figures and causes), so release 1.2 is not signed off and `make release-v1_2` has not run. Its record rows are not written |
+| release 1.2 hold-fix cells | 5,433 in r16 against at most 3,000 (pending row `hold_cells`) |
+| release 1.2 core insertion | 350.4 ps at SS in r16 against 350 ps (pending row `core_insertion`) |
+| release 1.2 hold margins | commit c25199b repairs the core to cfg_clk paths with 5 ps more in both modes and all hold to 11 ps; not built to GDS yet |
+| release 1.2 hand-off | no views of release 1.2 are handed off, since it is not signed off; `make handoff` now writes its views |
+| `make signoff-1_1` | the rebuild of releases 1.0 and 1.1 with both judges compared to their rows has not been run as one (design review P2, P3) |
 | router corner spacing | the router does not hold M3 corner spacing (20 nm) everywhere: its own rule check finds such corners in release 1.0's wiring too (25 markers among untouched nets in the 45 by 35 um box around the ECO, r12), which sign-off did not fail in 1.0. In the ECO's scratch session it holds none against special wiring at all, so the stage checks the copied wires and keeps the next route out of each corner it finds |
 | hold margin | +0.9 ps in shift at SS and +1.8 ps at FF (r11 and r12). Sign-off passes, but a reroute can move these by a few ps |
 | shift hold at lane chain 5's first flop | the flow leaves it short (-4.4 ps at FF by the ECO's extraction on r11), so every build of 1.0 needs the closure ECO stage and its full reroute of about an hour. The flow's port hold step measures `scan_in` paths at the gate's input, not at the flop |
