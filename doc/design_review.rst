@@ -363,9 +363,9 @@ are E1 to E5.
        patched in a folder of its own and synchronized by content, so two
        1.2 targets at once do not meet a half-patched file and an unchanged
        source keeps its date.
-     - ``make ci`` in a clean clone of 4613c99, passed in 901 s with
-       release 1.2's detailed route beside it; run once, not twice
-     - passes once
+     - ``make ci`` in clean clones of 4613c99 (901 s) and 130562c
+       (1,020 s), each with a detailed route of release 1.2 beside it
+     - passes
    * - P6
      - Comparing Liberty with 1.1 on a fresh machine needs a 1.1 rebuild,
        about 4.5 hours beside 1.2's own build.

@@ -166,7 +166,8 @@ What the next build needs
 Commit c25199b adds 5 ps of hold margin on every cfg_clk register in both
 modes and raises the flow's margin to 11 ps, for the two hold misses; its
 build (variant v1_2i, from r15's placement) has 5,507 hold cells by global
-route. The core insertion needs the SRAM buffers placed at their feed
+route; its detailed route was still running when this record was written,
+and it has not been judged. The core insertion needs the SRAM buffers placed at their feed
 rather than at the SRAM, so that the long wire hangs on the buffer's output.
 Power and area stay short of their goals in every variant: the share that
 layout moves (clock network, hold cells, repair buffers) is about 15 mW of

@@ -202,7 +202,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`; release 1.2 has the same sources), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them release 1.2's flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 15.0 min in a clean clone of 4613c99 (beside release 1.2's detailed route) |
+| `make ci` | the test command. Release 1.1's lock, design, bench, mutants and coverage (`make function-v1_1`; release 1.2 has the same sources), release 1.0's lock, design and bench (`make bench`), the four-state check of both RTLs with its failing twin, and beside them release 1.2's flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 17.0 min in a clean clone of 130562c, 15.0 min at 4613c99 (each beside a detailed route of release 1.2) |
 | `make bench`, `make bench-v1_1` | `signoff run` of lock, design and bench, on the 1.0 and the 1.1 sources | 2 min |
 | `make function`, `make function-v1_1` | the same with mutants and coverage | about 11 min |
 | `make bench-v1_1-bad` | the 1.1 bench on the 1.0 RTL, which must fail | 2 min |
