@@ -80,7 +80,8 @@ to `runs/r16_release_1_2_skew_budget.rst`):
 Release 1.2 reads release 1.1's sources from `build/v1_2` (`make
 v1_2-copy`), which no other target empties or patches. Its settings,
 constraint pair and tree hooks are in `release_1_2/`; release 1.0's flow
-files and `constraints/` are unchanged.
+files and `constraints/` are unchanged, so `release_1_2/clock_balance.tcl`
+is release 1.0's balance hook copied with the changes above.
 
 ## Release 1.1
 
