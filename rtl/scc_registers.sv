@@ -61,7 +61,7 @@ module scc_registers
   localparam logic [31:0] ID_VALUE = {16'h5343, 8'h01, 8'(DIFF_TAPS)};
   localparam logic [4:0] PILOT_RESET = 5'd4;
   localparam logic [4:0] PILOT_HIGHEST = (DIFF_TAPS == 5) ? 5'd7 : (DIFF_TAPS == 7) ? 5'd11 : (DIFF_TAPS == 9) ? 5'd13 : 5'd15;
-  localparam logic [4:0] LOOP_SHIFT_RESET = 5'd12;
+  localparam logic [4:0] LOOP_SHIFT_RESET = 5'd13;
   localparam logic [4:0] LOOP_SHIFT_LOWEST = 5'd12;
   localparam logic [4:0] LOOP_SHIFT_HIGHEST = 5'd24;
   localparam int CONTROL_FILL = 8;
