@@ -3,7 +3,7 @@
 // Each lane strip keeps its own copy of the release register and reads one buffer word every four cycles
 // from address 0 on, shifting out one sample per cycle. It also registers the lane's flags for the
 // release decision (locked, in the release window, underflow) and detects a write pointer that has
-// stopped, which raises a relock request held until the lane reports unlocked.
+// stopped, which raises a relock request held until the lane reports unlocked, across a core reset too.
 module scc_lane_reader
   import scc_pkg::*;
 (
@@ -133,16 +133,13 @@ module scc_lane_reader
   assign still = (write_pointer_sync == previous_pointer_q);
   assign stop_now = watching & still & (still_count_q == 4'(STOP_CYCLES - 1));
 
+  // The stop watch and the relock request have no reset and run through a core reset. A lane whose
+  // clock stops before or during the reset is still sent to hunt, and its request still stands until
+  // it reports unlocked. Both clear once the lane reports unlocked, as after its own reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      previous_pointer_q <= '0;
-      still_count_q <= '0;
-      relock_q <= 1'b0;
-    end else begin
-      previous_pointer_q <= write_pointer_sync;
-      still_count_q <= (watching & still & ~stop_now) ? still_count_q + 4'd1 : 4'd0;
-      relock_q <= stop_now | (relock_q & locked_sync);
-    end
+    previous_pointer_q <= write_pointer_sync;
+    still_count_q <= (watching & still & ~stop_now) ? still_count_q + 4'd1 : 4'd0;
+    relock_q <= stop_now | (relock_q & locked_sync);
   end
 
   assign relock_flag = relock_q;

@@ -161,18 +161,28 @@ module scc_lane_rx
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else begin
+      pointer <= pointer_next;
+    end
+  end
+
   // The Gray register's top bit equals the pointer's, and synthesis would
   // merge the two, so the synchronizer would sample a register that also feeds
   // logic. keep holds it apart as the crossing's own launch register.
+  // In a reset it clears one cycle after the lock flag, so the core sees the
+  // lane unlocked before any jump of several bits reaches it.
   (* keep *)
   logic [POINTER_BITS-1:0] pointer_gray;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-      pointer_gray <= '0;
+      if (!locked) begin
+        pointer_gray <= '0;
+      end
     end else begin
-      pointer <= pointer_next;
       pointer_gray <= pointer_next ^ (pointer_next >> 1);
     end
   end
