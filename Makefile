@@ -2,15 +2,14 @@
 
 include flow/flow.mk
 include scripts/physical.mk
-include eco/eco.mk
-include eco/flow.mk
 include release_1_2/flow.mk
+include tests/lane_rx/lane_rx.mk
 
 SIGNOFF_CONFIG = signoff/scc.toml
 
 .PHONY: help
 help:
-	@echo "ci bench function xcheck model place final signoff eco handoff picture scan-shift physical"
+	@echo "ci bench function xcheck model layout-place layout start signoff judge release handoff picture scan-shift physical"
 
 # function checks, each with its own output folder
 .PHONY: bench function
@@ -53,12 +52,11 @@ picture:
 	openroad -no_init -exit build/picture/def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/scc.def -rd png_file=build/picture/scc.png
 
-# hand-off views of release 1.2: GDS, LEF, Liberty per corner, netlist, SPEF
+# hand-off views of the release: GDS, LEF, Liberty per corner, netlist, SPEF
 # and SDC. HANDOFF_PARASITICS holds sign-off's SS.spef and FF.spef of the same
-# database. Release 1.2's constraint pair sources constraints/ and adds
-# nothing, so the released files are handed off.
-HANDOFF_VARIANT    ?= $(V1_2_VARIANT)
-HANDOFF_PARASITICS ?= $(V1_2_SIGNOFF)/parasitics
+# database.
+HANDOFF_VARIANT    ?= $(RELEASE_VARIANT)
+HANDOFF_PARASITICS ?= $(RELEASE_SIGNOFF)/parasitics
 HANDOFF_RESULTS     = build/flow/results/asap7/scc/$(HANDOFF_VARIANT)
 HANDOFF             = build/handoff
 HANDOFF_WORK        = build/handoff-work
@@ -149,79 +147,54 @@ handoff-check-bad:
 	! SCC_HANDOFF=$(HANDOFF) SCC_REPORT=$(HANDOFF_BAD)/tight.rpt $(call handoff_views,tests/cases/handoff_budgets_tight.toml)
 	grep -q "^FAIL: scc_slow.lib: .* output max arc .* against core_clk misses its budget by" $(HANDOFF_BAD)/tight.rpt
 
-# CI: release 1.1's function checks in full (release 1.2 has the same
-# sources), release 1.0's bench (its mutants and coverage run in make
-# signoff-1_1), the four-state checks, and release 1.2's flow through placement
-# with the early sign-off and the floorplan and flow checks. The function checks and the flow run side by side, each in
-# its own order, and each one's output is printed when it ends. The flow's own
-# make is not safe in parallel, so it runs with one job.
+# An earlier release's views (HANDOFF_BEFORE) beside the current ones, and
+# their Liberty compared: pins and arcs must be the same, and the largest
+# change of each table kind is reported. A view with one port removed must fail.
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare:
+	test -n "$(HANDOFF_BEFORE)"
+	for corner in slow fast; do \
+	  python3 scripts/liberty_compare.py $(HANDOFF_BEFORE)/scc_$$corner.lib build/handoff/scc_$$corner.lib \
+	    > build/handoff-compare-$$corner.rpt || { cat build/handoff-compare-$$corner.rpt; exit 1; }; \
+	  cat build/handoff-compare-$$corner.rpt; \
+	done
+
+handoff-compare-bad:
+	mkdir -p build/handoff-compare-bad
+	awk '/^    pin\("ddc_valid"\) \{$$/ {skip = 1} !skip; skip && /^    \}$$/ {skip = 0}' build/handoff/scc_fast.lib \
+	  > build/handoff-compare-bad/scc_fast.lib
+	! python3 scripts/liberty_compare.py build/handoff/scc_fast.lib build/handoff-compare-bad/scc_fast.lib \
+	  > build/handoff-compare-bad/compare.rpt
+	grep -q "^pins differ: only old \['ddc_valid'\], only new \[\]$$" build/handoff-compare-bad/compare.rpt
+
+# CI: the function checks (lock, design, bench, mutants, coverage), the
+# four-state check and the lane pointer check, each with its failing twin, and
+# beside them the layout flow through global placement with the early
+# sign-off and the floorplan and flow checks. The two branches run side by
+# side, each in its own order, and each one's output is printed when it ends.
+# The flow's own make is not safe in parallel, so it runs with one job.
 .PHONY: ci ci-function ci-flow
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 	@echo "ci: every step passed"
 
 ci-function:
-	$(MAKE) function-v1_1
-	$(MAKE) bench
+	$(MAKE) function
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
-	$(MAKE) xcheck-v1_1
-	$(MAKE) xcheck-v1_1-bad
+	$(MAKE) lane-pointer
+	$(MAKE) lane-pointer-bad
 
 ci-flow:
-	$(MAKE) -j1 place-v1_2
-	$(MAKE) check-floorplan check-flow signoff-early FLOW_VARIANT=$(V1_2_VARIANT) \
-	  FLOW_SDC_PAIR="release_1_2/func.sdc release_1_2/shift.sdc" EARLY_CONFIG=$(V1_2_CONFIG)
+	$(MAKE) -j1 layout-place
+	$(MAKE) check-floorplan check-flow signoff-early FLOW_VARIANT=$(RELEASE_VARIANT)
 
-# Release 1.2, the current release, from a clean checkout: its flow to GDS
-# beside release 1.0's floorplan, which shows the footprint that the frozen
-# check compares, then its judge and the project's own scripts. The flow's
-# own make is not safe in parallel, so each branch runs with one job. The
-# judge compares with the committed rows of release 1.2; the run that makes
-# them passes V1_2_RECORD=--record.
+# The release from a clean checkout: its layout beside release 1.0's
+# floorplan, which shows the footprint that the frozen check compares, then
+# the judge and the project's own scripts. The flow's own make is not safe in
+# parallel, so each branch runs with one job. The judge compares with the
+# committed rows; the run that makes them passes JUDGE_RECORD=--record.
 .PHONY: signoff
 signoff:
-	$(MAKE) -j2 --output-sync=recurse flow-v1_2 start-v1_2
-	$(MAKE) judge-v1_2
-
-# Releases 1.0 and 1.1 as they were released. Release 1.0 is the flow and
-# its closure ECO (the ECO variant); release 1.1 is the functional ECO on that
-# database. Both judges compare with their committed rows, and release 1.0's
-# synthesized netlist is compared with the checksum in its record. The two
-# judges run side by side. The project's own reports run after each judge,
-# which writes the parasitics that they read, and whatever fails is reported
-# at the end.
-SIGNOFF_RECORD ?=
-
-.PHONY: signoff-1_1 judge judge-1_0
-signoff-1_1: eco synth-v1_1
-	$(MAKE) netlist-check netlist-check-bad compare-registers compare-registers-bad
-	$(MAKE) eco-v1_1
-	status=0; \
-	$(MAKE) -k -j2 judge-1_0 judge-v1_1 || status=1; \
-	$(MAKE) touched-timing || status=1; \
-	exit $$status
-
-judge-1_0:
-	$(MAKE) judge FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_RECORD=
-
-judge:
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -j1 -k xcheck xcheck-bad scan-shift scan-shift-bad physical physical-bad || status=1; \
-	exit $$status
-
-# release 1.0's synthesized netlist against the checksum in its record, and a
-# netlist with one cell line dropped, which must fail
-RELEASE_1_0_SUM = runs/r11_netlist.sha256
-
-.PHONY: netlist-check netlist-check-bad
-netlist-check:
-	scripts/netlist_sum.sh $(SCC_RESULTS)/1_2_yosys.v > build/netlist_sum.txt
-	grep -v "^#" $(RELEASE_1_0_SUM) | diff - build/netlist_sum.txt
-
-netlist-check-bad:
-	mkdir -p build/netlist-bad
-	sed '0,/^  NAND2x1_ASAP7_75t_R /{/^  NAND2x1_ASAP7_75t_R /d}' $(SCC_RESULTS)/1_2_yosys.v > build/netlist-bad/1_2_yosys.v
-	scripts/netlist_sum.sh build/netlist-bad/1_2_yosys.v > build/netlist-bad/netlist_sum.txt
-	! grep -v "^#" $(RELEASE_1_0_SUM) | diff - build/netlist-bad/netlist_sum.txt
+	$(MAKE) -j2 --output-sync=recurse layout start
+	$(MAKE) judge

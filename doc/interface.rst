@@ -100,9 +100,10 @@ Clocks
 ``core_clk`` and ``cfg_clk`` come from one generator, and every rising edge of
 ``cfg_clk`` coincides with a rising edge of ``core_clk``. The lane clocks share
 the ADC's reference, so they have exactly the 250 MHz rate on average, but
-their phases wander and are unrelated to ``core_clk`` and to each other. A lane
-clock may stop, and this is detected (see `Lane loss`_). Its duty cycle may lie
-anywhere from 40% to 60%.
+their phases wander and are unrelated to ``core_clk`` and to each other. A
+release survives wander that leaves a lane up to about one block (4 ns) later
+than it was at the release. A lane clock may stop, and this is detected (see
+`Lane loss`_). Its duty cycle may lie anywhere from 40% to 60%.
 
 Lane data
 =========
@@ -113,7 +114,9 @@ Block format
 Each lane delivers one 66-bit block per ``rx_clk_i`` cycle in which
 ``rx_valid_i`` is 1. The PHY delivers 250 million blocks per second on
 average, so gaps in ``rx_valid_i`` must be short. A gap is at most one
-cycle, because a longer one can be taken for a stopped lane.
+cycle, because a longer one can be taken for a stopped lane. A gap that is not
+made up leaves the lane a block later, which a release survives while the lane
+keeps 2 unread blocks.
 
 The PHY launches ``rx_data_i`` and ``rx_valid_i`` on the rising edge of
 ``rx_clk_i``. They may take any value from 0.25 ns to 1.8 ns after that edge,
@@ -187,7 +190,13 @@ Each lane is in one of three states.
 
 In confirm and locked, a lane also returns to hunt on a relock request from the
 core, and on a buffer overflow. Header errors are counted from block 0 of each
-multiblock. Blocks 0 to 29 may carry any stream bit, and are not checked.
+multiblock. Blocks 0 to 29 carry a stream bit of 0, which the lane does not
+check.
+
+A header with both bits flipped is a valid header with the wrong stream bit.
+Two such errors at block 30 of consecutive multiblocks while a lane hunts lock
+it one multiblock off until its next block 30, and a release in that time
+delivers its samples 1,024 samples off.
 
 A lane reports itself locked to the core only from the block after its
 confirmation, block 0 of the next multiblock, so a locked lane has written
@@ -206,10 +215,12 @@ samples ``2048 K`` to ``2048 K + 7`` for some K.
 
 The core releases the buffers when every lane is locked and every lane has
 written between 4 and 31 blocks of the same multiblock pair. Lane skew of up
-to 64 ns (16 blocks) always leaves such a window in every pair. With skew
-beyond about 27 blocks there is none, the release waits, and the status bit
-``SKEW_ERROR`` is set after 1,024 core cycles with every lane locked and no
-release.
+to 64 ns (16 blocks) always leaves such a window in every pair. Lane skew must
+stay below 28 blocks (112 ns). From 28 to 36 blocks there is no window, the
+release waits, and the status bit ``SKEW_ERROR`` is set after 1,024 core
+cycles with every lane locked and no release. From 37 blocks on, the skew
+looks like 64 blocks minus the skew the other way, and the lanes are released
+from different pairs.
 
 Latency
 -------
@@ -255,14 +266,16 @@ The core watches every lane while released and while waiting for a release.
    * - a locked lane's write pointer does not move for 12 core cycles
      - the lane is out, the release drops, ``LANE_STOPPED`` is set, and the
        core sends the lane a relock request, held until the lane reports
-       unlocked
+       unlocked. The watch and the request run through a core reset
    * - a lane's writer comes within 4 blocks of its reader while released
      - the lane reports an overflow, returns to hunt and reports unlocked
 
 When the release drops, ``ddc_valid`` falls within two core cycles, and no
 stale sample is ever delivered with ``ddc_valid`` high. ``RELEASE_DROPPED`` is
 set. The core then waits at least 64 core cycles before it can release again,
-and a lane that was stopped must first lock afresh.
+and a lane that was stopped must first lock afresh. A lane reset may also set
+``LANE_STOPPED``. The core does not see a stop shorter than 12 core cycles, so
+the PHY must keep every block across such a stop.
 
 Correction
 ==========
@@ -358,7 +371,12 @@ The loop holds, and the harmonics do not change, from a change of ``PILOT``
 (including its return to the reset value at a register reset) and from a core
 reset until the average phase has been restarted on the first complete window
 with the new pilot and one spur period (64 windows) has passed after it.
-``LOOP_SETTLING`` is 1 meanwhile.
+``LOOP_SETTLING`` is 1 meanwhile. An update from a window already in the
+accumulator can still land, up to 10 core cycles after the write is accepted.
+A write of the value that ``PILOT`` already holds is no change.
+
+With ``LOOP_EN`` set, a computation starts whenever none is running or waiting
+for its swap, and it takes a pending ``FILL`` with it.
 
 Pilot values above the highest one for the built ``DIFF_TAPS`` are refused,
 because the differentiator's gain there is more than 1% from ideal and the
@@ -370,7 +388,8 @@ Registers
 All registers are 32 bits wide at word addresses. Reads of unmapped addresses
 return 0, and writes to them are ignored, both with an OKAY response. Byte
 strobes are honoured, and a command bit takes effect only if its byte is
-written.
+written. A write to ``PILOT`` or ``LOOP_SHIFT`` without the strobe of byte 0
+changes nothing and sets no status bit.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +465,7 @@ written.
    * - 9
      - ``WAVE_VALID``
      - read
-     - the active waveform is valid and is being applied
+     - the active waveform is valid (it is applied while released)
    * - 10
      - ``LOOP_SETTLING``
      - read
@@ -472,12 +491,17 @@ written.
      - write 1 to clear
      - a write to ``PILOT`` was refused
 
+While the core is in reset, bits 0 to 18 read 0. ``LOOP_SETTLING`` reads 1
+from the first cycle after the reset.
+
 Bus behaviour
 -------------
 
 The slave accepts one write and one read at a time. The write address and data
 may come in either order or together, and the response follows both. A read
-returns the register's value in the cycle of its address handshake. A
+returns the register's value in the cycle of its address handshake (for
+``CORE_CYCLES``, the counter of the core cycle that ends at the handshake's
+edge). A
 ``HARMONIC`` write or a ``FILL`` command while the core is in reset has no
 effect and is answered with SLVERR. Every other access gets OKAY. A read is
 never refused, so ``s_axi_rresp`` and bit 0 of ``s_axi_bresp`` are always 0.
@@ -497,7 +521,8 @@ Where requests meet, the outcome is fixed:
    * - a ``STATUS`` clear in the cycle in which the core sets the same bit
      - the bit stays set
    * - a ``HARMONIC`` write while ``LOOP_EN`` is 1
-     - ignored, OKAY response
+     - ignored, OKAY response; while the core is in reset, SLVERR whatever
+       ``LOOP_EN`` is
    * - a ``HARMONIC`` write while a waveform is being computed
      - the computation uses the value from its start, the next one the new
        value
@@ -536,12 +561,16 @@ in reset.
      - 16 cycles of ``core_clk``
      - the release drops, and the aligner, corrector, loop, harmonics, cycle
        counter and waveform valid bits are cleared. Lanes stay locked and are
-       released again once the core is out of reset. The sticky ``STATUS``
+       released again once the core is out of reset. A lane whose clock stops
+       before or during the reset hunts and locks afresh before it is
+       released. The sticky ``STATUS``
        bits 16 to 18 are cleared by this reset and by the register reset,
        and ``PILOT_REJECTED`` by the register reset only.
    * - ``cfg_rst_n``
      - 8 cycles of ``cfg_clk``
-     - every register returns to its reset value, and any transfer in
+     - ``CONTROL``, ``PILOT``, ``LOOP_SHIFT`` and ``PILOT_REJECTED``
+       return to their reset values, and ``STATUS`` bits 16 to 18 read 0.
+       The registers that show core state keep showing it. Any transfer in
        progress is dropped. The core sees a change of ``PILOT`` as a
        register write.
 

@@ -235,7 +235,9 @@ When it finds the acquiring pattern, the lane writes that block 0 at address
 multiblock of parity p at 32p + b and advances by one per block. A block that
 fails a marker check, and any block that arrives under a relock request, is
 not written. The pointer leaves the lane as a Gray code from a register whose
-output goes straight to the synchronizer. The lock flag rises only when the
+output goes straight to the synchronizer. In a lane reset that register
+clears one lane cycle after the lock flag, so the core sees the lane unlocked
+before the pointer's jump to 0 reaches it. The lock flag rises only when the
 pointer reaches address 0 or 32 after confirmation, so a lane that reports
 locked has written every block of its current multiblock.
 
@@ -297,9 +299,13 @@ Gray pointer budgets
 A Gray pointer is safe to sample only while at most one of its bits is in
 motion at the sampling edge. Both pointers move at most once in 4 ns. The
 write pointer moves by one block per lane cycle and the read pointer by one
-word per four core cycles. The one larger jump, the read pointer's return to
-0, happens while the lanes ignore it. We hold each Gray bus, in both
-directions, to two budgets.
+word per four core cycles. The larger jumps happen while the other side
+ignores the pointer. The read pointer returns to 0 while the release is down.
+The write pointer jumps at acquisition and clears in a lane reset, both while
+its lane reports unlocked, and the reset clears it one lane cycle after the
+lock flag falls. The core's lock flag synchronizer shows the fall about 3 ns
+after it, before a jump launched 4 ns after it can leave the pointer's
+synchronizer. We hold each Gray bus, in both directions, to two budgets.
 
 * Bit arrivals at the synchronizer lie within 250 ps of each other, so a
   sampling edge sees one change at most, with 3.75 ns to spare against the
@@ -368,9 +374,13 @@ reader move at the same average rate. A block's entry is read
 within 33 blocks of being written and overwritten 64 blocks after, so no
 entry is read after it has been replaced.
 
-With skew beyond the window the release never fires. The 1,024 cycles before
-``SKEW_ERROR`` are four multiblock pairs, each of which would have given a
-window if the skew were in range.
+Lane skew must stay below 28 blocks (112 ns). From 28 to 36 blocks there is
+no window, the release waits, and ``SKEW_ERROR`` is set after 1,024 core
+cycles, which are four multiblock pairs, each of which would have given a
+window if the skew were in range. The lanes carry only the multiblock parity,
+so the core knows each pointer modulo the 64-block pair. From 37 blocks on,
+the skew looks like 64 blocks minus the skew the other way, and the lanes are
+released from different pairs.
 
 Readers
 -------
@@ -399,7 +409,10 @@ The stop is declared on the 12th consecutive core cycle in which the
 synchronized write pointer has not moved. The watch runs in every aligner
 state while the lane is locked with no relock request. The core then holds a relock request to that lane until it sees the lane's lock
 flag fall. The lane is out until it locks afresh, so it can never rejoin with
-the samples it held when its clock stopped.
+the samples it held when its clock stopped. The watch and the request have no
+reset and run through a core reset, so a stop before or during the reset is
+still seen and a request still stands after it. They clear once the lane
+reports unlocked, as it does in its own reset.
 
 On a drop or a core reset the release flag falls first, while the read
 pointer registers stay as they were. The read pointer registers have no
@@ -560,7 +573,8 @@ gives, with the harmonics as the upper 16 bits. A window is accepted when its
 error sample arrives while ``LOOP_EN`` is 1 and the loop is not settling. Its
 16 products are spread over the four cycles before the next window can
 arrive, two harmonics per cycle, and the harmonics change about 8 cycles
-after the error sample. Updates in flight when ``LOOP_EN`` falls are dropped.
+after the error sample. Updates in flight when ``LOOP_EN`` falls are dropped,
+and those in flight at a change of ``PILOT`` are not.
 
 Harmonic index offset
 ---------------------
@@ -796,7 +810,7 @@ exception carries its reason in the SDC.
 Each reset pin is synchronized in its own domain by two flops without reset,
 whose output is forced inactive by ``scan_mode``. ASAP7 scan flops have no
 asynchronous reset, so every register takes a synchronous reset from its
-domain's synchronizer. What a reset of one domain alone does, and each
+domain's synchronizer, where it has one. What a reset of one domain alone does, and each
 minimum length, are in ``interface.rst`` (Resets). The minimum lengths cover
 these needs:
 
@@ -810,8 +824,9 @@ these needs:
    * - ``rx_rst_n_i``
      - 2 lane cycles through the synchronizer, 1 to clear the lane and drop
        its lock flag, then about 5 ns for the core to see the unlocked lane
-       (1.0 ns path, synchronizer, strip register). The lane clock must run,
-       because the reset is synchronous.
+       (1.0 ns path, synchronizer, strip register), in which the Gray write
+       pointer clears. The lane clock must run, because the reset is
+       synchronous.
      - 5 lane cycles
    * - ``core_rst_n``
      - 2 cycles through the synchronizer, then 11 cycles in which the valid

@@ -1,4 +1,5 @@
-# ORFS flow targets for scc; every output goes to build/flow
+# ORFS targets of release 1.0's flow (flow/config.mk), whose floorplan shows the footprint that
+# the release keeps; every output goes to build/flow
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
@@ -20,28 +21,6 @@ SCC_RESULTS = build/flow/results/asap7/scc/$(FLOW_VARIANT)
 .PHONY: synth floorplan place cts grt route final
 synth floorplan place cts grt route final:
 	$(SCC_FLOW) $@
-
-# ECO on the routed database, as a variant of its own that starts from a copy
-# of the routed result. The variant's report and GDS steps are the flow's own.
-ECO_VARIANT = $(FLOW_VARIANT)_eco
-ECO_RESULTS = build/flow/results/asap7/scc/$(ECO_VARIANT)
-
-.PHONY: eco
-eco: final
-	rm -rf $(ECO_RESULTS) build/flow/logs/asap7/scc/$(ECO_VARIANT) build/flow/objects/asap7/scc/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(SCC_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
-	cp $(SCC_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	# the netlist, floorplan, placement and chains, which the judge's own
-	# scripts read from the judged variant (physical-bad reads 3_place.odb)
-	cp $(SCC_RESULTS)/1_2_yosys.v $(SCC_RESULTS)/2_1_floorplan.odb $(SCC_RESULTS)/3_place.odb $(SCC_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
-	SCC_ECO_MODE=func SCC_ECO_IN=6_eco_in.odb SCC_ECO_OUT=6_eco_func.odb \
-	  $(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_func
-	SCC_ECO_MODE=shift SCC_ECO_IN=6_eco_func.odb SCC_ECO_OUT=6_eco_shift.odb \
-	  $(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
-	SCC_ECO_IN=6_eco_shift.odb \
-	  $(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-	$(SCC_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 .PHONY: flow-clean
 flow-clean:

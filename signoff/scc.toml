@@ -1,4 +1,4 @@
-# Evaporite-SCC sign-off configuration, following the implementation
+# Evaporite-SCC sign-off configuration of the current release, 1.3
 
 include = "signoff/scc.limits.toml"
 design = "design.json"
@@ -10,9 +10,11 @@ patience = 3
 # cfg_clk is core_clk divided by two in the same generator, edge-aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# the flow variant whose results are judged (make's FLOW_VARIANT)
+# the layout variant judged, and the release 1.0 floorplan variant that shows
+# the footprint handed off since release 1.0
 [vars]
-variant = "base"
+variant = "v1_3"
+start = "base"
 
 [files]
 synth = "build/flow/results/asap7/scc/$variant/1_2_yosys.v"
@@ -46,25 +48,25 @@ reason = "asynchronous reset pins, each released through a two-stage reset synch
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_rx.write_pointer_gray*"]
 to = ["g_lane[*].u_buffer.u_write_pointer_sync.*"]
-reason = "Gray-coded write pointer from rx_clk_i into core_clk, one bit changes per block"
+reason = "Gray-coded write pointer from rx_clk_i into core_clk. A locked lane moves one bit per block. Several bits move only while the lane reports unlocked, at acquisition and one lane cycle after a lane reset has cleared the lock flag, and the core, which reads the pointer only while the synchronized flag is high, has seen the flag fall by then"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_rx.locked*"]
 to = ["g_lane[*].u_buffer.u_locked_sync.*"]
-reason = "lane lock flag from rx_clk_i into core_clk, a level held for many blocks"
+reason = "lane lock flag from rx_clk_i into core_clk, a level held for at least four blocks (16 ns)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_aligner.g_lane[*].u_reader.read_pointer_gray*"]
 to = ["g_lane[*].u_buffer.u_read_pointer_sync.*"]
-reason = "Gray-coded read pointer from core_clk into rx_clk_i, one bit changes per word"
+reason = "Gray-coded read pointer from core_clk into rx_clk_i. It moves one bit per word while released, holds for 32 core cycles after the release falls, and is then cleared to 0, several bits at once, at least 32 core cycles before the next release. The lane reads it only after four lane cycles of the release flag, when it has settled"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_aligner.g_lane[*].u_reader.release_flag*", "u_aligner.g_lane[*].u_reader.relock_flag*"]
 to = ["g_lane[*].u_buffer.u_release_sync.*", "g_lane[*].u_buffer.u_relock_sync.*"]
-reason = "release and relock flags from core_clk into rx_clk_i, levels held for at least 32 core cycles"
+reason = "release and relock flags from core_clk into rx_clk_i. The release flag is high for a single core cycle when a lane leaves lock in the cycle after the release, and the lane acts on it only after four lane cycles of it, so a short level changes nothing whether it is caught or not. The relock flag is held until the lane reports unlocked, and lasts one core cycle only for a lane that has left lock by itself, which is in hunt either way"
 
 # scan flops, chains and their ports are added in the layout
 [[inserted]]
@@ -83,3 +85,10 @@ reason = "reads are always OKAY and writes OKAY or SLVERR, so these response bit
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32 bits at word offsets, so the byte address bits are ignored"
+
+# release 1.1's ports, pin shapes, pin order and outline, as release 1.0's
+# flow places them at the floorplan, so that the chip's LEF does not change
+[frozen]
+start = "build/flow/results/asap7/scc/$start/2_1_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of the repaired sources on the footprint handed off since release 1.0"
