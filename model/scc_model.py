@@ -345,10 +345,12 @@ class SidebandAccumulator:
 # pilot estimator
 
 class PilotEstimator:
-    """Window sums, slow average restarted on a pilot change, phase and time error.
+    """Triangle windows, slow average restarted on a pilot change, phase and time error.
 
-    The exact fixed-point path is the RTL's; this is the algorithm, within the specification's
-    2% plus noise. pilot may be fractional (only the model can mix off the grid).
+    Window j weights sample n by 32 - |n - 32j - 16|, so it is the sum of the rising half of
+    the frame at 32j - 16 and the falling half of the frame at 32j + 16. The exact fixed-point
+    path is the RTL's; this is the algorithm, within the specification's 2% plus noise. pilot
+    may be fractional (only the model can mix off the grid).
     """
 
     def __init__(self, pilot, rotate=True):
@@ -360,22 +362,51 @@ class PilotEstimator:
         self.pilot = pilot
         self.average = None
         self.settle = 0
+        self.forget()
+
+    def forget(self):
+        self.carry = np.zeros(0, dtype=np.int64)
+        self.rising = None
+        self.next_sample = None
 
     def mix(self, y, first):
         n = first + np.arange(len(y))
         if float(self.pilot).is_integer():
             k = (int(self.pilot) * n) % WINDOWS
-            re = y * COS64[k]
-            im = -y * SIN64[k]
-        else:
-            phase = 2.0 * np.pi * self.pilot * n / WINDOWS
-            re = y * np.floor(32767.0 * np.cos(phase) + 0.5)
-            im = -y * np.floor(32767.0 * np.sin(phase) + 0.5)
-        return re.reshape(-1, WINDOW).sum(axis=1) + 1j * im.reshape(-1, WINDOW).sum(axis=1)
+            return y * COS64[k] - 1j * y * SIN64[k]
+        phase = 2.0 * np.pi * self.pilot * n / WINDOWS
+        return y * np.floor(32767.0 * np.cos(phase) + 0.5) \
+            - 1j * y * np.floor(32767.0 * np.sin(phase) + 0.5)
+
+    def windows(self, y, first):
+        """Window phasors completed by y, which starts at sample first; a gap drops the frame in flight."""
+        if self.next_sample != first:
+            self.forget()
+        self.next_sample = first + len(y)
+        samples = np.concatenate([self.carry, np.asarray(y, dtype=np.int64)])
+        start = first - len(self.carry)
+        offset = (WINDOW // 2 - start) % WINDOW
+        count = max(0, (len(samples) - offset) // WINDOW)
+        stop = offset + count * WINDOW
+        self.carry = samples[stop:] if count else samples[offset:] if offset < len(samples) else \
+            np.zeros(0, dtype=np.int64)
+        if count == 0:
+            return np.zeros(0, dtype=complex), np.zeros(0, dtype=np.int64)
+        frames = self.mix(samples[offset:stop], start + offset).reshape(count, WINDOW)
+        position = np.arange(WINDOW)
+        rising = (frames * position).sum(axis=1)
+        falling = (frames * (WINDOW - position)).sum(axis=1)
+        previous = np.concatenate([[np.nan if self.rising is None else self.rising], rising[:-1]])
+        self.rising = rising[-1]
+        frame_start = start + offset + WINDOW * np.arange(count)
+        z = previous + falling
+        window = ((frame_start - WINDOW // 2) // WINDOW) % WINDOWS
+        keep = ~np.isnan(z)
+        return z[keep], window[keep]
 
     def errors(self, y, first):
-        """Error samples of the windows in y; returns (r, window index, used by the loop)."""
-        z = self.mix(y, first)
+        """Error samples of the windows completed by y; returns (r, window index, used by the loop)."""
+        z, window = self.windows(y, first)
         count = len(z)
         r = np.zeros(count, dtype=np.int64)
         used = np.zeros(count, dtype=bool)
@@ -400,7 +431,6 @@ class PilotEstimator:
             self.settle += 1
             used[index] = self.settle > WINDOWS
         self.average = average
-        window = ((first // WINDOW) + np.arange(count)) % WINDOWS
         return r, window, used
 
 
@@ -424,58 +454,69 @@ ROTATION_REAL = (1, 1, 0, -1, -1, -1, 0, 1)
 ROTATION_IMAGINARY = (0, -1, -1, -1, 0, 1, 1, 1)
 
 
-def rotation_part(first, second, first_sign, second_sign):
-    """One part of a word pair, as the RTL stores it: inverted when negated, with its +1 apart."""
-    if first_sign and second_sign:
-        negate = first_sign < 0
-        chosen = first + second if first_sign == second_sign else first - second
-    elif first_sign:
-        negate, chosen = first_sign < 0, first
-    elif second_sign:
-        negate, chosen = second_sign < 0, second
-    else:
-        return 0, 0
-    chosen = wrap(chosen, 17)
-    return (~chosen if negate else chosen), int(negate)
-
-
-def rotation_sum(even, even_negate, odd, odd_negate, diagonal):
-    # 181/256 as five truncated shifts of the stored (possibly inverted) part
+def rotation_sum(even, odd, diagonal):
+    """even + odd, the odd part scaled by 181/256 (1/sqrt(2)) and rounded once when it is diagonal."""
     if diagonal:
-        odd = (odd >> 1) + (odd >> 3) + (odd >> 4) + (odd >> 6) + (odd >> 8)
-    return wrap(even + even_negate + odd + odd_negate, 19)
+        odd = (181 * odd + 128) >> 8
+    return even + odd
 
 
-def phase_phasor(words, pilot, shifted):
-    """Four words of one phase rotated by exp(-j pi m (t + shifted) / 4) and summed."""
+def phase_moments(words, pilot, shifted):
+    """A = sum of rot_t x_t and B = sum of t rot_t x_t over one phase's four words of a frame.
+
+    rot_t = exp(-j pi m (t + shifted) / 4). The words with t + shifted even form the even
+    group, the others the odd group, which is diagonal for an odd pilot. Returns
+    ((A re, A im), (B re, B im)).
+    """
     e = [(pilot % 8) * ((t + shifted) % 8) % 8 for t in range(4)]
-    even, odd = ((1, 3), (0, 2)) if shifted else ((0, 2), (1, 3))
-    parts = []
-    for signs in (ROTATION_REAL, ROTATION_IMAGINARY):
-        pair_even = rotation_part(words[even[0]], words[even[1]], signs[e[even[0]]], signs[e[even[1]]])
-        pair_odd = rotation_part(words[odd[0]], words[odd[1]], signs[e[odd[0]]], signs[e[odd[1]]])
-        parts.append(rotation_sum(*pair_even, *pair_odd, pilot & 1))
-    return parts
+    even = (1, 3) if shifted else (0, 2)
+    odd = (0, 2) if shifted else (1, 3)
+    moments = []
+    for weight in ((1, 1, 1, 1), (0, 1, 2, 3)):
+        parts = []
+        for signs in (ROTATION_REAL, ROTATION_IMAGINARY):
+            part_even = sum(weight[t] * signs[e[t]] * words[t] for t in even)
+            part_odd = sum(weight[t] * signs[e[t]] * words[t] for t in odd)
+            parts.append(wrap(rotation_sum(part_even, part_odd, pilot & 1), 19))
+        moments.append(tuple(parts))
+    return moments
 
 
-def window_phasor(window, pilot, j):
-    """Z of one window, window[t][p] being sample p of word t; 30-bit parts."""
+def frame_halves(frame, pilot):
+    """Rising (R) and falling (F) halves of every phase of a frame, frame[t][p] being sample p of
+    word t. R weights sample 8t + p by 8t + p and F by 32 - 8t - p."""
+    halves = []
+    for p in range(LANES):
+        a, b = phase_moments([frame[t][p] for t in range(4)], pilot, 1 if p > 4 else 0)
+        rising = [p * a[k] + 8 * b[k] for k in range(2)]
+        falling = [32 * a[k] - rising[k] for k in range(2)]
+        halves.append((rising, falling))
+    return halves
+
+
+def window_phasor(previous, current, pilot, j):
+    """Z of window j from the frames at 32j - 16 and 32j + 16; 31-bit parts."""
+    before = frame_halves(previous, pilot)
+    after = frame_halves(current, pilot)
+    # the frames lie 32 samples apart, which turns an odd pilot by half a turn
+    step = -1 if pilot & 1 else 1
+    column = [[(after[p][1][k] + step * before[p][0][k] + 8) >> 4 for k in range(2)]
+              for p in range(LANES)]
     sign = -1 if pilot & 1 and j & 1 else 1
-    column = [[window[t][p] for t in range(4)] for p in range(LANES)]
     z_re = 0
     z_im = 0
     for slot in range(4):
-        first = phase_phasor(column[slot + 1], pilot, 0)
-        second = phase_phasor(column[7 - slot], pilot, 1) if slot < 3 else (0, 0)
+        first = column[slot + 1]
+        second = column[7 - slot] if slot < 3 else (0, 0)
         q = (pilot * (slot + 1)) % WINDOWS
         cosine = TWIDDLE_COS[q]
         sine = TWIDDLE_SIN[q]
         z_re += sign * (cosine * (first[0] + second[0]) + sine * (first[1] - second[1]))
         z_im += sign * (cosine * (first[1] + second[1]) - sine * (first[0] - second[0]))
-    zero = phase_phasor(column[0], pilot, 0)
-    z_re += 127 * wrap(sign * zero[0], 19)
-    z_im += 127 * wrap(sign * zero[1], 19)
-    return wrap(z_re, 30), wrap(z_im, 30)
+    zero = column[0]
+    z_re += 127 * wrap(sign * zero[0], 20)
+    z_im += 127 * wrap(sign * zero[1], 20)
+    return wrap(z_re, 31), wrap(z_im, 31)
 
 
 def cordic(x, y):
@@ -542,9 +583,9 @@ class ExactPilotEstimator:
         self.restarting = True
         self.held = 0
 
-    def window(self, window, j):
-        """Returns (r, held) for window number j (0 to 63)."""
-        z = window_phasor(window, self.pilot, j)
+    def window(self, previous, current, j):
+        """Returns (r, held) for window number j (0 to 63), from its two frames."""
+        z = window_phasor(previous, current, self.pilot, j)
 
         # the average enters the CORDIC before this window's update
         shift = spare_signs(*self.average)
@@ -555,7 +596,7 @@ class ExactPilotEstimator:
 
         # A += (Z 2^10 - A) >>> 10 on Z's upper 22 bits, or A = Z 2^10 on a restart
         restart = self.restarting
-        z_upper = [v >> 8 for v in z]
+        z_upper = [v >> 9 for v in z]
         if restart:
             self.average = [wrap(v << 10, 32) for v in z_upper]
             self.restarting = False
@@ -635,6 +676,73 @@ class Scenario:
 
 
 # measurement
+
+def stream_frames(y, first=0):
+    """The estimator's frames in y (which starts at sample first): four words from each sample
+    32f + 16. Returns the frames, frame[t][p] being sample p of word t, and the window number of
+    the window that each frame completes."""
+    offset = (WINDOW // 2 - first) % WINDOW
+    frames = []
+    numbers = []
+    for start in range(offset, len(y) - WINDOW + 1, WINDOW):
+        frames.append([[int(y[start + LANES * t + p]) for p in range(LANES)] for t in range(4)])
+        numbers.append(((first + start - WINDOW // 2) // WINDOW) % WINDOWS)
+    return frames, numbers
+
+
+def exact_errors(y, pilot, first=0):
+    """Error samples of the bit-true estimator over a gapless stream; returns (r, window, held)."""
+    frames, numbers = stream_frames(y, first)
+    estimator = ExactPilotEstimator(pilot)
+    results = [estimator.window(frames[k - 1], frames[k], numbers[k]) for k in range(1, len(frames))]
+    r = np.array([v[0] for v in results], dtype=np.int64)
+    held = np.array([v[1] for v in results], dtype=bool)
+    return r, np.array(numbers[1:], dtype=np.int64), held
+
+
+def spur_from_harmonics(harmonics):
+    """Scenario.spur_ps for harmonics given as register values {h: (I, Q)} in the units of W."""
+    spur = []
+    for h, (i, q) in sorted(harmonics.items()):
+        amplitude = np.hypot(i, q) * 32767 / 32768 / ERROR_UNITS_PER_SAMPLE * SAMPLE_PS
+        phase = np.degrees(np.arctan2(q, i) - 2 * np.pi * h * 16 / PERIOD)
+        spur.append((h, amplitude, phase))
+    return tuple(spur)
+
+
+def window_gain(h):
+    """Gain of the triangle window at spur harmonic h."""
+    omega = 2 * np.pi * h / PERIOD
+    return (np.sin(16 * omega) / (32 * np.sin(omega / 2))) ** 2
+
+
+def harmonic_slope(r, window, h):
+    """What the loop integrates of harmonic h, as I + jQ per window, over whole spur periods."""
+    count = len(r) - len(r) % WINDOWS
+    r = np.asarray(r[-count:], dtype=float)
+    phase = 2 * np.pi * h * np.asarray(window[-count:]) / WINDOWS
+    return 2 * np.sum(r * np.exp(-1j * phase)) / count
+
+
+def open_loop(scenario, harmonics, periods):
+    """Corrected stream with a fixed waveform from harmonics {h: (I, Q)}, and the pilot's true
+    residual at each spur harmonic in the units of W."""
+    hi = [0] * HARMONICS
+    hq = [0] * HARMONICS
+    for h, (i, q) in harmonics.items():
+        hi[h - 1], hq[h - 1] = i, q
+    wave = synthesize(hi, hq)
+    total = periods * PERIOD
+    x = scenario.adc(total + PERIOD)
+    derivative = differentiate(x, scenario.taps)[:total]
+    y = correct(x[:total], np.tile(wave, periods), derivative)
+    true_i, true_q = scenario.true_harmonics()
+    gain = differentiator_gain(scenario.taps, 2 * np.pi * scenario.pilot / WINDOWS)
+    residual = {h: complex(true_i[h - 1] - gain * hi[h - 1] * 32767 / 32768,
+                           true_q[h - 1] - gain * hq[h - 1] * 32767 / 32768)
+                 for h, _, _ in scenario.spur_ps}
+    return y, residual
+
 
 def tone_amplitude(signal, cycles_per_sample):
     n = np.arange(len(signal))
@@ -784,7 +892,8 @@ def case_loop(args):
 
 
 def case_image(args):
-    """No spur: nothing may be learned at grid pilots, and an off-grid pilot shows why."""
+    """No spur: nothing may be learned at grid pilots, and little beside them, where the pilot's
+    image lies next to a double null of the window."""
     worst = {}
     for pilot, clean in ((4, True), (7, True), (4, False), (7, False), (8.0625, False)):
         settings = dict(pilot=pilot, spur_ps=(), fills=6, taps=args.taps)
@@ -881,21 +990,107 @@ def case_exact(args):
         scenario = Scenario(pilot=pilot, taps=args.taps, seed=args.seed)
         y = scenario.adc(16 * PERIOD)
         r_float, _, _ = PilotEstimator(pilot).errors(y, 0)
-        exact = ExactPilotEstimator(pilot)
-        r_exact = np.array([exact.window([[int(y[WINDOW * j + LANES * t + p]) for p in range(LANES)]
-                                          for t in range(4)], j % WINDOWS)[0]
-                            for j in range(len(y) // WINDOW)])
-        j = np.arange(1, len(r_exact))
+        r_exact, window, _ = exact_errors(y, pilot)
         ratios = []
         for h, _, _ in scenario.spur_ps:
-            bin_phasor = np.exp(-2j * np.pi * h * j / WINDOWS)
-            ratios.append(abs(np.sum(r_exact[1:] * bin_phasor)) / abs(np.sum(r_float[1:] * bin_phasor)))
+            ratios.append(abs(harmonic_slope(r_exact[1:], window[1:], h))
+                          / abs(harmonic_slope(r_float[1:], window[1:], h)))
         worst = max([worst] + [abs(v - 1.0) for v in ratios])
         difference = r_exact[1:] - r_float[1:]
         print(f"  PILOT {pilot:2d}: bit-true over algorithm at the spur harmonics "
               + " ".join(f"{v:.4f}" for v in ratios)
               + f"; error samples differ by {np.sqrt(np.mean(difference ** 2)):.0f} rms")
     return worst
+
+
+def case_rounding(args):
+    """Pilot alone, one spur harmonic and the waveform that cancels it: the bit-true estimator must
+    measure what the algorithm measures on the same samples, at every legal pilot."""
+    runs = [(7, pilot, 1 + pilot % 4, 2000) for pilot in range(1, HIGHEST_PILOT[7] + 1)]
+    runs += [(11, 1, 3, 2000), (11, 3, 2, 1500), (11, 15, 4, 2500)]
+    worst = 0.0
+    for taps, pilot, h, size in runs:
+        angle = np.radians(40.0 * h)
+        spur = {h: (size * np.cos(angle), size * np.sin(angle))}
+        scenario = Scenario(taps=taps, pilot=pilot, tone_level=0.0, spur_ps=spur_from_harmonics(spur),
+                            seed=args.seed)
+        gain = differentiator_gain(taps, 2 * np.pi * pilot / WINDOWS)
+        applied = {h: (int(round(i / gain)), int(round(q / gain))) for h, (i, q) in spur.items()}
+        y, residual = open_loop(scenario, applied, 24)
+        r_exact, window, _ = exact_errors(y, pilot)
+        r_float, _, _ = PilotEstimator(pilot).errors(y, 0)
+        truth = window_gain(h) * residual[h]
+        exact = harmonic_slope(r_exact[64:], window[64:], h)
+        algorithm = harmonic_slope(r_float[64:], window[64:], h)
+        error = abs(exact - algorithm) / size
+        worst = max(worst, error)
+        print(f"  DIFF_TAPS {taps:2d} PILOT {pilot:2d} harmonic {h}: left in the output "
+              f"{truth.real:5.1f} {truth.imag:5.1f}, algorithm {algorithm.real:6.1f} {algorithm.imag:6.1f}, "
+              f"bit-true {exact.real:6.1f} {exact.imag:6.1f}, apart by {100 * error:.2f}% of the spur")
+    return worst
+
+
+def case_sidebands(args):
+    """Spur sidebands of tones on a window null, and of the pilot's own image, must not pass."""
+    results = {}
+    print("  A: PILOT 1, -6 dBFS tone at 875 MHz, spur I1 3000, Q4 -2500, I7 2000, LOOP_SHIFT 13 "
+          "from zero")
+    spur = {1: (3000, 0), 4: (0, -2500), 7: (2000, 0)}
+    worst = 0.0
+    for seed in (1, 2, 3, 4):
+        scenario = Scenario(pilot=1, tone_mhz=875.0, spur_ps=spur_from_harmonics(spur), fills=16,
+                            seed=seed, taps=args.taps)
+        _, _, _, accumulator, history = run_loop(scenario)
+        rows = convergence(history, scenario)
+        true_i, true_q = scenario.true_harmonics()
+        gain = differentiator_gain(args.taps, 2 * np.pi / WINDOWS)
+        harmonic_i, harmonic_q = accumulator.harmonics()
+        away = np.abs(np.concatenate([harmonic_i - true_i / gain, harmonic_q - true_q / gain])).max()
+        worst = max(worst, rows[-1][1])
+        print(f"    seed {seed}: rms harmonic error every third fill "
+              + " ".join(f"{e:.0f}" for _, e in rows[::3])
+              + f"; I7 learned {harmonic_i[6]}, farthest harmonic {away:.0f} from the spur over g")
+    results["A"] = worst
+
+    # the restart's offset in the average decays over 16 periods and leaks into harmonic 1, so the
+    # open-loop cases measure from period 32
+    print("  B: PILOT 4, -6 dBFS tone at 1.25 GHz, 8,000 units on one harmonic, zero waveform")
+    worst = 0.0
+    for h in range(1, HARMONICS + 1):
+        scenario = Scenario(pilot=4, tone_mhz=1250.0, spur_ps=spur_from_harmonics({h: (8000, 0)}),
+                            seed=args.seed, taps=args.taps)
+        y, residual = open_loop(scenario, {}, 48)
+        r, window, _ = PilotEstimator(4).errors(y, 0)
+        update = harmonic_slope(r[-16 * WINDOWS:], window[-16 * WINDOWS:], h) \
+            / (window_gain(h) * residual[h])
+        worst = max(worst, abs(update - 1))
+        print(f"    harmonic {h}: update over the residual {update.real:.4f} {update.imag:+.4f}j, "
+              f"error {100 * abs(update - 1):.2f}%")
+    results["B"] = worst
+
+    print("  C: pilot alone, 8,000 units on I8, zero waveform (PILOT 1 and 2 averaged over four seeds)")
+    worst = 0.0
+    for pilot in range(1, HIGHEST_PILOT[args.taps] + 1):
+        seeds = (1, 2, 3, 4) if pilot <= 2 else (args.seed,)
+        names = ("algorithm", "bit-true") if pilot in (1, 4) else ("algorithm",)
+        updates = {name: [] for name in names}
+        for seed in seeds:
+            scenario = Scenario(pilot=pilot, tone_level=0.0, spur_ps=spur_from_harmonics({8: (8000, 0)}),
+                                seed=seed, taps=args.taps)
+            y, residual = open_loop(scenario, {}, 64)
+            for name in names:
+                r, window, _ = PilotEstimator(pilot).errors(y, 0) if name == "algorithm" \
+                    else exact_errors(y, pilot)
+                updates[name].append(harmonic_slope(r[-32 * WINDOWS:], window[-32 * WINDOWS:], 8)
+                                     / (window_gain(8) * residual[8]))
+        for name in names:
+            update = np.mean(updates[name])
+            worst = max(worst, abs(update - 1))
+            print(f"    PILOT {pilot:2d} {name}: I8 moves by {update.real:.4f} of the residual, Q8 by "
+                  f"{100 * update.imag / update.real:+.2f}% of I8's movement, error "
+                  f"{100 * abs(update - 1):.2f}%")
+    results["C"] = worst
+    return results
 
 
 def case_framing(args):
@@ -993,7 +1188,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", nargs="?", default="all",
                         choices=["all", "loop", "image", "phase", "pilot-change", "high-pilot",
-                                 "gain", "framing", "exact", "vectors"])
+                                 "gain", "framing", "exact", "rounding", "sidebands", "vectors"])
     parser.add_argument("--taps", type=int, default=7, choices=sorted(COEFFICIENTS))
     parser.add_argument("--pilot", type=int, default=4)
     parser.add_argument("--loop-shift", type=int, default=LOOP_SHIFT_RESET)
@@ -1020,7 +1215,7 @@ def main(argv=None):
         print("image null, no spur")
         worst = case_image(args)
         if worst[(4, True)] or worst[(7, True)] or worst[(4, False)] > 32 \
-                or worst[(7, False)] > 32 or worst[(8.0625, False)] < 1000:
+                or worst[(7, False)] > 32 or worst[(8.0625, False)] > 32:
             failed.append("image")
     if args.case in ("all", "phase"):
         print("pilot phase 179.8 degrees")
@@ -1043,6 +1238,15 @@ def main(argv=None):
         print("bit-true estimator")
         if case_exact(args) > 0.02:
             failed.append("exact")
+    if args.case in ("all", "rounding"):
+        print("odd-pilot rounding, waveform at the spur over g")
+        if case_rounding(args) > 0.02:
+            failed.append("rounding")
+    if args.case in ("all", "sidebands"):
+        print("sidebands beside the window's nulls")
+        results = case_sidebands(args)
+        if results["A"] > 45 or results["B"] > 0.02 or results["C"] > 0.02:
+            failed.append("sidebands")
     if args.case in ("all", "gain"):
         print("loop gain")
         case_gain(args)
