@@ -1,8 +1,11 @@
-// Measures the pilot's phase in every 32-sample window of the corrected stream and converts it to a
-// time error. Each phase's four words are combined with the word rotations, which need no multiplier,
-// and the phases are taken in the pairs p, 8 - p, whose constants differ only by a conjugate and a
-// word rotation, so the one pair taken per cycle needs four real products. The window phasor Z and
-// its slow average A go through a folded CORDIC, and their angle difference is scaled to a time error.
+// Measures the pilot's phase in a 63-sample triangle window every 32 samples and converts it to a
+// time error. Each 32-sample frame is taken phase by phase: the four words of a phase are combined
+// with the word rotations, which need no multiplier, into their sum A and moment B, and these give
+// the frame's rising and falling halves. A window adds the rising half of one frame to the falling
+// half of the next before the twiddle products, and the phases are taken in the pairs p, 8 - p, whose
+// constants differ only by a conjugate and a word rotation, so the one pair taken per cycle needs
+// four real products. The window phasor Z and its slow average A go through a folded CORDIC, and
+// their angle difference is scaled to a time error.
 module scc_pilot_estimator
   import scc_pkg::*;
 (
@@ -21,10 +24,16 @@ module scc_pilot_estimator
 
   localparam int SLOTS = 4;
   localparam int PART_BITS = 17;
+  localparam int MOMENT_BITS = 19;
+  localparam int TRIPLE_BITS = 18;
   localparam int PHASOR_BITS = 19;
-  localparam int PAIR_BITS = 20;
+  localparam int COMBINE_BITS = PHASOR_BITS + 8;
+  localparam int RISING_BITS = 23;
+  localparam int FULL_BITS = 24;
+  localparam int COLUMN_BITS = 20;
+  localparam int PAIR_BITS = 21;
   localparam int TWIDDLE_DIGITS = 4;
-  localparam int SUM_BITS = 30;
+  localparam int SUM_BITS = 31;
   localparam int CORDIC_BITS = 22;
   localparam int AVERAGE_FRACTION = 10;
   localparam int AVERAGE_BITS = CORDIC_BITS + AVERAGE_FRACTION;
@@ -54,27 +63,38 @@ module scc_pilot_estimator
     end
   end
 
-  // Window framing. A window needs its four words in consecutive cycles with one pilot value;
-  // anything else discards it. The first complete window after a reset or a change restarts the
-  // average.
+  // Frame and window framing. A frame is the four words from one whose index is 2 mod 4, in
+  // consecutive cycles with one pilot value, so frame j covers samples 32j + 16 to 32j + 47. Window
+  // j needs frames j - 1 and j back to back; a frame after a gap or a change only leaves its rising
+  // half. The first complete window after a reset or a change restarts the average.
+  logic [1:0] frame_word;
   logic       collecting;
   logic [1:0] expected_word;
-  logic       restart_pending;
+  logic       linked;
   logic       complete;
+  logic       complete_q;
+  logic       window_complete;
+  logic       restart_pending;
 
-  assign complete = collecting && in_valid && in_index[1:0] == 2'd3 && expected_word == 2'd3
+  assign frame_word = in_index[1:0] - 2'd2;
+  assign complete = collecting && in_valid && frame_word == 2'd3 && expected_word == 2'd3
                     && !pilot_change;
+  assign window_complete = complete && linked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collecting <= 1'b0;
       expected_word <= '0;
+      linked <= 1'b0;
+      complete_q <= 1'b0;
       restart_pending <= 1'b1;
     end else begin
-      if (in_valid && in_index[1:0] == 2'd0 && !pilot_change) begin
+      complete_q <= complete;
+      if (in_valid && frame_word == 2'd0 && !pilot_change) begin
         collecting <= 1'b1;
         expected_word <= 2'd1;
-      end else if (collecting && in_valid && in_index[1:0] == expected_word && !pilot_change
+        linked <= complete_q;
+      end else if (collecting && in_valid && frame_word == expected_word && !pilot_change
                    && expected_word != 2'd3) begin
         expected_word <= expected_word + 2'd1;
       end else begin
@@ -82,14 +102,14 @@ module scc_pilot_estimator
       end
       if (pilot_change) begin
         restart_pending <= 1'b1;
-      end else if (complete) begin
+      end else if (window_complete) begin
         restart_pending <= 1'b0;
       end
     end
   end
 
   // Sample history. Slot g takes phase g + 1 on lane A and phase 7 - g (phase 0 for g = 3) on lane
-  // B, in the cycle g after the window completes, when the window's newest word is g deep (depth 0
+  // B, in the cycle g after the frame completes, when the frame's newest word is g deep (depth 0
   // is in_word itself). Each phase keeps only the words that its slot still needs.
   function automatic int lane_phase(int lane, int slot);
     if (lane == 0) begin
@@ -120,7 +140,7 @@ module scc_pilot_estimator
         end
       end
 
-      // word w of the window sits at depth g + 3 - w
+      // word w of the frame sits at depth g + 3 - w
       for (genvar w = 0; w < 4; w++) begin : g_word
         if (g + 3 - w == 0) begin : g_input
           assign slot_word[g][lane][w] = in_word[16*PHASE+:16];
@@ -131,9 +151,9 @@ module scc_pilot_estimator
     end
   end
 
-  // Slot selects. Slot 0 is selected whenever word 2 has just arrived, before the window is known
-  // to complete; the selected words only count when it does. Each select steers 128 bits, so it is
-  // held in four copies, and keep stops synthesis from merging them again.
+  // Slot selects. Slot 0 is selected whenever word 2 of a frame has just arrived, before the frame
+  // is known to complete; the selected words only count when it does. Each select steers 192 bits,
+  // so it is held in four copies, and keep stops synthesis from merging them again.
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] select [COPIES];
 
@@ -153,7 +173,7 @@ module scc_pilot_estimator
       if (!rst_n) begin
         copy <= '0;
       end else begin
-        copy <= {slot_busy[SLOTS-2:1], complete, in_valid && in_index[1:0] == 2'd2};
+        copy <= {slot_busy[SLOTS-2:1], complete, in_valid && frame_word == 2'd2};
       end
     end
 
@@ -162,9 +182,9 @@ module scc_pilot_estimator
 
   // Word signs. Word w of a phase on lane B of slots 0 to 2 is rotated by one more word, so that
   // it pairs with lane A. Its exponent is e = m (w + shift) mod 8, and it counts in the real or the
-  // imaginary part with a sign, or in both, scaled by 1/sqrt(2), when e is odd. The odd window
-  // numbers of an odd pilot add 4 to every exponent, which the product stage applies to the whole
-  // window. The two words of each parity are summed and differenced, so that a part is a single
+  // imaginary part with a sign, or in both, scaled by 1/sqrt(2), when e is odd. The odd frame
+  // numbers of an odd pilot add 4 to every exponent, which the column stage applies to the frame
+  // before and the product stage to the whole window. The two words of each parity are summed and differenced, so that a part is a single
   // word, a sum or a difference.
   function automatic logic [1:0] real_weight(logic [2:0] e);
     case (e)
@@ -215,19 +235,42 @@ module scc_pilot_estimator
             route(imaginary_weight(e[1]), imaginary_weight(e[3]))};
   endfunction
 
-  // pair registers: per lane the even group's two words, then the odd group's
+  // Pair registers: per lane the even group's two words, then the odd group's, and words 1 and
+  // three times word 3 of the phase, which the moment needs.
   typedef struct packed {
     logic       valid;
+    logic       window;
     logic [1:0] slot;
     logic       flip;
   } slot_control_t;
 
-  slot_control_t      pair_control;
-  logic signed [15:0] pair_word [2][4];
-  logic [15:0]        pair_routes [2];
-  logic               window_flip;
+  slot_control_t                 pair_control;
+  logic signed [15:0]            pair_word [2][4];
+  logic signed [15:0]            first_word [2];
+  logic signed [15:0]            last_word [2];
+  logic signed [15:0]            pair_one [2];
+  logic signed [TRIPLE_BITS-1:0] pair_triple [2];
+  logic [15:0]                   pair_routes [2];
+  logic                          pair_shifted;
+  logic                          window_flip;
 
-  assign window_flip = pilot[0] & in_index[2];
+  // window j is frame j's, and the frame completes with the index of window j + 1
+  assign window_flip = pilot[0] & ~in_index[2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      first_word[lane] = '0;
+      last_word[lane] = '0;
+      for (int g = 0; g < SLOTS; g++) begin
+        if (select[2*lane][g]) begin
+          first_word[lane] = slot_word[g][lane][1];
+        end
+        if (select[2*lane+1][g]) begin
+          last_word[lane] = slot_word[g][lane][3];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,12 +279,16 @@ module scc_pilot_estimator
         for (int w = 0; w < 4; w++) begin
           pair_word[lane][w] <= '0;
         end
+        pair_one[lane] <= '0;
+        pair_triple[lane] <= '0;
         pair_routes[lane] <= '0;
       end
+      pair_shifted <= 1'b0;
     end else begin
       pair_control.valid <= complete || slot_busy[SLOTS-1:1] != '0;
       pair_control.slot <= complete ? 2'd0 : slot_busy[1] ? 2'd1 : slot_busy[2] ? 2'd2 : 2'd3;
       if (complete) begin
+        pair_control.window <= linked;
         pair_control.flip <= window_flip;
       end
       for (int lane = 0; lane < 2; lane++) begin
@@ -258,21 +305,28 @@ module scc_pilot_estimator
             end
           end
         end
+        pair_one[lane] <= first_word[lane];
+        pair_triple[lane] <= TRIPLE_BITS'(last_word[lane]) + (TRIPLE_BITS'(last_word[lane]) <<< 1);
       end
       pair_routes[0] <= lane_routes(pilot, 1'b0);
       pair_routes[1] <= lane_routes(pilot, !(slot_busy[SLOTS-1]));
+      pair_shifted <= !(slot_busy[SLOTS-1]);
     end
   end
 
-  // Parts: sums and differences of each group, routed to the real and imaginary parts. A negated
-  // part is stored inverted, and its +1 travels with it.
-  slot_control_t                part_control;
-  logic signed [PART_BITS-1:0]  part_value [2][4];
-  logic [3:0]                   part_negate [2];
-  logic [1:0]                   odd_pilot [2];
+  // Parts: sums and differences of each group, routed to the real and imaginary parts of A (the
+  // words' sum) and B (the words weighted by w). In the group of words 1 and 3, B takes the first
+  // word and three times the second, from their own sum and difference; in the group of words 0
+  // and 2 it takes twice the second. A negated part is stored inverted, and its +1 travels with it.
+  slot_control_t               part_control;
+  logic signed [PART_BITS-1:0] part_value [2][4];
+  logic [3:0]                  part_negate [2];
+  logic signed [MOMENT_BITS-1:0] moment_value [2][4];
+  logic [3:0]                  moment_negate [2];
 
   // a + b + carry as a carry-select pair of halves
   localparam int PART_LOW = PART_BITS / 2;
+  localparam int MOMENT_LOW = MOMENT_BITS / 2;
 
   function automatic logic [PART_BITS-1:0] part_add(logic [PART_BITS-1:0] a, logic [PART_BITS-1:0] b,
                                                     logic carry);
@@ -284,13 +338,29 @@ module scc_pilot_estimator
     return {low[PART_LOW+1] ? high[1][PART_BITS-PART_LOW:1] : high[0][PART_BITS-PART_LOW:1], low[PART_LOW:1]};
   endfunction
 
+  function automatic logic [MOMENT_BITS-1:0] moment_add(logic [MOMENT_BITS-1:0] a,
+                                                        logic [MOMENT_BITS-1:0] b, logic carry);
+    logic [MOMENT_LOW+1:0]            low;
+    logic [MOMENT_BITS-MOMENT_LOW:0]  high [2];
+    low = {1'b0, a[MOMENT_LOW-1:0], 1'b1} + {1'b0, b[MOMENT_LOW-1:0], carry};
+    high[0] = {a[MOMENT_BITS-1:MOMENT_LOW], 1'b1} + {b[MOMENT_BITS-1:MOMENT_LOW], 1'b0};
+    high[1] = {a[MOMENT_BITS-1:MOMENT_LOW], 1'b1} + {b[MOMENT_BITS-1:MOMENT_LOW], 1'b1};
+    return {low[MOMENT_LOW+1] ? high[1][MOMENT_BITS-MOMENT_LOW:1] : high[0][MOMENT_BITS-MOMENT_LOW:1],
+            low[MOMENT_LOW:1]};
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_part
-    logic signed [PART_BITS-1:0] even_first;
-    logic signed [PART_BITS-1:0] even_second;
-    logic signed [PART_BITS-1:0] odd_first;
-    logic signed [PART_BITS-1:0] odd_second;
-    logic signed [PART_BITS-1:0] sum [2];
-    logic signed [PART_BITS-1:0] difference [2];
+    logic signed [PART_BITS-1:0]   even_first;
+    logic signed [PART_BITS-1:0]   even_second;
+    logic signed [PART_BITS-1:0]   odd_first;
+    logic signed [PART_BITS-1:0]   odd_second;
+    logic signed [PART_BITS-1:0]   sum [2];
+    logic signed [PART_BITS-1:0]   difference [2];
+    logic signed [MOMENT_BITS-1:0] one;
+    logic signed [MOMENT_BITS-1:0] triple;
+    logic signed [MOMENT_BITS-1:0] moment_sum;
+    logic signed [MOMENT_BITS-1:0] moment_difference;
+    logic                          shifted;
 
     assign even_first = PART_BITS'(pair_word[lane][0]);
     assign even_second = PART_BITS'(pair_word[lane][1]);
@@ -300,17 +370,26 @@ module scc_pilot_estimator
     assign difference[0] = part_add(even_first, ~even_second, 1'b1);
     assign sum[1] = part_add(odd_first, odd_second, 1'b0);
     assign difference[1] = part_add(odd_first, ~odd_second, 1'b1);
+    assign one = MOMENT_BITS'(pair_one[lane]);
+    assign triple = MOMENT_BITS'(pair_triple[lane]);
+    assign moment_sum = moment_add(one, triple, 1'b0);
+    assign moment_difference = moment_add(one, ~triple, 1'b1);
+    assign shifted = lane == 1 && pair_shifted;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         for (int k = 0; k < 4; k++) begin
           part_value[lane][k] <= '0;
+          moment_value[lane][k] <= '0;
         end
         part_negate[lane] <= '0;
+        moment_negate[lane] <= '0;
       end else begin
         for (int k = 0; k < 4; k++) begin
           logic [3:0]                  r;
           logic signed [PART_BITS-1:0] chosen;
+          logic [MOMENT_BITS-1:0]      moment;
+          logic                        negate;
           r = pair_routes[lane][15-4*k-:4];
           case (r[1:0])
             2'd0:    chosen = k < 2 ? even_first : odd_first;
@@ -320,6 +399,21 @@ module scc_pilot_estimator
           endcase
           part_value[lane][k] <= r[3] ? chosen ^ {PART_BITS{r[2]}} : '0;
           part_negate[lane][k] <= r[3] & r[2];
+          // the even group holds words 1 and 3 in a shifted lane, the odd group otherwise
+          if (k < 2 ? shifted : !shifted) begin
+            case (r[1:0])
+              2'd0:    moment = one;
+              2'd1:    moment = triple;
+              2'd2:    moment = moment_sum;
+              default: moment = moment_difference;
+            endcase
+            negate = r[3] & r[2];
+          end else begin
+            moment = r[1:0] == 2'd0 ? '0 : MOMENT_BITS'(k < 2 ? even_second : odd_second) << 1;
+            negate = r[3] & (r[2] ^ (r[1:0] == 2'd3)) & (r[1:0] != 2'd0);
+          end
+          moment_value[lane][k] <= r[3] ? moment ^ {MOMENT_BITS{negate}} : '0;
+          moment_negate[lane][k] <= r[3] & negate;
         end
       end
     end
@@ -333,9 +427,11 @@ module scc_pilot_estimator
     end
   end
 
-  // the odd-pilot flag gates 380 bits of the next stage, so each lane and part has its own copy
+  // the odd-pilot flag gates about 300 bits of the next stage, so each lane and part has its own copy
+  logic [3:0] odd_pilot [2];
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_odd
-    for (genvar k = 0; k < 2; k++) begin : g_copy
+    for (genvar k = 0; k < 4; k++) begin : g_copy
       logic copy;
 
       (* keep *)
@@ -351,114 +447,319 @@ module scc_pilot_estimator
     end
   end
 
-  // Phasors U = even part + odd part, the odd part scaled by 1/2 + 1/8 + 1/16 + 1/64 + 1/256 (181/256,
-  // 1/sqrt(2) within 0.02%) for an odd pilot. The scale must be that close because it sets the weight
-  // of the diagonal words against the others, and the window sum has its nulls only for equal weights.
-  // The six terms are reduced to carry-save form in one cycle and added in the next.
+  // Combination U = even + odd part, the odd part scaled by 1/2 + 1/8 + 1/16 + 1/64 + 1/256
+  // (181/256, 1/sqrt(2) within 0.02%) for an odd pilot and rounded once, as the rows of
+  // 256 even + 181 odd + 128. The scale must be that close because it sets the weight of the
+  // diagonal words against the others, and the window has its nulls only for equal weights. The
+  // +1 of an inverted part goes into a constant row with the rounding 128. The rows are reduced to
+  // carry-save form, of which only the carry out of the eight fraction bits is kept, and added in
+  // the next cycle.
   typedef struct packed {
     logic [PHASOR_BITS-1:0] sum;
     logic [PHASOR_BITS-1:0] carry;
+    logic                   fraction_carry;
   } carry_save_t;
 
-  function automatic carry_save_t combine(logic signed [PART_BITS-1:0] even_part, logic even_negate,
-                                          logic signed [PART_BITS-1:0] odd_part, logic odd_negate,
-                                          logic odd);
-    logic signed [PHASOR_BITS-1:0] wide;
-    logic signed [PHASOR_BITS-1:0] half;
-    logic signed [PHASOR_BITS-1:0] eighth;
-    logic signed [PHASOR_BITS-1:0] sixteenth;
-    logic signed [PHASOR_BITS-1:0] sixty_fourth;
-    logic signed [PHASOR_BITS-1:0] two_fifty_sixth;
-    logic [PHASOR_BITS-1:0]        rows [6];
-    logic [PHASOR_BITS-1:0]        sum [4];
-    logic [PHASOR_BITS-1:0]        carry [4];
-    wide = PHASOR_BITS'(odd_part);
-    half = wide >>> 1;
-    eighth = wide >>> 3;
-    sixteenth = wide >>> 4;
-    sixty_fourth = wide >>> 6;
-    two_fifty_sixth = wide >>> 8;
-    rows[0] = PHASOR_BITS'(even_part);
-    rows[1] = odd ? half : wide;
-    rows[2] = odd ? eighth : '0;
-    rows[3] = odd ? sixteenth : '0;
-    rows[4] = odd ? sixty_fourth : '0;
-    rows[5] = odd ? two_fifty_sixth : '0;
-    // the +1 of the inverted parts fills the free low bits of two carries
-    sum[0] = rows[0] ^ rows[1] ^ rows[2];
-    carry[0] = (((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1)
-             | PHASOR_BITS'(even_negate);
-    sum[1] = rows[3] ^ rows[4] ^ rows[5];
-    carry[1] = (((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1)
-             | PHASOR_BITS'(odd_negate);
-    sum[2] = sum[0] ^ carry[0] ^ sum[1];
-    carry[2] = (((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1);
-    sum[3] = sum[2] ^ carry[2] ^ carry[1];
-    carry[3] = (((sum[2] & carry[2]) | (sum[2] & carry[1]) | (carry[2] & carry[1])) << 1);
-    return '{sum: sum[3], carry: carry[3]};
+  function automatic logic [COMBINE_BITS-1:0] full_adder_sum(logic [COMBINE_BITS-1:0] a,
+                                                             logic [COMBINE_BITS-1:0] b,
+                                                             logic [COMBINE_BITS-1:0] c);
+    return a ^ b ^ c;
   endfunction
 
-  slot_control_t                 reduced_control;
-  carry_save_t                   reduced_real [2];
-  carry_save_t                   reduced_imaginary [2];
-  slot_control_t                 phasor_control;
-  logic signed [PHASOR_BITS-1:0] phasor_real [2];
-  logic signed [PHASOR_BITS-1:0] phasor_imaginary [2];
-  logic signed [PHASOR_BITS-1:0] phase_zero_real;
-  logic signed [PHASOR_BITS-1:0] phase_zero_imaginary;
-  logic                          reduced_last;
+  function automatic logic [COMBINE_BITS-1:0] full_adder_carry(logic [COMBINE_BITS-1:0] a,
+                                                               logic [COMBINE_BITS-1:0] b,
+                                                               logic [COMBINE_BITS-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
-  assign reduced_last = reduced_control.slot == 2'(SLOTS - 1);
+  function automatic carry_save_t combine(logic signed [MOMENT_BITS-1:0] even_part, logic even_negate,
+                                          logic signed [MOMENT_BITS-1:0] odd_part, logic odd_negate,
+                                          logic odd);
+    logic [COMBINE_BITS-1:0] wide;
+    logic [COMBINE_BITS-1:0] rows [7];
+    logic [COMBINE_BITS-1:0] sum [5];
+    logic [COMBINE_BITS-1:0] carry [5];
+    logic [9:0]              constant;
+    logic [8:0]              fraction;
+    wide = COMBINE_BITS'(odd_part);
+    rows[0] = COMBINE_BITS'(even_part) << 8;
+    rows[1] = odd ? wide << 7 : wide << 8;
+    rows[2] = odd ? wide << 5 : '0;
+    rows[3] = odd ? wide << 4 : '0;
+    rows[4] = odd ? wide << 2 : '0;
+    rows[5] = odd ? wide : '0;
+    constant = 10'd128 + {1'b0, even_negate, 8'd0} + (odd_negate ? (odd ? 10'd181 : 10'd256) : 10'd0);
+    rows[6] = COMBINE_BITS'(constant);
+    sum[0] = full_adder_sum(rows[0], rows[1], rows[2]);
+    carry[0] = full_adder_carry(rows[0], rows[1], rows[2]);
+    sum[1] = full_adder_sum(rows[3], rows[4], rows[5]);
+    carry[1] = full_adder_carry(rows[3], rows[4], rows[5]);
+    sum[2] = full_adder_sum(sum[0], carry[0], sum[1]);
+    carry[2] = full_adder_carry(sum[0], carry[0], sum[1]);
+    sum[3] = full_adder_sum(carry[1], rows[6], sum[2]);
+    carry[3] = full_adder_carry(carry[1], rows[6], sum[2]);
+    sum[4] = full_adder_sum(sum[3], carry[3], carry[2]);
+    carry[4] = full_adder_carry(sum[3], carry[3], carry[2]);
+    fraction = 9'(sum[4][7:0]) + 9'(carry[4][7:0]);
+    return '{sum: sum[4][COMBINE_BITS-1:8], carry: carry[4][COMBINE_BITS-1:8],
+             fraction_carry: fraction[8]};
+  endfunction
+
+  // per lane: A real, A imaginary, B real, B imaginary
+  slot_control_t                 reduced_control;
+  carry_save_t                   reduced [2][4];
+  slot_control_t                 phasor_control;
+  logic signed [PHASOR_BITS-1:0] phasor [2][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reduced_control <= '0;
       phasor_control <= '0;
       for (int lane = 0; lane < 2; lane++) begin
-        reduced_real[lane] <= '0;
-        reduced_imaginary[lane] <= '0;
-        phasor_real[lane] <= '0;
-        phasor_imaginary[lane] <= '0;
+        for (int k = 0; k < 4; k++) begin
+          reduced[lane][k] <= '0;
+          phasor[lane][k] <= '0;
+        end
       end
-      phase_zero_real <= '0;
-      phase_zero_imaginary <= '0;
     end else begin
       reduced_control <= part_control;
       phasor_control <= reduced_control;
-      phase_zero_real <= reduced_real[1].sum + reduced_real[1].carry;
-      phase_zero_imaginary <= reduced_imaginary[1].sum + reduced_imaginary[1].carry;
       for (int lane = 0; lane < 2; lane++) begin
-        reduced_real[lane] <= combine(part_value[lane][0], part_negate[lane][0], part_value[lane][2],
-                                      part_negate[lane][2], odd_pilot[lane][0]);
-        reduced_imaginary[lane] <= combine(part_value[lane][1], part_negate[lane][1],
-                                           part_value[lane][3], part_negate[lane][3], odd_pilot[lane][1]);
-        if (lane == 1 && reduced_last) begin
-          phasor_real[lane] <= '0;
-          phasor_imaginary[lane] <= '0;
-        end else begin
-          phasor_real[lane] <= reduced_real[lane].sum + reduced_real[lane].carry;
-          phasor_imaginary[lane] <= reduced_imaginary[lane].sum + reduced_imaginary[lane].carry;
+        for (int k = 0; k < 2; k++) begin
+          reduced[lane][k] <= combine(MOMENT_BITS'(part_value[lane][k]), part_negate[lane][k],
+                                      MOMENT_BITS'(part_value[lane][k+2]), part_negate[lane][k+2],
+                                      odd_pilot[lane][k]);
+          reduced[lane][k+2] <= combine(moment_value[lane][k], moment_negate[lane][k],
+                                        moment_value[lane][k+2], moment_negate[lane][k+2],
+                                        odd_pilot[lane][k+2]);
+        end
+        for (int k = 0; k < 4; k++) begin
+          logic [PHASOR_BITS:0] total;
+          total = {reduced[lane][k].sum, 1'b1} + {reduced[lane][k].carry, reduced[lane][k].fraction_carry};
+          phasor[lane][k] <= total[PHASOR_BITS:1];
         end
       end
     end
   end
 
-  // Pair sums S = U_A + U_B and differences D = U_A - U_B; the last slot passes phase 4 alone and
+  // a + b as a carry-select pair of halves
+  localparam int FULL_LOW = FULL_BITS / 2;
+
+  function automatic logic [FULL_BITS-1:0] full_add(logic [FULL_BITS-1:0] a, logic [FULL_BITS-1:0] b);
+    logic [FULL_LOW:0]           low;
+    logic [FULL_BITS-FULL_LOW:0] high [2];
+    low = (FULL_LOW + 1)'(a[FULL_LOW-1:0]) + (FULL_LOW + 1)'(b[FULL_LOW-1:0]);
+    high[0] = {a[FULL_BITS-1:FULL_LOW], 1'b1} + {b[FULL_BITS-1:FULL_LOW], 1'b0};
+    high[1] = {a[FULL_BITS-1:FULL_LOW], 1'b1} + {b[FULL_BITS-1:FULL_LOW], 1'b1};
+    return {low[FULL_LOW] ? high[1][FULL_BITS-FULL_LOW:1] : high[0][FULL_BITS-FULL_LOW:1],
+            low[FULL_LOW-1:0]};
+  endfunction
+
+  // Rising half R = p A + 8 B of each lane's phase p, which weights sample 8w + p of the frame by
+  // 8w + p; the falling half is 32 A - R. Lane B's phase in the last slot is phase 0. p A is at
+  // most two rows of A, chosen by one-hot selects {A, 2A, 4A, 8A} and {A, 2A, -A} that are decoded
+  // from the slot a cycle ahead, one copy per lane and part. R is kept in carry-save form here.
+  typedef struct packed {
+    logic [3:0] first;
+    logic [1:0] second;
+    logic       negate;
+  } rows_select_t;
+
+  typedef struct packed {
+    logic [FULL_BITS-1:0] sum;
+    logic [FULL_BITS-1:0] carry;
+  } wide_carry_save_t;
+
+  function automatic rows_select_t phase_rows(int lane, logic [1:0] slot);
+    case ({1'(lane), slot})
+      3'b000:  return '{first: 4'b0001, second: 2'b00, negate: 1'b0};
+      3'b001:  return '{first: 4'b0010, second: 2'b00, negate: 1'b0};
+      3'b010:  return '{first: 4'b0010, second: 2'b01, negate: 1'b0};
+      3'b011:  return '{first: 4'b0100, second: 2'b00, negate: 1'b0};
+      3'b100:  return '{first: 4'b1000, second: 2'b00, negate: 1'b1};
+      3'b101:  return '{first: 4'b0100, second: 2'b10, negate: 1'b0};
+      3'b110:  return '{first: 4'b0100, second: 2'b01, negate: 1'b0};
+      default: return '{first: 4'b0000, second: 2'b00, negate: 1'b0};
+    endcase
+  endfunction
+
+  // 7 A = 8 A - A, whose +1 fills the free low bits of 8 B
+  function automatic wide_carry_save_t rising_rows(logic signed [PHASOR_BITS-1:0] a,
+                                                   logic signed [PHASOR_BITS-1:0] b,
+                                                   rows_select_t rows_select);
+    logic [FULL_BITS-1:0] wide;
+    logic [FULL_BITS-1:0] rows [3];
+    wide = FULL_BITS'(a);
+    rows[0] = ({FULL_BITS{rows_select.first[0]}} & wide) | ({FULL_BITS{rows_select.first[1]}} & wide << 1)
+            | ({FULL_BITS{rows_select.first[2]}} & wide << 2) | ({FULL_BITS{rows_select.first[3]}} & wide << 3);
+    rows[1] = ({FULL_BITS{rows_select.second[0]}} & wide) | ({FULL_BITS{rows_select.second[1]}} & wide << 1)
+            | ({FULL_BITS{rows_select.negate}} & ~wide);
+    rows[2] = (FULL_BITS'(b) << 3) | FULL_BITS'(rows_select.negate);
+    return '{sum: rows[0] ^ rows[1] ^ rows[2],
+             carry: ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1};
+  endfunction
+
+  rows_select_t rows_select [2][2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_rows
+    for (genvar k = 0; k < 2; k++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          rows_select[lane][k] <= '0;
+        end else begin
+          rows_select[lane][k] <= phase_rows(lane, reduced_control.slot);
+        end
+      end
+    end
+  end
+
+  // per lane: real, imaginary
+  slot_control_t                 staged_control;
+  wide_carry_save_t              staged_rising [2][2];
+  logic signed [PHASOR_BITS-1:0] staged_sum [2][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_control <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          staged_rising[lane][k] <= '0;
+          staged_sum[lane][k] <= '0;
+        end
+      end
+    end else begin
+      staged_control <= phasor_control;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          staged_rising[lane][k] <= rising_rows(phasor[lane][k], phasor[lane][k+2], rows_select[lane][k]);
+          staged_sum[lane][k] <= phasor[lane][k];
+        end
+      end
+    end
+  end
+
+  // Column C = 32 A - R + s R' + 8 of each lane's phase, R' being the rising half of the same slot
+  // in the frame before and s = -1 for an odd pilot, whose frames lie half a turn apart. R is added
+  // up here for the next frame and goes into C still in carry-save form; R' is stored inverted for
+  // an odd pilot. The +1s of the inverted rows and the rounding 8 fill the free low bits of 32 A.
+  slot_control_t                 rising_control;
+  logic signed [RISING_BITS-1:0] rising [2][2];
+  wide_carry_save_t              total [2][2];
+  logic signed [RISING_BITS-1:0] earlier [SLOTS-1][2][2];
+  logic [1:0]                    rising_odd [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_odd_rising
+    for (genvar k = 0; k < 2; k++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          rising_odd[lane][k] <= 1'b0;
+        end else begin
+          rising_odd[lane][k] <= pilot[0];
+        end
+      end
+    end
+  end
+
+  function automatic wide_carry_save_t column_rows(logic signed [PHASOR_BITS-1:0] a,
+                                                   wide_carry_save_t half,
+                                                   logic signed [RISING_BITS-1:0] previous,
+                                                   logic odd);
+    logic [FULL_BITS-1:0] rows [4];
+    logic [FULL_BITS-1:0] sum [2];
+    logic [FULL_BITS-1:0] carry [2];
+    rows[0] = (FULL_BITS'(a) << 5) | FULL_BITS'(5'd10 + 5'(odd));
+    rows[1] = ~half.sum;
+    rows[2] = ~half.carry;
+    rows[3] = FULL_BITS'(previous);
+    sum[0] = rows[0] ^ rows[1] ^ rows[2];
+    carry[0] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum[1] = sum[0] ^ carry[0] ^ rows[3];
+    carry[1] = ((sum[0] & carry[0]) | (sum[0] & rows[3]) | (carry[0] & rows[3])) << 1;
+    return '{sum: sum[1], carry: carry[1]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rising_control <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          rising[lane][k] <= '0;
+          total[lane][k] <= '0;
+          for (int d = 0; d < SLOTS - 1; d++) begin
+            earlier[d][lane][k] <= '0;
+          end
+        end
+      end
+    end else begin
+      rising_control <= staged_control;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          rising[lane][k] <= RISING_BITS'(full_add(staged_rising[lane][k].sum, staged_rising[lane][k].carry))
+                             ^ {RISING_BITS{rising_odd[lane][k]}};
+          total[lane][k] <= column_rows(staged_sum[lane][k], staged_rising[lane][k], earlier[SLOTS-2][lane][k],
+                                        rising_odd[lane][k]);
+          // the same slot of the frame before is four cycles back
+          earlier[0][lane][k] <= rising[lane][k];
+          for (int d = 1; d < SLOTS - 1; d++) begin
+            earlier[d][lane][k] <= earlier[d-1][lane][k];
+          end
+        end
+      end
+    end
+  end
+
+  // Columns rounded to C >>> 4. Lane B's phase 0 of the last slot goes on alone as the extra
+  // phasor E.
+  slot_control_t                 column_control;
+  logic signed [COLUMN_BITS-1:0] column [2][2];
+  logic signed [COLUMN_BITS-1:0] phase_zero [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_control <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          column[lane][k] <= '0;
+        end
+        phase_zero[lane] <= '0;
+      end
+    end else begin
+      column_control <= rising_control;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          logic [FULL_BITS-1:0] value;
+          value = full_add(total[lane][k].sum, total[lane][k].carry);
+          if (lane == 1 && rising_control.slot == 2'(SLOTS - 1)) begin
+            column[lane][k] <= '0;
+          end else begin
+            column[lane][k] <= value[FULL_BITS-1:4];
+          end
+          if (lane == 1) begin
+            phase_zero[k] <= value[FULL_BITS-1:4];
+          end
+        end
+      end
+    end
+  end
+
+  // Pair sums S = C_A + C_B and differences D = C_A - C_B; the last slot passes phase 4 alone and
   // phase 0 as the extra phasor E, whose constant is 127, negated here for a negated window.
   slot_control_t                 sum_control;
   logic signed [PAIR_BITS-1:0]   pair_sum_real;
   logic signed [PAIR_BITS-1:0]   pair_sum_imaginary;
   logic signed [PAIR_BITS-1:0]   pair_difference_real;
   logic signed [PAIR_BITS-1:0]   pair_difference_imaginary;
-  logic signed [PHASOR_BITS-1:0] extra_real;
-  logic signed [PHASOR_BITS-1:0] extra_imaginary;
+  logic signed [COLUMN_BITS-1:0] extra_real;
+  logic signed [COLUMN_BITS-1:0] extra_imaginary;
   logic                          last_slot;
-  logic signed [PHASOR_BITS-1:0] negated_real;
-  logic signed [PHASOR_BITS-1:0] negated_imaginary;
+  logic signed [COLUMN_BITS-1:0] negated_real;
+  logic signed [COLUMN_BITS-1:0] negated_imaginary;
 
-  assign last_slot = phasor_control.slot == 2'(SLOTS - 1);
-  assign negated_real = -phase_zero_real;
-  assign negated_imaginary = -phase_zero_imaginary;
+  assign last_slot = column_control.slot == 2'(SLOTS - 1);
+  assign negated_real = -phase_zero[0];
+  assign negated_imaginary = -phase_zero[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -470,13 +771,13 @@ module scc_pilot_estimator
       extra_real <= '0;
       extra_imaginary <= '0;
     end else begin
-      sum_control <= phasor_control;
-      pair_sum_real <= PAIR_BITS'(phasor_real[0]) + PAIR_BITS'(phasor_real[1]);
-      pair_sum_imaginary <= PAIR_BITS'(phasor_imaginary[0]) + PAIR_BITS'(phasor_imaginary[1]);
-      pair_difference_real <= PAIR_BITS'(phasor_real[0]) - PAIR_BITS'(phasor_real[1]);
-      pair_difference_imaginary <= PAIR_BITS'(phasor_imaginary[0]) - PAIR_BITS'(phasor_imaginary[1]);
-      extra_real <= !last_slot ? '0 : phasor_control.flip ? negated_real : phase_zero_real;
-      extra_imaginary <= !last_slot ? '0 : phasor_control.flip ? negated_imaginary : phase_zero_imaginary;
+      sum_control <= column_control;
+      pair_sum_real <= PAIR_BITS'(column[0][0]) + PAIR_BITS'(column[1][0]);
+      pair_sum_imaginary <= PAIR_BITS'(column[0][1]) + PAIR_BITS'(column[1][1]);
+      pair_difference_real <= PAIR_BITS'(column[0][0]) - PAIR_BITS'(column[1][0]);
+      pair_difference_imaginary <= PAIR_BITS'(column[0][1]) - PAIR_BITS'(column[1][1]);
+      extra_real <= !last_slot ? '0 : column_control.flip ? negated_real : phase_zero[0];
+      extra_imaginary <= !last_slot ? '0 : column_control.flip ? negated_imaginary : phase_zero[1];
     end
   end
 
@@ -491,7 +792,7 @@ module scc_pilot_estimator
     if (!rst_n) begin
       twiddle_index <= '0;
     end else begin
-      twiddle_index <= 6'(pilot) * (6'(reduced_control.slot) + 6'd1);
+      twiddle_index <= 6'(pilot) * (6'(rising_control.slot) + 6'd1);
     end
   end
 
@@ -525,8 +826,8 @@ module scc_pilot_estimator
         digits_cosine[t] <= '0;
         digits_sine[t] <= '0;
       end else begin
-        digits_cosine[t] <= booth(twiddle_cosine, phasor_control.flip);
-        digits_sine[t] <= booth(twiddle_sine, phasor_control.flip ^ (t == 1));
+        digits_cosine[t] <= booth(twiddle_cosine, column_control.flip);
+        digits_sine[t] <= booth(twiddle_sine, column_control.flip ^ (t == 1));
       end
     end
   end
@@ -616,7 +917,7 @@ module scc_pilot_estimator
   slot_control_t                 tree_control;
   logic [SUM_BITS-1:0]           tree_sum_q [2];
   logic [SUM_BITS-1:0]           tree_carry_q [2];
-  logic signed [PHASOR_BITS-1:0] tree_extra [2];
+  logic signed [COLUMN_BITS-1:0] tree_extra [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -652,11 +953,11 @@ module scc_pilot_estimator
     logic [SUM_BITS-1:0] rows [6];
     logic [SUM_BITS-1:0] sum [4];
     logic [SUM_BITS-1:0] carry [4];
-    logic [HALF:0]       low;
-    logic                low_carry;
-    logic [HALF-1:0]     high;
-    logic [HALF:0]       high_plus_one_wide;
-    logic [HALF-1:0]     high_plus_one;
+    logic [HALF:0]            low;
+    logic                     low_carry;
+    logic [SUM_BITS-HALF-1:0] high;
+    logic [SUM_BITS-HALF:0]   high_plus_one_wide;
+    logic [SUM_BITS-HALF-1:0] high_plus_one;
 
     // Z is added as a carry-select pair of halves, which keeps every adder short
     assign low = (HALF + 1)'(running_sum[t][HALF-1:0]) + (HALF + 1)'(running_carry[t][HALF-1:0]);
@@ -664,7 +965,7 @@ module scc_pilot_estimator
     assign high = running_sum[t][SUM_BITS-1:HALF] + running_carry[t][SUM_BITS-1:HALF];
     assign high_plus_one_wide = {running_sum[t][SUM_BITS-1:HALF], 1'b1}
                               + {running_carry[t][SUM_BITS-1:HALF], 1'b1};
-    assign high_plus_one = high_plus_one_wide[HALF:1];
+    assign high_plus_one = high_plus_one_wide[SUM_BITS-HALF:1];
 
     assign rows[0] = running_sum[t];
     assign rows[1] = running_carry[t];
@@ -709,7 +1010,7 @@ module scc_pilot_estimator
       window_ready <= 1'b0;
       window_done <= 1'b0;
     end else begin
-      window_ready <= tree_control.valid && tree_control.slot == 2'(SLOTS - 1);
+      window_ready <= tree_control.valid && tree_control.window && tree_control.slot == 2'(SLOTS - 1);
       window_done <= window_ready;
     end
   end
@@ -724,6 +1025,7 @@ module scc_pilot_estimator
 
   window_facts_t facts_taken;
   window_facts_t facts_paired;
+  window_facts_t facts_carried;
   window_facts_t facts_summed;
   window_facts_t facts_done;
 
@@ -731,17 +1033,21 @@ module scc_pilot_estimator
     if (!rst_n) begin
       facts_taken <= '0;
       facts_paired <= '0;
+      facts_carried <= '0;
       facts_summed <= '0;
       facts_done <= '0;
     end else begin
-      if (complete) begin
-        facts_taken <= '{restart: restart_pending, pilot: pilot, window: in_index[7:2]};
+      if (window_complete) begin
+        facts_taken <= '{restart: restart_pending, pilot: pilot, window: in_index[7:2] - 6'd1};
       end
       if (pair_control.valid && pair_control.slot == 2'(SLOTS - 1)) begin
         facts_paired <= facts_taken;
       end
+      if (staged_control.valid && staged_control.slot == 2'(SLOTS - 1)) begin
+        facts_carried <= facts_paired;
+      end
       if (sum_control.valid && sum_control.slot == 2'(SLOTS - 1)) begin
-        facts_summed <= facts_paired;
+        facts_summed <= facts_carried;
       end
       if (window_ready) begin
         facts_done <= facts_summed;
@@ -749,7 +1055,7 @@ module scc_pilot_estimator
     end
   end
 
-  // Slow average, A += (Z - A) / 1024, on the scale of Z[29:8] with ten fraction bits. A enters the
+  // Slow average, A += (Z - A) / 1024, on the scale of Z[30:9] with ten fraction bits. A enters the
   // CORDIC first and Z two cycles later, and the update lands in between: the step
   // (Z 2^10 - A) >>> 10 = Z - (A >>> 10) - 1, the 1 only when A has fraction bits, is taken as A
   // enters, then A's lower half gets the step and its upper half the rest and the carry a cycle later.
