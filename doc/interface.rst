@@ -323,8 +323,8 @@ to 8, each part a 16-bit two's complement value in the units of W:
 with ``q = (h * (k - 16)) mod 2048``,
 
 ``SIN[q] = round(32767 * sin(2 pi q / 2048))`` and
-``COS[q] = SIN[(q + 512) mod 2048]``. The offset of 16 samples is the centre
-of the pilot estimator's 32-sample window.
+``COS[q] = SIN[(q + 512) mod 2048]``. The offset of 16 samples puts each
+update at the centre of the pilot estimator's window.
 
 A waveform is computed from a copy of the harmonics taken when its
 computation starts, into the bank that is not in use. When it is complete, the
@@ -339,9 +339,11 @@ Loop
 With ``LOOP_EN`` set, the block estimates the residual timing error of its own
 output from the pilot tone, integrates it into the harmonics, and computes a
 new waveform whenever the previous one is in use. The pilot has the frequency
-``PILOT * 125 MHz``. For each window of 32 output samples ``32 j`` to
-``32 j + 31`` the block measures the pilot's phase against its average and
-converts it to a residual time error ``r_j`` in units of 2^-18 samples. It
+``PILOT * 125 MHz``. Every 32 output samples the block measures the pilot's
+phase in window ``j``, which weights output sample ``n`` by
+``32 - |n - 32 j - 16|`` (samples ``32 j - 15`` to ``32 j + 47``), against its
+average and converts it to a residual time error ``r_j`` in units of 2^-18
+samples. It
 then updates every harmonic:
 
 ``I_h += (r_j * COS64[(h j) mod 64]) >>> (LOOP_SHIFT - 1)``

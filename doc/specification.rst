@@ -36,8 +36,8 @@ the first corrected word leaves on ``ddc_data``, and the stream then runs
 without a stall.
 
 A copy of the corrected stream goes to the pilot estimator, which measures the
-pilot's phase over each window of 32 samples and converts it to a residual
-timing error. The sideband accumulator integrates that residual into eight
+pilot's phase every 32 samples, over a 63-sample triangle window, and converts
+it to a residual timing error. The sideband accumulator integrates that residual into eight
 harmonics, and the synthesizer turns them into a 2,048-point waveform in the
 idle one of two waveform banks. The banks swap at the start of a spur period.
 One pass round the loop takes a waveform computation of 16,408 cycles, so with
@@ -87,9 +87,10 @@ Units
      - 19,969 at 7 taps
    * - ``scc_pilot_estimator``
      - ``core_clk``
-     - window sums, phase rotation, slow average, CORDIC, phase to time
+     - triangle window sums, phase rotation, slow average, CORDIC, phase to
+       time
      - 12,000
-     - 20,288
+     - 30,047
    * - ``scc_sideband_accumulator``
      - ``core_clk``
      - eight complex harmonics, loop gain
@@ -124,7 +125,10 @@ Units
 
 The mapped figures are ASAP7 cell counts from unit synthesis at
 ``DIFF_TAPS`` = 7, macros excluded; the loop's three units are counted after
-their second pipelining pass, and the total is the first flow run's. The lanes, buffers, register block and
+their second pipelining pass, and the total is the first flow run's. The
+estimator's figure is from a synthesis of that unit alone after the triangle
+window was added (20,288 before), so the total and the placed count below
+predate it. The lanes, buffers, register block and
 clock and reset cells and the top level were not counted one by one and
 together take the remaining 16,000 or so. Placement then gave 77,981 cells. The loop
 (estimator, accumulator and synthesizer) is about twice its planned size and
@@ -478,24 +482,46 @@ Pilot estimator
 ===============
 
 The estimator is placed in the north-west, so it takes the corrected stream
-through a few pipeline registers. It mixes each corrected sample with
-exp(-j 2 pi m n / 64) and sums the 32 samples of a window, which arrive as
-four words in consecutive cycles. We do this per phase, and phases p and 8-p are taken as a pair, which halves
-the real products. The four samples of phase p are first combined with the word rotations exp(-j 2 pi m 8t / 64),
-which are eighth roots of unity and need no multiplier. For an odd pilot the
-odd words need a further 45 degrees, and their 1/sqrt(2) is taken as
-181/256. Each phase's sum is then rotated by exp(-j 2 pi m p / 64) from an
-8-bit twiddle table, two phases per cycle, and the eight results are added
-into the window's phasor Z. The tables are indexed by ``PILOT`` in every
+through a few pipeline registers. It mixes each corrected sample n with
+exp(-j 2 pi m n / 64) and adds it into window j with the weight
+32 - |n - 32j - 16|, a triangle of 63 samples centred on sample 32j + 16.
+Windows follow every 32 samples and overlap by half. The triangle is two
+32-sample sums in cascade, so each of its nulls is double. It is built from
+frames of four words: frame j holds samples 32j + 16 to 32j + 47, and window j
+adds the rising half of frame j - 1 (weights 0 to 31) to the falling half of
+frame j (weights 32 down to 1).
+
+We work per phase, and phases p and 8-p are taken as a pair, which halves the
+real products. The four samples of phase p in a frame are combined with the
+word rotations exp(-j 2 pi m 8w / 64), which are eighth roots of unity and need
+no multiplier, into their sum A and their moment B, in which word w counts w
+times. Sample 8w + p of a frame has the weight 8w + p in the rising half and
+32 - 8w - p in the falling half, so the halves are R = p A + 8 B and
+F = 32 A - R. For an odd pilot the odd words need a further 45 degrees, and
+their 1/sqrt(2) is taken as 181/256. The column C = F + s R' of a phase, with
+R' the rising half of the frame before and s = -1 for an odd pilot, whose
+frames lie half a turn apart, is rounded to C >>> 4. Each column is then
+rotated by exp(-j 2 pi m p / 64) from an 8-bit twiddle table, two phases per
+cycle, and the eight results are added into the window's phasor Z. The halves
+are combined before the twiddle products, so a window needs no more products
+than a single 32-sample sum. The tables are indexed by ``PILOT`` in every
 cycle, so they follow the register through a core reset and change together
 on a write.
 
-A window whose four words are not consecutive, because of a gap or a drop, or
-which sees a change of ``PILOT``, is discarded. After mixing, the pilot's
-image lies at -2 w_p, which is a multiple of 2 pi / 32 for every legal
-``PILOT``, so it falls on a null of the 32-sample sum and does not fold onto
-the harmonic bins. In the reference model a pilot alone, with no spur, leaves
-all eight harmonics at 0.
+The samples are multiples of 16 until the corrector subtracts its correction,
+and from then on their low bits follow the correction's sign. Every rounding
+in the window is therefore taken half up on a true value, so that its error
+does not depend on the sign of the data: the 181/256 scale as
+(181 x + 128) >>> 8 on each odd part x of A and of B, and the column's >>> 4.
+R, F and the pair sums are kept exactly.
+
+A window whose eight words do not arrive in consecutive cycles, because of a
+gap or a drop, or which sees a change of ``PILOT``, is discarded. The frame
+after such a break only lends its rising half to the next window. After
+mixing, the pilot's image lies at -2 w_p, which is a multiple of 2 pi / 32 for
+every legal ``PILOT``, so it falls on a double null, and neither the image nor
+its spur sidebands fold onto the harmonic bins. In the reference model a pilot
+alone, with no spur, leaves all eight harmonics at 0.
 
 A slow average A follows Z with a time constant of 1,024 windows, kept with
 10 fraction bits and updated over three cycles. Z and A are normalised to 16
@@ -508,9 +534,9 @@ when the pilot sits near 180 degrees from the mixer's reference. The
 difference, 16 bits per turn, is clamped to +-4,095 (22.5 degrees) and
 becomes a time error in units of 2^-18 samples by a product with
 round(65536 / m) from a 31-entry table, done as a three-cycle shift-add, a
-shift by 8 and saturation to 16 bits. About 40 cycles pass from the last word of a window to the error
-sample, which leaves with its window number j, taken from the sample index
-that travels with the data.
+shift by 8 and saturation to 16 bits. The error sample leaves 43 or 44 cycles
+after the last word of its window, with its window number j, one less than
+that of the sample index that travels with the last word.
 
 Windows still in the pipeline when ``PILOT`` changes are dropped, because
 they were measured with the old pilot. A restarts at A = Z on the first complete window after a core reset or a
@@ -521,35 +547,45 @@ one window. A constant offset cancels in every harmonic over a whole period,
 and its slow decay leaks about 2% of it into harmonic 1, which the loop then
 removes.
 
-``PILOT_LEVEL`` is the CORDIC's magnitude of A, shifted down by 3. It is
-about 1.63 times the pilot's amplitude in 16-bit sample units, so a pilot at
--20 dBFS (amplitude 3,277) reads about 5,340.
+``PILOT_LEVEL`` is the CORDIC's magnitude of A, shifted down by 3. A takes
+Z[30:9], which keeps the scale of a 32-sample sum, so ``PILOT_LEVEL`` is about
+1.63 times the pilot's amplitude in 16-bit sample units, and a pilot at
+-20 dBFS (amplitude 3,277) reads about 5,350.
 
 The reference model carries this arithmetic bit for bit
-(``ExactPilotEstimator``), and the testbench has a port of it. After a core
-reset at an odd pilot, the ``core_reset`` run compares the harmonics and
-``PILOT_LEVEL`` with it exactly. The model's ``exact`` case checks that the
-bit-true path stays within 2% of the algorithm at every spur harmonic.
+(``ExactPilotEstimator``, which takes a window's two frames), and the
+testbench has a port of it. After a core reset at an odd pilot, the
+``core_reset`` run compares the harmonics and ``PILOT_LEVEL`` with it exactly.
+The model's ``exact`` case checks that the bit-true path stays within 2% of
+the algorithm at every spur harmonic. Its ``rounding`` case applies the
+waveform that cancels a spur, with the pilot alone, and finds the bit-true
+path and the algorithm within 0.44% of the spur of each other at every legal
+pilot.
 
 Input signal
 ------------
 
-The 32-sample window passes signals near the pilot, so the block needs the
-following of its input:
+The window passes signals near the pilot, so the block needs the following of
+its input:
 
 * The pilot must stand clear of other signals near it in frequency. In the
   reference model a -6 dBFS tone at 703 MHz with a -20 dBFS pilot at 500 MHz
-  saturates the error samples, and after 20 waveform computations (0.33 ms)
-  the sideband suppression is only 1.5 dB.
+  leaves the sideband suppression at only 5.6 dB after 20 waveform
+  computations (0.33 ms).
   Tones on a null of the window, a multiple of 250 MHz away from the pilot,
-  are rejected, as is the 1.25 GHz second tone of the testbench's workload.
-  The margin needed elsewhere has not been derived.
+  are rejected, as is the 1.25 GHz second tone of the testbench's workload,
+  because a spur's sidebands on such a tone fall beside a double null. With a
+  -6 dBFS tone at 1.25 GHz and a -20 dBFS pilot at 500 MHz the model measures
+  each spur harmonic within 1.93% (harmonic 8 is the worst). With a -6 dBFS
+  tone at 875 MHz and the pilot at 125 MHz, where the tone's derivative is 35
+  times the pilot's, the loop converges from zero in four seeds out of
+  four. The margin needed elsewhere has not been derived.
 * The input must carry noise. With a noise-free periodic stimulus the ADC's
   quantization error is itself periodic and the loop learns it as spur. The
   model figures below use 0.5 LSB of noise.
-* The pilot must lie exactly on its 125 MHz grid. An external pilot at
+* The pilot must lie on its 125 MHz grid. An external pilot at
   1,007.8125 MHz puts its image beside a null of the window, and the model
-  learns 1.59 ps of false error at harmonic 4.
+  learns 0.0078 ps (13 LSB) of false error at harmonic 4.
 
 Sideband accumulator
 ====================
@@ -565,19 +601,18 @@ after the error sample. Updates in flight when ``LOOP_EN`` falls are dropped.
 Harmonic index offset
 ---------------------
 
-Window j covers samples 32j to 32j + 31 of the period, so its centre is at
-32j + 15.5. The update uses the phase h j / 64 of a turn, and the synthesizer
-places it at waveform index k with q = h (k - 16), so an update is centred on
-k = 32j + 16. The window number travels with the data from the corrector,
-so the estimator's pipeline delay does not enter. Indexing at the window's
-start would misplace harmonic 8 by 21.8 degrees.
+Window j weights samples 32j - 15 to 32j + 47 of the period symmetrically
+about 32j + 16. The update uses the phase h j / 64 of a turn, and the
+synthesizer places it at waveform index k with q = h (k - 16), so an update is
+centred on k = 32j + 16, the window's own centre. The window number travels
+with the data from the corrector, so the estimator's pipeline delay does not
+enter. Indexing at the window's start would misplace harmonic 8 by 43.6
+degrees. In the reference model 8,000 units on I8 alone, with the pilot alone,
+move Q8 by at most 0.5% of I8's movement at any legal pilot.
 
-The remaining half sample rotates harmonic h's update by h times 0.088
-degrees, 0.70 degrees at harmonic 8. That slows convergence by less than
-0.01% and does not move the settled waveform, because the loop settles where
-the measured residual is zero whatever the phase of its update. The 32-sample
-sum itself passes harmonic h with a gain from 0.9996 (h = 1) to 0.974
-(h = 8), which only slows the higher harmonics a little.
+The triangle passes harmonic h with the gain
+(sin(16 W) / (32 sin(W / 2)))^2, W = 2 pi h / 2048, from 0.9992 (h = 1) to
+0.950 (h = 8), which only slows the higher harmonics a little.
 
 Synthesizer and waveform banks
 ==============================
@@ -670,7 +705,7 @@ and the reference model diverges there and below.
 From release 1.1 the register resets to 13. Release 1.0 reset it to 12, where
 the largest pole is 0.71 and the loop rings for 14 refreshes before it is
 within 1%. At 13 it takes 7 refreshes, and in the reference model the
-sideband suppression rises from 43.3 dB to 46.0 dB (see the figures below).
+sideband suppression rises from 43.8 dB to 46.5 dB (see the figures below).
 Release 1.0 quoted the model's other loop figures at 12 as well, where the
 off-grid pilot learns 2.23 ps and pilot value 14 learns harmonics 3.1% too
 large.
@@ -686,15 +721,20 @@ at ``LOOP_SHIFT`` 13 unless a row names another value:
    * - case
      - result
    * - sideband suppression at ``LOOP_SHIFT`` 12
-     - 43.3 dB
+     - 43.8 dB
    * - sideband suppression at ``LOOP_SHIFT`` 13
-     - 46.0 dB
+     - 46.5 dB
    * - pilot alone, no spur
      - no harmonic learned
    * - pilot at 179.8 degrees from the mixer's reference
      - converges (the absolute phase, without the average, fails)
    * - pilot off the grid, 1,007.8125 MHz
-     - 1.59 ps learned at harmonic 4
+     - 0.0078 ps learned at harmonic 4
+   * - pilot alone, 8,000 units on I8, zero waveform, every legal pilot
+     - measured within 1.4% (pilot value 1) and 0.5% (the others)
+   * - pilot value 1 at -20 dBFS, -6 dBFS tone at 875 MHz, spur I1 3,000,
+       Q4 -2,500, I7 2,000, from zero, four seeds
+     - converges to the noise, rms harmonic error 15 to 24 after 15 refreshes
    * - pilot value 14 at 7 taps
      - harmonics 3.45% too large
 
@@ -1145,7 +1185,8 @@ open.
 
 * The block is about 78,000 placed cells against the estimate of 50,000. The
   loop is about twice its planned size, and no ``DIFF_TAPS`` brings the total
-  near the estimate.
+  near the estimate. The triangle window adds about 10,000 mapped cells to the
+  estimator, which no placed run has measured yet.
 * The margin that the pilot needs over signals near it (see `Input signal`_)
   has not been derived, so the block gives no figure that a system can check
   its frequency plan against.
