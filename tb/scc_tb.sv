@@ -735,6 +735,7 @@ module scc_tb;
   bit model_previous [LANES];
   longint model_change_ps [LANES];
   longint model_lock_block [LANES];
+  bit model_relock [LANES];
 
   function automatic void model_report(int lane, bit value, longint time_ps);
     if (model_reported[lane] != value) begin
@@ -752,10 +753,22 @@ module scc_tb;
   endfunction
 
   function automatic void model_reset(int lane);
+    model_relock[lane] = 1'b0;
     model_to_hunt(lane, $time);
   endfunction
 
+  // The core answers a stop of a locked lane with a relock request, which the lane takes with its first
+  // blocks after the return. It is held for a few blocks, so the model is exact only when no stream
+  // pattern ends within about 8 blocks of the return, and otherwise may lock a multiblock before the lane.
+  function automatic void model_stop(int lane);
+    model_relock[lane] = model_reported[lane];
+  endfunction
+
   function automatic void model_block(int lane, bit header_ok, bit stream_bit, longint block, longint time_ps);
+    if (model_relock[lane]) begin
+      model_relock[lane] = 1'b0;
+      model_to_hunt(lane, time_ps);
+    end
     model_history_ok[lane] = {model_history_ok[lane][2:0], header_ok};
     model_history_bit[lane] = {model_history_bit[lane][2:0], stream_bit};
     case (model_state[lane])
@@ -2034,6 +2047,7 @@ module scc_tb;
       model_previous[lane] = 1'b0;
       model_change_ps[lane] = 0;
       model_lock_block[lane] = 0;
+      model_relock[lane] = 1'b0;
       for (int slot = 0; slot < 16; slot++) begin
         inject_block[lane][slot] = 0;
         inject_kind[lane][slot] = 0;
@@ -3237,6 +3251,18 @@ module scc_tb;
     return lane_last_block_sent[lane] + 1 - out_release_n / 32 - fetched;
   endfunction
 
+  // the release that follows a stop must come after the lane's fresh lock
+  function automatic void check_fresh_lock(int lane, longint return_ps, string what);
+    longint release_ps;
+    release_ps = last_rise_ps - 11 * core_period_ps;
+    if (!model_reported[lane] || model_change_ps[lane] < return_ps)
+      fail($sformatf("%s: released at %0.3f ns, but lane %0d has not locked afresh since its clock returned at %0.3f ns",
+                     what, real'(release_ps) / 1000.0, lane, real'(return_ps) / 1000.0));
+    else if (model_change_ps[lane] > release_ps)
+      fail($sformatf("%s: released at %0.3f ns, before lane %0d locked afresh at %0.3f ns", what,
+                     real'(release_ps) / 1000.0, lane, real'(model_change_ps[lane]) / 1000.0));
+  endfunction
+
   task automatic stop_lane(int lane, real duration_ns, string what);
     bit released;
     int drops;
@@ -3248,6 +3274,7 @@ module scc_tb;
     wait_lane_edge(lane);
     #(lane_period_nominal_ps / 4);
     lane_clock_stopped[lane] = 1'b1;
+    model_stop(lane);
     stop_ps = lane_last_edge_ps[lane];
     if (duration_ns > 200.0) begin
       wait_ns(150.0);
@@ -3271,14 +3298,99 @@ module scc_tb;
     if (last_rise_ps - 11 * core_period_ps < return_ps + 32 * lane_period_nominal_ps)
       fail($sformatf("%s: released %0.3f ns after the clock returned, before the lane could lock afresh", what,
                      real'(last_rise_ps - 11 * core_period_ps - return_ps) / 1000.0));
+    check_fresh_lock(lane, return_ps, what);
     expect_status(32'h0006_0000, 32'h000F_0000, {what, ": sticky bits"});
     clear_sticky();
+  endtask
+
+  // core reset of the given length from the first core edge after fall_ps
+  bit core_reset_busy = 1'b0;
+  longint core_reset_fall_ps = 0;
+  longint core_reset_rise_ps = 0;
+
+  task automatic core_reset_at(longint fall_ps, int cycles);
+    core_reset_busy = 1'b1;
+    if (fall_ps > $time)
+      #(fall_ps - $time);
+    @(posedge core_clk);
+    #(core_period_ps * 3 / 10);
+    core_rst_n = 1'b0;
+    core_reset_fall_ps = $time;
+    shadow_clear();
+    core_reset_expected();
+    repeat (cycles) @(posedge core_clk);
+    #(core_period_ps * 3 / 10);
+    core_rst_n = 1'b1;
+    core_reset_rise_ps = $time;
+    core_reset_busy = 1'b0;
+  endtask
+
+  // A lane clock stop that meets a core reset. The clock stops after the lane's block at pair address 63,
+  // and its first block after the return is 66 blocks on, so a lane that kept its old count would write
+  // every block one address early. The reset starts reset_offset_ns after the stop, or before it when negative.
+  task automatic stop_across_core_reset(int lane, real reset_offset_ns, int reset_cycles, string what);
+    bit released;
+    int drops;
+    int releases;
+    longint stop_ps;
+    longint return_ps;
+    drops = drop_count;
+    releases = release_count;
+
+    // two blocks ahead of the stop
+    wait_lane_edge(lane);
+    while (lane_last_block_sent[lane] % 64 != 61)
+      wait_lane_edge(lane);
+    fork
+      core_reset_at($time + 2 * lane_period_nominal_ps + 1000 + round_real(reset_offset_ns * 1000.0) - core_period_ps,
+                    reset_cycles);
+    join_none
+    wait_lane_edge(lane);
+    wait_lane_edge(lane);
+    if (lane_last_block_sent[lane] % 64 != 63)
+      fail($sformatf("%s: the lane's clock stopped after block %0d of the pair, not 63", what,
+                     lane_last_block_sent[lane] % 64));
+    #(lane_period_nominal_ps / 4);
+    lane_clock_stopped[lane] = 1'b1;
+    model_stop(lane);
+    stop_ps = lane_last_edge_ps[lane];
+
+    // seen before the reset: dropped, LANE_STOPPED and the relock request
+    if (reset_offset_ns > 200.0) begin
+      wait_ns(150.0);
+      if (drop_count == drops)
+        fail({what, ": the release did not drop"});
+      expect_status(32'h0006_0000, 32'h0006_0100 | (32'h1 << lane), {what, ": STATUS while the clock is stopped"});
+    end
+
+    // The blocks of the stop are lost, and the first one after it is 66 blocks on.
+    wait_ps(stop_ps + 65 * lane_period_nominal_ps + 500 - $time);
+    lane_clock_stopped[lane] = 1'b0;
+    return_ps = $time;
+    while (core_reset_busy)
+      @(posedge core_clk);
+    wait (core_sync1 == 1'b1);
+    wait_core_cycles(30);
+    expect_status(32'h0000_00FF & ~(32'h1 << lane), 32'h0007_01FF,
+                  {what, ": STATUS after the core reset, the stopped lane out and the others locked"});
+    wait_release_since(releases, 3000.0, released);
+    $display("%s: clock stopped at %0.3f ns, core reset from %0.3f to %0.3f ns, clock back at %0.3f ns, lane %s %0.3f ns, released at %0.3f ns",
+             what, real'(stop_ps) / 1000.0, real'(core_reset_fall_ps) / 1000.0, real'(core_reset_rise_ps) / 1000.0,
+             real'(return_ps) / 1000.0, model_reported[lane] ? "locked afresh at" : "out of lock since",
+             real'(model_change_ps[lane]) / 1000.0, real'(last_rise_ps - 11 * core_period_ps) / 1000.0);
+    if (release_count > releases)
+      check_fresh_lock(lane, return_ps, what);
+    if (!released)
+      return;
+    expect_status(32'h0000_01FF, 32'h0007_01FF, {what, ": STATUS after the release"});
   endtask
 
   // The lane's write pointer steps at two lane clock edges with the given number of core clock edges between
   // them, from one long lane clock cycle. Twelve edges leave 11 cycles in which the synchronized pointer has
   // not moved.
   task automatic hold_pointer(int lane, int edges);
+    if (edges > 12)
+      model_stop(lane);
     lane_stretch_edges[lane] = edges;
     while (lane_stretch_edges[lane] != 0)
       wait_lane_edge(lane);
@@ -3312,6 +3424,7 @@ module scc_tb;
 
     // a gap of four cycles in rx_valid is a stopped lane
     drops = drop_count;
+    model_stop(6);
     lane_gap[6] = 4;
     wait (lane_gap[6] == 0);
     gap_end_ps = $time;
@@ -3398,6 +3511,13 @@ module scc_tb;
     lane_resync[1] = 1'b1;
     lane_reset_pulse(1, 8);
     wait_release(3000.0, released);
+    wait_core_cycles(300);
+
+    // lane clock stops before and during a core reset
+    clear_sticky();
+    stop_across_core_reset(2, 240.0, 16, "lane 2 stopped 240 ns before a core reset of 16 cycles");
+    wait_core_cycles(300);
+    stop_across_core_reset(5, -6.5, 270, "lane 5 stopped inside a core reset of 270 cycles");
     wait_core_cycles(300);
   endtask
 
