@@ -5,6 +5,7 @@ include scripts/physical.mk
 include eco/eco.mk
 include eco/flow.mk
 include release_1_2/flow.mk
+include tests/lane_rx/lane_rx.mk
 
 SIGNOFF_CONFIG = signoff/scc.toml
 
@@ -167,6 +168,8 @@ ci-function:
 	$(MAKE) xcheck-bad
 	$(MAKE) xcheck-v1_1
 	$(MAKE) xcheck-v1_1-bad
+	$(MAKE) lane-pointer
+	$(MAKE) lane-pointer-bad
 
 ci-flow:
 	$(MAKE) -j1 place-v1_2
