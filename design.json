@@ -172,7 +172,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "release_1_2/config.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

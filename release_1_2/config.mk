@@ -1,8 +1,8 @@
-# ORFS design configuration of release 1.2: release 1.0's flow settings on
-# release 1.1's sources, with the recovery's own constraints and tree hooks
+# ORFS design configuration of release 1.2's flow, which builds release 1.3:
+# release 1.0's flow settings on the sources of design.json, with release
+# 1.2's own constraints and tree hooks
 
 SCC_RELEASE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-SCC_RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(SCC_RELEASE_DIR)/design.json'))['files']))")
 
 include $(SCC_RELEASE_DIR)/../flow/config.mk
 
