@@ -138,8 +138,11 @@ proc macro_lead {net_name} {
   }
   return 30
 }
+# OpenROAD stops with EST-0104 when timing is read between connection edits
+# made through odb, so each loop below reads all it needs first and then
+# edits, and the arrivals are estimated again after it.
 set ::scc_macro_buffers {}
-set count 0
+set placements {}
 foreach entry $::scc_macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set domain ""
@@ -173,6 +176,11 @@ foreach entry $::scc_macro_clock_pins {
       set best_cost $cost
     }
   }
+  lappend placements [list $iterm $net_name $best $x $y]
+}
+set count 0
+foreach placement $placements {
+  lassign $placement iterm net_name best x y
   set buffer_net [odb::dbNet_create $block "sram_clock$count"]
   $buffer_net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clock_buffer$count"]
@@ -181,7 +189,7 @@ foreach entry $::scc_macro_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
-  puts [format "clock_balance: %s/%s by its own buffer from %s" $inst_name $pin_name [$best getName]]
+  puts [format "clock_balance: %s by its own buffer from %s" [pin_name $iterm] [$best getName]]
   lappend ::scc_macro_buffers [list $buffer $iterm $net_name]
   incr count
 }
@@ -190,6 +198,7 @@ update_arrivals
 # The buffer's delay depends on its wire and load, so each pin is measured and
 # its buffer moved to another net of the same tree by the error, twice.
 for {set pass 0} {$pass < 2} {incr pass} {
+  set moves {}
   foreach entry $::scc_macro_buffers {
     lassign $entry buffer iterm net_name
     lassign [tree_sinks $net_name] ungated gated
@@ -220,11 +229,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
     }
     if {$best ne "" && $best ne [$input getNet]} {
-      $input disconnect
-      $input connect $best
-      puts [format "clock_balance: %s was %+.1f ps from its target, now fed from %s" \
-        [pin_name $iterm] $error [$best getName]]
+      lappend moves [list $input $best [format "clock_balance: %s was %+.1f ps from its target, now fed from %s" \
+        [pin_name $iterm] $error [$best getName]]]
     }
+  }
+  foreach move $moves {
+    lassign $move input best message
+    $input disconnect
+    $input connect $best
+    puts $message
   }
   update_arrivals
 }
@@ -244,6 +257,7 @@ foreach entry [clock_tree_nets [$block findNet [dict get $::scc_clock_roots core
   }
 }
 
+set moves {}
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
     continue
@@ -269,9 +283,13 @@ foreach inst [$block getInsts] {
       set best_cost $cost
     }
   }
+  lappend moves [list $clock_pin $best [format "clock_balance: %s was %.1f ps late, now on %s" [$inst getName] $late [$best getName]]]
+}
+foreach move $moves {
+  lassign $move clock_pin best message
   $clock_pin disconnect
   $clock_pin connect $best
-  puts [format "clock_balance: %s was %.1f ps late, now on %s" [$inst getName] $late [$best getName]]
+  puts $message
 }
 update_arrivals
 
@@ -297,7 +315,13 @@ proc leaf_trim {root_name} {
       lappend arrivals [clock_arrival $iterm]
     }
     if {[llength $arrivals]} {
-      lappend leaves [list $net $below_gate [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+      set driver [net_driver $net]
+      set input_arrival 0.0
+      if {$driver ne "" && [is_repeater [$driver getInst]]} {
+        set input_arrival [clock_arrival [[$driver getInst] findITerm A]]
+      }
+      lappend leaves [list $net $below_gate [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        $input_arrival]
       lappend times {*}$arrivals
     }
   }
@@ -313,8 +337,9 @@ proc leaf_trim {root_name} {
     }
   }
   set changed 0
+  set moves {}
   foreach leaf $leaves {
-    lassign $leaf net below_gate first last
+    lassign $leaf net below_gate first last input_arrival
     set driver [net_driver $net]
     if {$driver eq "" || ![is_repeater [$driver getInst]] || [string match clock_trunk_* [[$driver getInst] getName]]} {
       continue
@@ -339,7 +364,7 @@ proc leaf_trim {root_name} {
       incr changed
     } elseif {$last > $high && $first - ($last - $mean) > $low && !$below_gate} {
       set input [[$driver getInst] findITerm A]
-      set target [expr {[clock_arrival $input] - ($last - $mean)}]
+      set target [expr {$input_arrival - ($last - $mean)}]
       lassign [iterm_point $input] x y
       set best ""
       set best_cost 1e12
@@ -355,13 +380,17 @@ proc leaf_trim {root_name} {
         }
       }
       if {$best ne "" && $best ne [$input getNet]} {
-        $input disconnect
-        $input connect $best
-        puts [format "clock_balance: leaf %s to %.1f ps, %.1f ps after the mean, now fed from %s" \
-          [$net getName] $last [expr {$last - $mean}] [$best getName]]
+        lappend moves [list $input $best [format "clock_balance: leaf %s to %.1f ps, %.1f ps after the mean, now fed from %s" \
+          [$net getName] $last [expr {$last - $mean}] [$best getName]]]
         incr changed
       }
     }
+  }
+  foreach move $moves {
+    lassign $move input best message
+    $input disconnect
+    $input connect $best
+    puts $message
   }
   return $changed
 }
