@@ -428,6 +428,7 @@ module scc_tb;
   real spur_table [PAIR_SAMPLES];
   bit spur_on = 1'b0;
   int dither_span = 2;
+  bit analog_noise = 1'b0;
   shortint ring_word [RING_SIZE];
   longint generated_blocks = BLOCK_START - 96;
 
@@ -461,6 +462,18 @@ module scc_tb;
     return int'(mix64(u64'(n) ^ data_seed ^ 64'h5DEE_CE66_D000_0001) % u64'(2 * dither_span + 1)) - dither_span;
   endfunction
 
+  // Triangular noise of 2 steps peak to peak ahead of the ADC's rounding. It leaves a quantization error whose
+  // mean and power do not depend on the signal, 0.5 steps rms in all, so that nothing repeats with the spur.
+  function automatic real noise_value(longint n);
+    longint unsigned first;
+    longint unsigned second;
+    if (!analog_noise)
+      return 0.0;
+    first = mix64(u64'(n) ^ data_seed ^ 64'hA11A_0E5E_0000_0007) >> 11;
+    second = mix64(u64'(n) ^ data_seed ^ 64'h0E5E_A11A_0000_000B) >> 11;
+    return real'(first + second) / 9007199254740992.0 - 1.0;
+  endfunction
+
   function automatic int adc_sample(longint n);
     longint unsigned random_bits;
     longint value;
@@ -468,13 +481,13 @@ module scc_tb;
       random_bits = mix64(u64'(n) ^ data_seed);
       return int'(random_bits % 4096) - 2048;
     end
-    value = round_real(tone_value(n, spur_on ? spur_table[n % PAIR_SAMPLES] : 0.0)) + dither_value(n);
+    value = round_real(tone_value(n, spur_on ? spur_table[n % PAIR_SAMPLES] : 0.0) + noise_value(n)) + dither_value(n);
     return int'(saturate(value, 12));
   endfunction
 
   // the value without the timing error, for the residual
   function automatic real ideal_value(longint n);
-    return tone_value(n, 0.0) + real'(dither_value(n));
+    return tone_value(n, 0.0) + noise_value(n) + real'(dither_value(n));
   endfunction
 
   function automatic void ensure_blocks(longint block);
@@ -3635,6 +3648,199 @@ module scc_tb;
       fail("the release dropped");
   endtask
 
+  // Measured error against the true residual, from the movement of one harmonic with the loop on
+
+  // Update of harmonic h over one spur period if every window measured exactly the mean timing error of its
+  // samples, that is the spur less the applied waveform times the differentiator's gain at the pilot. Window j
+  // weights sample 32 j + 16 + d by 32 - |d|.
+  function automatic void true_update(int h, int shift, int pilot, int wave_id, output real update_i,
+                                      output real update_q);
+    real gain;
+    real scale;
+    gain = diff_gain(diff_taps, 2.0 * PI * real'(pilot) / 64.0);
+    scale = 1.0 / (real'(longint'(1) << (shift - 1)) * 65536.0);
+    update_i = 0.0;
+    update_q = 0.0;
+    for (int j = 0; j < 64; j++) begin
+      real mean;
+      int q;
+      mean = 0.0;
+      for (int d = -31; d <= 31; d++) begin
+        int k;
+        k = (32 * j + 16 + d + PAIR_SAMPLES) % PAIR_SAMPLES;
+        mean += real'(32 - (d < 0 ? -d : d))
+                * (spur_table[k] * 262144.0 - gain * ((wave_id < 0) ? 0.0 : real'(wave_table[wave_id][k])));
+      end
+      mean = mean / 1024.0;
+      q = (h * j) % 64;
+      update_i += mean * real'(sine_table[(32 * q + 512) % PAIR_SAMPLES]) * scale;
+      update_q -= mean * real'(sine_table[32 * q]) * scale;
+    end
+  endfunction
+
+  // Over many windows the noise adds up as in 32-sample sums, which give the pilot 16 a against 4 sigma in each
+  // part, so each error sample counts sigma / (4 a) radians (sigma is the noise and quantization in 12-bit steps)
+  function automatic real window_noise(int pilot, real amplitude);
+    real sigma;
+    sigma = analog_noise ? 0.5 : $sqrt(1.0 / 12.0 + real'(dither_span * (dither_span + 1)) / 3.0);
+    return sigma / (4.0 * amplitude) / (2.0 * PI * real'(pilot) / 64.0) * 262144.0;
+  endfunction
+
+  // harmonic units per unit of error sample and window, at full scale of COS64
+  function automatic real update_scale(int shift);
+    return 32767.0 / (real'(longint'(1) << (shift - 1)) * 65536.0);
+  endfunction
+
+  task automatic read_harmonic(int h, output int value_i, output int value_q, output longint accept_ps);
+    logic [31:0] value;
+    read_register(ADDR_HARMONIC + 8'(4 * (h - 1)), value);
+    accept_ps = read_accept_ps;
+    value_i = int'(signed'(value[15:0]));
+    value_q = int'(signed'(value[31:16]));
+  endtask
+
+  // The two reads are a whole number of spur periods apart, so they see the same place in the period and the
+  // windows between them are periods x 64, give or take the returned count of windows.
+  task automatic loop_movement(int h, int periods, output real moved_i, output real moved_q, output int spare);
+    int first_i;
+    int first_q;
+    int last_i;
+    int last_q;
+    longint issue_ps;
+    longint first_ps;
+    longint last_ps;
+    longint target_ps;
+    set_loop(1'b1);
+    wait_core_cycles(400);
+    issue_ps = $time;
+    read_harmonic(h, first_i, first_q, first_ps);
+    target_ps = first_ps + longint'(periods) * PAIR_WORDS * core_period_ps;
+    wait_until(target_ps - (first_ps - issue_ps));
+    read_harmonic(h, last_i, last_q, last_ps);
+    set_loop(1'b0);
+    moved_i = real'(last_i - first_i);
+    moved_q = real'(last_q - first_q);
+    spare = 1 + int'(magnitude(real'(last_ps - target_ps)) / real'(4 * core_period_ps));
+    $display("harmonic %0d moved from I %0d Q %0d to I %0d Q %0d in %0d spur periods (second read %0d ns off)", h,
+             first_i, first_q, last_i, last_q, periods, (last_ps - target_ps) / 1000);
+  endtask
+
+  task automatic prepare_spur(int h, real value_i, real value_q);
+    for (int k = 0; k < 8; k++) begin
+      spur_i[k] = 0.0;
+      spur_q[k] = 0.0;
+    end
+    spur_i[h - 1] = value_i;
+    spur_q[h - 1] = value_q;
+    spur_on = 1'b1;
+    update_spur_table();
+  endtask
+
+  // Pilot 1 alone at -20 dBFS with the spur on harmonic 2 and the spur over g applied, so the true residual is
+  // near zero. The measured residual is the harmonic's movement over 56 spur periods.
+  localparam int APPLIED_HARMONIC = 2;
+  localparam int APPLIED_PERIODS = 56;
+
+  task automatic test_applied_residual();
+    longint busy_ps;
+    real gain;
+    real true_i;
+    real true_q;
+    real moved_i;
+    real moved_q;
+    real per_window;
+    real spread;
+    real error;
+    real bound;
+    int wave_id;
+    int spare;
+    int windows;
+    wait_fill_idle($time, 64'd41_000_000, "computation before the pilot 1 case", busy_ps);
+    tones(1, 3277.0 / 16.0, 0.8, 10, 0.0, 0.0);
+    dither_span = 0;
+    analog_noise = 1'b1;
+    prepare_spur(APPLIED_HARMONIC, 1800.0, -1700.0);
+    write_register(ADDR_PILOT, 32'd1);
+    gain = diff_gain(diff_taps, 2.0 * PI / 64.0);
+    shadow_clear();
+    shadow_i[APPLIED_HARMONIC - 1] = int'(round_real(spur_i[APPLIED_HARMONIC - 1] / gain));
+    shadow_q[APPLIED_HARMONIC - 1] = int'(round_real(spur_q[APPLIED_HARMONIC - 1] / gain));
+    write_shadow_harmonics();
+    fill_and_wait(busy_ps);
+    wave_id = new_waveform(shadow_i, shadow_q);
+    wait_settled("settling at pilot 1");
+    loop_movement(APPLIED_HARMONIC, APPLIED_PERIODS, moved_i, moved_q, spare);
+
+    // The measured error may differ from the true one by 2% of it plus noise. The noise of each error sample,
+    // summed over the windows with COS64 and SIN64, stays within 4 sigma of the vector but for 1 run in 3,000,
+    // and each window that the reads may have miscounted adds one update.
+    windows = 64 * APPLIED_PERIODS;
+    true_update(APPLIED_HARMONIC, 12, 1, wave_id, true_i, true_q);
+    true_i *= real'(APPLIED_PERIODS);
+    true_q *= real'(APPLIED_PERIODS);
+    per_window = update_scale(12) * real'(windows) / 2.0;
+    spread = window_noise(1, 3277.0 / 16.0);
+    error = $sqrt((moved_i - true_i) * (moved_i - true_i) + (moved_q - true_q) * (moved_q - true_q));
+    bound = 0.02 * $sqrt(true_i * true_i + true_q * true_q) + 4.0 * spread * update_scale(12) * $sqrt(real'(windows) / 2.0)
+            + real'(spare) * (4.0 * spread + 2.0 * spur_largest()) * update_scale(12) + 2.0;
+    $display("pilot 1: measured residual of harmonic %0d I %0.1f Q %0.1f, true I %0.1f Q %0.1f, spur I %0.0f Q %0.0f, applied I %0d Q %0d with g %0.5f",
+             APPLIED_HARMONIC, moved_i / per_window, moved_q / per_window, true_i / per_window, true_q / per_window,
+             spur_i[APPLIED_HARMONIC - 1], spur_q[APPLIED_HARMONIC - 1], shadow_i[APPLIED_HARMONIC - 1],
+             shadow_q[APPLIED_HARMONIC - 1], gain);
+    $display("pilot 1: measured less true residual %0.1f, allowed %0.1f (units of 2^-18 samples)", error / per_window,
+             bound / per_window);
+    if (error > bound)
+      fail($sformatf("pilot 1 with the waveform applied: measured residual of harmonic %0d is I %0.1f Q %0.1f, the true one I %0.1f Q %0.1f, %0.1f apart against %0.1f allowed",
+                     APPLIED_HARMONIC, moved_i / per_window, moved_q / per_window, true_i / per_window,
+                     true_q / per_window, error / per_window, bound / per_window));
+  endtask
+
+  // Pilot 4 at -20 dBFS and a -6 dBFS tone at 1.25 GHz, on a null of the window, with the spur on harmonic 6
+  // under a zero waveform. The loop's update must point along the true residual.
+  localparam int NULL_HARMONIC = 6;
+  localparam int NULL_PERIODS = 32;
+
+  task automatic test_null_tone_direction();
+    longint busy_ps;
+    real true_i;
+    real true_q;
+    real moved_i;
+    real moved_q;
+    real size;
+    real along;
+    real across;
+    real allowed;
+    real spread;
+    int spare;
+    wait_fill_idle($time, 64'd41_000_000, "computation before the null tone case", busy_ps);
+    tones(4, 3277.0 / 16.0, 0.3, 10, 1024.0, 1.7);
+    dither_span = 0;
+    analog_noise = 1'b1;
+    prepare_spur(NULL_HARMONIC, 8000.0, 0.0);
+    write_register(ADDR_PILOT, 32'd4);
+    shadow_clear();
+    write_shadow_harmonics();
+    fill_and_wait(busy_ps);
+    wait_settled("settling at pilot 4 with the tone on a null");
+    loop_movement(NULL_HARMONIC, NULL_PERIODS, moved_i, moved_q, spare);
+
+    // 2% of the update may lie in quadrature, and the noise adds 4 sigma of one part as above
+    true_update(NULL_HARMONIC, 12, 4, -1, true_i, true_q);
+    true_i *= real'(NULL_PERIODS);
+    true_q *= real'(NULL_PERIODS);
+    size = $sqrt(true_i * true_i + true_q * true_q);
+    along = (moved_i * true_i + moved_q * true_q) / (size * size);
+    across = (moved_q * true_i - moved_i * true_q) / (size * size);
+    spread = window_noise(4, 3277.0 / 16.0);
+    allowed = 0.02 + (4.0 * spread * update_scale(12) * $sqrt(real'(32 * NULL_PERIODS))
+                      + real'(spare) * (4.0 * spread + 2.0 * spur_largest()) * update_scale(12) + 2.0) / size;
+    $display("tone on a null: harmonic %0d moved I %0.0f Q %0.0f, a true measurement gives I %0.1f Q %0.1f, %0.4f along it and %0.4f across, %0.4f allowed across",
+             NULL_HARMONIC, moved_i, moved_q, true_i, true_q, along, across, allowed);
+    if (magnitude(across) > allowed)
+      fail($sformatf("tone on a null of the window: the update of harmonic %0d has %0.1f%% of the true one in quadrature, %0.1f%% allowed",
+                     NULL_HARMONIC, 100.0 * across, 100.0 * allowed));
+  endtask
+
   // register map, strobes, orderings and the outcomes where requests meet
 
   task automatic read_write_same_cycle(logic [7:0] address, logic [31:0] old_value, logic [31:0] new_value,
@@ -4032,6 +4238,8 @@ module scc_tb;
     wait (bench_started);
     if (test_name == "no_spur") begin
       test_no_spur();
+      test_applied_residual();
+      test_null_tone_direction();
       finish_run();
     end
   end
