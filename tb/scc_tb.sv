@@ -1335,8 +1335,9 @@ module scc_tb;
 
   // Bit-true pilot estimator and sideband accumulator, ported from the reference model's bit-true path. The
   // model is armed before a core reset and takes the output words of the next release, which the estimator
-  // also sees. The first window restarts the average, the 65 windows from it are held, and the accumulator
-  // takes every later one while LOOP_EN is 1. harmonic_history[k] holds the harmonics after k windows.
+  // also sees. The first window after the release that has both of its frames restarts the average, the 65
+  // windows from it are held, and the accumulator takes every later one while LOOP_EN is 1.
+  // harmonic_history[k] holds the harmonics after k windows.
   localparam int EXACT_WINDOWS = 1024;
   localparam int EXACT_SEARCH = 20;
   localparam int ROTATION_REAL [8] = '{1, 1, 0, -1, -1, -1, 0, 1};
@@ -1350,7 +1351,7 @@ module scc_tb;
   int exact_words = 0;
   int exact_windows = 0;
   int exact_accepted = 0;
-  longint exact_sample [4][8];
+  longint exact_frame [2][4][8];
   longint exact_average [2];
   longint exact_i [8];
   longint exact_q [8];
@@ -1368,84 +1369,75 @@ module scc_tb;
     return int'(floor_div(254 * longint'(value) + 32767, 65534));
   endfunction
 
-  // a part of a word pair is stored inverted when negated, with its +1 apart
-  function automatic longint rotation_part(longint first, longint second, int first_sign, int second_sign,
-                                           output int negate);
-    longint chosen;
-    negate = 0;
-    if (first_sign != 0 && second_sign != 0) begin
-      negate = int'(first_sign < 0);
-      chosen = (first_sign == second_sign) ? first + second : first - second;
-    end else if (first_sign != 0) begin
-      negate = int'(first_sign < 0);
-      chosen = first;
-    end else if (second_sign != 0) begin
-      negate = int'(second_sign < 0);
-      chosen = second;
-    end else begin
-      return 0;
-    end
-    chosen = wrap_bits(chosen, 17);
-    return (negate != 0) ? ~chosen : chosen;
-  endfunction
-
-  // four words of one phase rotated by exp(-j pi m (t + shifted) / 4), 181/256 on the diagonal
-  function automatic void phase_phasor(int phase, int pilot, int shifted, output longint re, output longint im);
+  // A and B of one phase over the four words of a frame: the sums of rot_t x_t and of t rot_t x_t with
+  // rot_t = exp(-j pi m (t + shifted) / 4). For an odd pilot the odd group is diagonal and its 1/sqrt(2) is
+  // 181/256, rounded once.
+  function automatic void phase_moments(int slot, int phase, int pilot, output longint moments [4]);
+    int shifted;
     int e [4];
-    int even [2];
-    int odd [2];
-    longint parts [2];
+    shifted = (phase > 4) ? 1 : 0;
     for (int t = 0; t < 4; t++)
       e[t] = ((pilot % 8) * ((t + shifted) % 8)) % 8;
-    even[0] = shifted;
-    even[1] = shifted + 2;
-    odd[0] = 1 - shifted;
-    odd[1] = 3 - shifted;
-    for (int part = 0; part < 2; part++) begin
-      int negate_even;
-      int negate_odd;
-      longint value_even;
-      longint value_odd;
-      int sign [4];
-      for (int t = 0; t < 4; t++)
-        sign[t] = (part == 0) ? ROTATION_REAL[e[t]] : ROTATION_IMAGINARY[e[t]];
-      value_even = rotation_part(exact_sample[even[0]][phase], exact_sample[even[1]][phase], sign[even[0]],
-                                 sign[even[1]], negate_even);
-      value_odd = rotation_part(exact_sample[odd[0]][phase], exact_sample[odd[1]][phase], sign[odd[0]],
-                                sign[odd[1]], negate_odd);
-      if (pilot % 2 == 1)
-        value_odd = (value_odd >>> 1) + (value_odd >>> 3) + (value_odd >>> 4) + (value_odd >>> 6) + (value_odd >>> 8);
-      parts[part] = wrap_bits(value_even + negate_even + value_odd + negate_odd, 19);
-    end
-    re = parts[0];
-    im = parts[1];
+    for (int weighted = 0; weighted < 2; weighted++)
+      for (int part = 0; part < 2; part++) begin
+        longint even;
+        longint odd;
+        even = 0;
+        odd = 0;
+        for (int t = 0; t < 4; t++) begin
+          longint term;
+          term = longint'((weighted != 0) ? t : 1) * ((part == 0) ? ROTATION_REAL[e[t]] : ROTATION_IMAGINARY[e[t]])
+                 * exact_frame[slot][t][phase];
+          if ((t + shifted) % 2 == 0)
+            even += term;
+          else
+            odd += term;
+        end
+        if (pilot % 2 == 1)
+          odd = (181 * odd + 128) >>> 8;
+        moments[2 * weighted + part] = wrap_bits(even + odd, 19);
+      end
   endfunction
 
-  function automatic void window_phasor(int pilot, int j, output longint z_re, output longint z_im);
+  // Window j from the rising half of the frame at 32 j - 16 and the falling half of the frame at 32 j + 16,
+  // which weights sample 32 j + 16 + d by 32 - |d|. The frames lie 32 samples apart, which turns an odd pilot
+  // by half a turn.
+  function automatic void window_phasor(int pilot, int j, int previous, int current, output longint z_re,
+                                        output longint z_im);
+    longint column [8][2];
     longint sign;
-    longint zero_re;
-    longint zero_im;
+    longint step;
+    step = (pilot % 2 == 1) ? -1 : 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      longint earlier [4];
+      longint later [4];
+      phase_moments(previous, phase, pilot, earlier);
+      phase_moments(current, phase, pilot, later);
+      for (int part = 0; part < 2; part++) begin
+        longint rising;
+        longint falling;
+        rising = phase * earlier[part] + 8 * earlier[2 + part];
+        falling = 32 * later[part] - (phase * later[part] + 8 * later[2 + part]);
+        column[phase][part] = (falling + step * rising + 8) >>> 4;
+      end
+    end
     sign = (pilot % 2 == 1 && j % 2 == 1) ? -1 : 1;
     z_re = 0;
     z_im = 0;
     for (int slot = 0; slot < 4; slot++) begin
-      longint first_re;
-      longint first_im;
       longint second_re;
       longint second_im;
       int q;
-      phase_phasor(slot + 1, pilot, 0, first_re, first_im);
-      second_re = 0;
-      second_im = 0;
-      if (slot < 3)
-        phase_phasor(7 - slot, pilot, 1, second_re, second_im);
+      second_re = (slot < 3) ? column[7 - slot][0] : 0;
+      second_im = (slot < 3) ? column[7 - slot][1] : 0;
       q = (pilot * (slot + 1)) % 64;
-      z_re += sign * (twiddle(q, 1'b0) * (first_re + second_re) + twiddle(q, 1'b1) * (first_im - second_im));
-      z_im += sign * (twiddle(q, 1'b0) * (first_im + second_im) - twiddle(q, 1'b1) * (first_re - second_re));
+      z_re += sign * (twiddle(q, 1'b0) * (column[slot + 1][0] + second_re)
+                      + twiddle(q, 1'b1) * (column[slot + 1][1] - second_im));
+      z_im += sign * (twiddle(q, 1'b0) * (column[slot + 1][1] + second_im)
+                      - twiddle(q, 1'b1) * (column[slot + 1][0] - second_re));
     end
-    phase_phasor(0, pilot, 0, zero_re, zero_im);
-    z_re = wrap_bits(z_re + 127 * wrap_bits(sign * zero_re, 19), 30);
-    z_im = wrap_bits(z_im + 127 * wrap_bits(sign * zero_im, 19), 30);
+    z_re = wrap_bits(z_re + 127 * wrap_bits(sign * column[0][0], 20), 31);
+    z_im = wrap_bits(z_im + 127 * wrap_bits(sign * column[0][1], 20), 31);
   endfunction
 
   // folded vectoring CORDIC: y as a sign and a ones' complement magnitude, a second pass on 14 bits
@@ -1532,7 +1524,7 @@ module scc_tb;
       harmonic_history[0][k] = 0;
   endfunction
 
-  function automatic void exact_window(int j);
+  function automatic void exact_window(int j, int previous, int current);
     longint z [2];
     longint angle_average;
     longint angle_window;
@@ -1541,7 +1533,7 @@ module scc_tb;
     longint theta;
     longint r;
     int shift;
-    window_phasor(exact_pilot, j, z[0], z[1]);
+    window_phasor(exact_pilot, j, previous, current, z[0], z[1]);
 
     // the average enters the CORDIC before this window's update
     shift = spare_signs(exact_average[0], exact_average[1]);
@@ -1549,11 +1541,11 @@ module scc_tb;
     level = (magnitude <<< 3) >>> shift;
     level_history[exact_windows] = (level > 65535) ? 65535 : int'(level);
     if (exact_windows == 0) begin
-      exact_average[0] = wrap_bits((z[0] >>> 8) <<< 10, 32);
-      exact_average[1] = wrap_bits((z[1] >>> 8) <<< 10, 32);
+      exact_average[0] = wrap_bits((z[0] >>> 9) <<< 10, 32);
+      exact_average[1] = wrap_bits((z[1] >>> 9) <<< 10, 32);
     end else begin
       for (int part = 0; part < 2; part++)
-        exact_average[part] = wrap_bits(exact_average[part] + wrap_bits((z[part] >>> 8) - (exact_average[part] >>> 10)
+        exact_average[part] = wrap_bits(exact_average[part] + wrap_bits((z[part] >>> 9) - (exact_average[part] >>> 10)
                                         - (((exact_average[part] & 1023) != 0) ? 1 : 0), 23), 32);
     end
 
@@ -1584,17 +1576,23 @@ module scc_tb;
 
   function automatic void exact_word(longint start_n, logic [127:0] data);
     longint index;
+    longint frame;
     index = (start_n - out_release_n) / 8;
     if (index != exact_words) begin
       fail($sformatf("bit-true estimator: output word %0d after the release arrived as word %0d", index, exact_words));
       exact_active = 1'b0;
       return;
     end
-    for (int phase = 0; phase < 8; phase++)
-      exact_sample[index % 4][phase] = longint'(signed'(data[16 * phase +: 16]));
     exact_words++;
-    if (index % 4 == 3 && exact_windows < EXACT_WINDOWS)
-      exact_window(int'((index / 4) % 64));
+
+    // frames start at words 4 f + 2, and frame f completes window f
+    if (index < 2)
+      return;
+    frame = (index - 2) / 4;
+    for (int phase = 0; phase < 8; phase++)
+      exact_frame[frame % 2][(index - 2) % 4][phase] = longint'(signed'(data[16 * phase +: 16]));
+    if ((index - 2) % 4 == 3 && frame > 0 && exact_windows < EXACT_WINDOWS)
+      exact_window(int'(frame % 64), int'((frame - 1) % 2), int'(frame % 2));
   endfunction
 
   // output checker, alignment at every release and then every word in order
