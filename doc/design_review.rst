@@ -8,7 +8,9 @@ each fault that it could show is a row below, R1 to R15. A second review of
 the plan found S1 to S4. The fixes are in ``specification.rst`` and
 ``interface.rst``. The functional ECO of release 1.1 had a review of its
 own, whose findings are E1 to E5, and the power and area recovery of
-release 1.2 another, whose findings P1 to P7 close this document.
+release 1.2 another, whose findings are P1 to P7. Four faults of release
+1.1's function, F1 to F4, are mended in release 1.3, and the review of that
+change found C1 to C4, which close this document.
 
 Tests are runs of the top-level testbench, named by their ``+test=``
 argument, as listed in ``tb/runs.list``. All twelve runs (``all_resets`` with
@@ -385,3 +387,90 @@ are E1 to E5.
      - Run r13: 6,502 cells on r12's database, equal to the logs' 6,090,
        390, 21 and 1; ``make hold-cells-bad``
      - passes
+   * - F1
+     - A lane clock stops after a release and a core reset comes before it
+       returns, or the stop lies inside a long core reset. The reset cleared
+       the relock request or held the stop watch, so the lane rejoined the
+       next release on its old count, one block late with ``ddc_valid``
+       high.
+     - serious
+     - The stop watch and the relock request have no reset and run through
+       a core reset.
+     - ``lane_fault``: lane 2 stopped 240 ns before a 16-cycle core reset,
+       lane 5 inside a 270-cycle one, each for 65 lost blocks; fails on
+       release 1.1's RTL (run r17)
+     - passes
+   * - F2
+     - At ``PILOT`` 1 with a waveform applied, the estimator measured
+       -0.13 to -0.36 of the spur where the output held almost none, so the
+       loop settled at about 88% of the spur. The odd words' 181/256 was
+       five truncating shifts, and the correction's sign set the low bits.
+     - serious
+     - The scale is rounded once, as (181 x + 128) >>> 8, on the true value
+       of each odd part.
+     - ``no_spur``: the measured residual at ``PILOT`` 1 with the cancelling
+       waveform applied, against the true one; fails on release 1.1's RTL
+       (run r17)
+     - passes
+   * - F3
+     - A tone on a null of the 32-sample sum, and the pilot's own image,
+       carry the spur's sidebands beside a single null. With a -6 dBFS tone
+       at 875 MHz and ``PILOT`` 1 the loop learned harmonic 7 with the
+       wrong sign, and at 1.25 GHz the update of harmonic 6 was 54% in
+       quadrature.
+     - serious
+     - The window is a 63-sample triangle, two 32-sample sums in cascade,
+       whose nulls are double.
+     - ``no_spur``: the update's part in quadrature at harmonic 6 with the
+       1.25 GHz tone; the model's ``sidebands`` case; fails on release
+       1.1's RTL (run r17)
+     - passes
+   * - F4
+     - A lane reset cleared the lock flag and the Gray write pointer on one
+       edge, so the core could take a mix of old and new pointer bits
+       inside the release window while its lock flag synchronizer still
+       read 1, and release and drop at once.
+     - minor
+     - The Gray register clears one lane cycle after the flag.
+     - ``make lane-pointer``, the lane receiver alone in Icarus, and
+       ``make lane-pointer-bad`` on a copy with the old clear, which fails
+     - passes
+   * - C1
+     - The triangle window adds about 1,400 µm² of cells to the estimator,
+       so the outline frozen at RTL freeze starts at 58.1% utilization,
+       against 53% ± 0.5. Restoring 53% needs a die of about 34,000 µm²,
+       over the 31,113 µm² limit, and a new footprint.
+     - serious
+     - None within the limits. The outline and footprint stay, and the
+       utilization report's miss stands open with its figure and cause.
+     - ``make physical``, utilization report on run r18
+     - open
+   * - C2
+     - Crossing reasons claimed more than holds: the lock flag can be high
+       for one lane cycle when a lane reset follows the lock, the underflow
+       check reads the write pointer whatever the flag, a lane that drops
+       lock can be in confirm when a one-cycle relock request comes, and
+       release levels of 2 to 12 cycles occur too.
+     - minor
+     - Each reason in ``signoff/scc.toml`` names the short levels and jumps
+       and why each is harmless.
+     - sign-off ``crossings`` on run r18
+     - fixed
+   * - C3
+     - A stop declared while the core is in reset sets no ``LANE_STOPPED``,
+       because the status register is held in reset, while the interface
+       said that every stop sets it.
+     - minor
+     - The interface says that such a stop sets no status bit.
+     - ``lane_fault``, which checks that no sticky bit is set after the
+       270-cycle reset
+     - fixed
+   * - C4
+     - A stop shorter than 12 core cycles inside a core reset is not seen,
+       and the lane is released without a fresh lock, while the reset's
+       row promised a fresh lock after any stop.
+     - minor
+     - The row names stops of 12 core cycles or more, as Lane loss does.
+     - none needed: Lane loss asks the PHY to keep every block across a
+       shorter stop
+     - fixed

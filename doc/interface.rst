@@ -266,7 +266,8 @@ The core watches every lane while released and while waiting for a release.
    * - a locked lane's write pointer does not move for 12 core cycles
      - the lane is out, the release drops, ``LANE_STOPPED`` is set, and the
        core sends the lane a relock request, held until the lane reports
-       unlocked. The watch and the request run through a core reset
+       unlocked. The watch and the request run through a core reset, and
+       a stop declared while the core is in reset sets no status bit
    * - a lane's writer comes within 4 blocks of its reader while released
      - the lane reports an overflow, returns to hunt and reports unlocked
 
@@ -564,8 +565,8 @@ in reset.
      - the release drops, and the aligner, corrector, loop, harmonics, cycle
        counter and waveform valid bits are cleared. Lanes stay locked and are
        released again once the core is out of reset. A lane whose clock stops
-       before or during the reset hunts and locks afresh before it is
-       released. The sticky ``STATUS``
+       for 12 core cycles or more before or during the reset hunts and locks
+       afresh before it is released. The sticky ``STATUS``
        bits 16 to 18 are cleared by this reset and by the register reset,
        and ``PILOT_REJECTED`` by the register reset only.
    * - ``cfg_rst_n``

@@ -918,7 +918,10 @@ derived from the netlist at RTL freeze and is now a limit (die area at most
 271.35 by 108.54 µm and a margin of 2.16 µm on each side, which gives a die
 of 275.67 by 112.86 µm. The utilization report derives the starting
 utilization again from the floorplan database and fails if it leaves
-53% ± 0.5.
+53% ± 0.5. Release 1.3's triangle window adds about 1,400 µm² of cells to
+the estimator, so on the same outline its starting utilization is 58.1%
+(run r18), which the report fails. The outline stays, because the die area
+may not grow and the chip keeps the block's footprint.
 
 .. list-table::
    :header-rows: 1
@@ -1190,7 +1193,12 @@ drawn mutants and 18 of 20 in control logic. The outline that 53% starting
 utilization gives for this RTL is a die of 275.67 um by 112.86 um
 (31,112 um²), with a core of 271.35 um by 108.54 um (29,452 um²). A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
-and is recorded in ``runs/``.
+and is recorded in ``runs/``. Release 1.1 changed the reset value of
+``LOOP_SHIFT``. Release 1.3 mends four faults found after release 1.1, each
+with a test that fails on the earlier RTL (run r17): the stop watch and relock
+request run through a core reset, the estimator rounds its 181/256 scale once
+and sums a triangle window, and the Gray write pointer clears a lane cycle
+after the lock flag.
 
 Known weaknesses
 ================

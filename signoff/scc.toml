@@ -48,13 +48,13 @@ reason = "asynchronous reset pins, each released through a two-stage reset synch
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_rx.write_pointer_gray*"]
 to = ["g_lane[*].u_buffer.u_write_pointer_sync.*"]
-reason = "Gray-coded write pointer from rx_clk_i into core_clk. A locked lane moves one bit per block. Several bits move only while the lane reports unlocked, at acquisition and one lane cycle after a lane reset has cleared the lock flag, and the core, which reads the pointer only while the synchronized flag is high, has seen the flag fall by then"
+reason = "Gray-coded write pointer from rx_clk_i into core_clk. A locked lane moves one bit per block. Several bits move only while the lane reports unlocked, at acquisition and one lane cycle after a lane reset has cleared the lock flag, and the core has seen the flag fall by then. The release decision and the stop watch act on the pointer only while the synchronized flag is high, and the underflow check, which acts on it always, can only drop a release that the fallen flag drops anyway"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_rx.locked*"]
 to = ["g_lane[*].u_buffer.u_locked_sync.*"]
-reason = "lane lock flag from rx_clk_i into core_clk, a level held for at least four blocks (16 ns)"
+reason = "lane lock flag from rx_clk_i into core_clk, a level held for at least one lane cycle (four core cycles). A lane reset can end a lock in the lane cycle after it starts, while the pointer is at 0 or 32, outside the release window"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,7 +66,7 @@ reason = "Gray-coded read pointer from core_clk into rx_clk_i. It moves one bit 
 scheme = "synchroniser"
 from = ["u_aligner.g_lane[*].u_reader.release_flag*", "u_aligner.g_lane[*].u_reader.relock_flag*"]
 to = ["g_lane[*].u_buffer.u_release_sync.*", "g_lane[*].u_buffer.u_relock_sync.*"]
-reason = "release and relock flags from core_clk into rx_clk_i. The release flag is high for a single core cycle when a lane leaves lock in the cycle after the release, and the lane acts on it only after four lane cycles of it, so a short level changes nothing whether it is caught or not. The relock flag is held until the lane reports unlocked, and lasts one core cycle only for a lane that has left lock by itself, which is in hunt either way"
+reason = "release and relock flags from core_clk into rx_clk_i. A drop in the cycles after a release can end the release flag after a single core cycle. The lane uses the flag only to arm its overflow check after four lane cycles of it, against a read pointer that holds for 32 core cycles after the flag falls, so a short level raises no overflow whether it is caught or not. The relock flag is held until the lane reports unlocked, and lasts one core cycle only for a lane that has left lock by itself, which is in hunt or in a fresh confirm either way"
 
 # scan flops, chains and their ports are added in the layout
 [[inserted]]
