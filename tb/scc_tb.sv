@@ -3334,6 +3334,7 @@ module scc_tb;
     int releases;
     longint stop_ps;
     longint return_ps;
+    string lock_text;
     drops = drop_count;
     releases = release_count;
 
@@ -3374,10 +3375,14 @@ module scc_tb;
     expect_status(32'h0000_00FF & ~(32'h1 << lane), 32'h0007_01FF,
                   {what, ": STATUS after the core reset, the stopped lane out and the others locked"});
     wait_release_since(releases, 3000.0, released);
+    if (model_reported[lane])
+      lock_text = "locked afresh at";
+    else
+      lock_text = "out of lock since";
     $display("%s: clock stopped at %0.3f ns, core reset from %0.3f to %0.3f ns, clock back at %0.3f ns, lane %s %0.3f ns, released at %0.3f ns",
              what, real'(stop_ps) / 1000.0, real'(core_reset_fall_ps) / 1000.0, real'(core_reset_rise_ps) / 1000.0,
-             real'(return_ps) / 1000.0, model_reported[lane] ? "locked afresh at" : "out of lock since",
-             real'(model_change_ps[lane]) / 1000.0, real'(last_rise_ps - 11 * core_period_ps) / 1000.0);
+             real'(return_ps) / 1000.0, lock_text, real'(model_change_ps[lane]) / 1000.0,
+             real'(last_rise_ps - 11 * core_period_ps) / 1000.0);
     if (release_count > releases)
       check_fresh_lock(lane, return_ps, what);
     if (!released)
