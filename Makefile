@@ -187,7 +187,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) -j1 layout-place
-	$(MAKE) check-floorplan check-flow signoff-early FLOW_VARIANT=$(RELEASE_VARIANT)
+	$(MAKE) check-floorplan check-floorplan-bad check-flow signoff-early FLOW_VARIANT=$(RELEASE_VARIANT)
 
 # The release from a clean checkout: its layout beside release 1.0's
 # floorplan, which shows the footprint that the frozen check compares, then

@@ -251,7 +251,8 @@ sample. The corrected value is given in `Correction`_.
 Lane loss
 ---------
 
-The core watches every lane while released and while waiting for a release.
+The core watches every lane while released, while waiting for a release and
+through a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,8 @@ changes nothing and sets no status bit.
    * - 18
      - ``LANE_STOPPED``
      - write 1 to clear
-     - a lane's write pointer stopped while it was locked
+     - a lane's write pointer stopped while it was locked, seen out of core
+       reset
    * - 19
      - ``PILOT_REJECTED``
      - write 1 to clear

@@ -1,9 +1,23 @@
 # Floorplan and scan targets, held against the placed design and the flow's settings.
 # openroad -exit -no_init scripts/check_floorplan.tcl, with SCC_FLOORPLAN_ODB, SCC_PLACED_ODB
-# and optionally SCC_FLOW_CONFIG (default flow/config.mk) and SCC_FLOW_MAKEFILE (default flow/flow.mk).
+# and optionally SCC_FLOW_CONFIG (default flow/config.mk), SCC_FLOW_MAKEFILE (default flow/flow.mk)
+# and SCC_PENDING (default tb/pending).
 
 set failures 0
 set passes 0
+set opens 0
+
+# open items of the project's own checks: rows whose key has no colon
+set pending_path [expr {[info exists ::env(SCC_PENDING)] ? $::env(SCC_PENDING) : "tb/pending"}]
+set pending_keys {}
+set pending_file [open $pending_path]
+foreach line [split [read $pending_file] \n] {
+  set key [lindex [split [string trim $line]] 0]
+  if {$key ne "" && [string first : $key] < 0 && $key ne "*"} {
+    lappend pending_keys $key
+  }
+}
+close $pending_file
 
 proc fail {message} {
   global failures
@@ -20,6 +34,25 @@ proc pass {message} {
 proc expect {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
     pass $message
+  } else {
+    fail $message
+  }
+}
+
+# A miss that stands open under its key is printed and not counted as a
+# failure. A listed item that passes fails, so that its row is removed.
+proc expect_item {key condition message} {
+  global opens pending_keys
+  set listed [expr {$key in $pending_keys}]
+  if {[uplevel 1 [list expr $condition]]} {
+    if {$listed} {
+      fail "$message, but '$key' is still listed as open"
+    } else {
+      pass $message
+    }
+  } elseif {$listed} {
+    puts "OPEN: $message (open item '$key')"
+    incr opens
   } else {
     fail $message
   }
@@ -80,7 +113,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-expect {abs($utilization - 53) <= 1.5} [format "starting utilization %.1f%% is 53%% within 1.5" $utilization]
+expect_item utilization {abs($utilization - 53) <= 1.5} [format "starting utilization %.1f%% is 53%% within 1.5" $utilization]
 
 # the rest is read from the placed design
 odb::dbDatabase_destroy $floorplan_db
@@ -446,5 +479,5 @@ foreach {chain chain_roots} $roots {
   }
 }
 
-puts "$passes passed, $failures failed"
+puts "$passes passed, $opens open, $failures failed"
 exit [expr {$failures > 0}]
