@@ -8,17 +8,49 @@ The receiver places four of them, one per ADC, and the four share nothing but
 their supplies and the chip's clock and reset sources. Ports and registers
 are specified in ``interface.rst`` and the design in ``specification.rst``.
 These notes give what the chip needs to place, clock, reset, power and test
-each copy. These notes are for release 1.1 (see Release 1.1 below), which is
-release 1.0's layout with one cell added. Figures named after run r11
-(variant ``r11_eco``, commit 8d034fb) are release 1.0's and hold for 1.1
-unless Release 1.1 gives another.
+each copy. These notes are for release 1.3 (see Release 1.3 below), a new
+layout of the block on release 1.1's footprint. Figures named after run r11
+(variant ``r11_eco``, commit 8d034fb) are release 1.0's, and release 1.3's
+own figures are named after run r18.
+
+Release 1.3
+===========
+
+Release 1.3 mends four faults of release 1.1's function and was laid out
+anew (run r18, variant ``v1_3``). For the chip:
+
+* Pins, pin shapes, pin order and outline are release 1.1's, as sign-off's
+  ``frozen`` check shows, so the block drops into the same place.
+* A lane whose clock stops around a core reset now hunts and locks afresh
+  before the next release, instead of rejoining one block late. A stop seen
+  while the core is in reset sets no ``LANE_STOPPED``.
+* The pilot estimator's window is a 63-sample triangle, and the odd pilot's
+  scale is rounded once, so the loop settles on the spur at every pilot and
+  tones on a null of the window are rejected. ``PILOT_LEVEL`` keeps its
+  scale, and each error sample leaves 3 cycles later than before, which no
+  register or port shows.
+* A lane reset clears the Gray write pointer one lane cycle after the lock
+  flag.
+* Firmware needs no change. ``doc/interface.rst`` now also gives the lane
+  skew limit (below 28 blocks), what a register reset alone clears, and
+  ``STATUS`` during a core reset.
+
+Its views come from r18's database and sign-off parasitics (``make
+handoff``), and ``make handoff-check`` reads them back (pass). Release 1.1's
+views were not built on this machine, so ``make handoff-compare`` was not run
+against them. Against the port budgets the views leave at least 11.3 ps on
+the ``core_clk`` outputs at SS (``scan_out[31]``), 112.2 ps of their hold
+(``ddc_data[5]``), 137.9 ps of AXI4-Lite input hold at SS and 68.0 ps at FF
+(``s_axi_awvalid``), and 189.9 ps of lane input hold. Power in the workload
+is 110.9 mW against release 1.1's 107.2 mW, and the static drop 2.08%.
+The tables below that name r11 are release 1.0's and were not remade.
 
 Release 1.2
 ===========
 
 Release 1.2 is a rebuild of release 1.1's function for less power and
-area. It is not signed off (see the README), so release 1.1 stays the
-block that the chip takes, and nothing below is a hand-off.
+area. It is not signed off and is deferred (see the README), and nothing
+below is a hand-off.
 
 Its views were written for comparison from run r16's database (variant
 ``v1_2h``) and its sign-off parasitics (``make handoff

@@ -1206,9 +1206,16 @@ Known weaknesses
 These follow from the numbers above and from the reference model, and are
 open.
 
-* The block is about 78,000 placed cells against the estimate of 50,000. The
-  loop is about twice its planned size, and no ``DIFF_TAPS`` brings the total
-  near the estimate. The triangle window adds about 10,000 mapped cells to the
+* The block is about 90,000 placed cells in release 1.3 (r18) against the
+  estimate of 50,000. The loop is about twice its planned size, the triangle
+  window added about 9,700 cells, and no ``DIFF_TAPS`` brings the total near
+  the estimate.
+* Release 1.3 starts at 58.1% utilization on the outline frozen for 53%, and
+  its ``core_clk`` insertion is 361.7 ps at SS against 350 ps (r18). The east
+  taps of the core trunk come about 50 ps after the west ones by the flow's
+  estimate, and the balance hook delays the west to meet them.
+* With a -6 dBFS tone at 1.25 GHz the model measures harmonic 8 within 1.93%
+  of the truth, close to the interface's 2%. The bench checks harmonic 6. The triangle window adds about 10,000 mapped cells to the
   estimator, which no placed run has measured yet.
 * The margin that the pilot needs over signals near it (see `Input signal`_)
   has not been derived, so the block gives no figure that a system can check
@@ -1228,27 +1235,21 @@ open.
   alone.
 * Every timing figure that involves the register files or the waveform banks
   rests on their typical-only models and is an estimate.
-* Hold passes with little to spare in run r11: +0.9 ps in ``shift`` at SS on
-  ``scan_in[6]`` and +1.8 ps at FF on an SRAM address pin. The flow leaves
-  lane chain 5's first flop short of shift hold (-4.4 ps at FF by the ECO's
-  extraction on r11), so every build needs the ECO stage. The flow's port
-  hold step measures the ``scan_in`` paths at the gate's input, and its
-  estimate most likely reads these long wires slower than extraction does.
-* The closure ECO stage (``make eco``) routes the whole block again after
-  any change, so one delay cell costs a full detailed route (53 minutes in
-  r11) and moves setup by a few ps. The functional ECO stage of release 1.1
-  routes only the nets that it touches (run r12).
+* Release 1.0's flow left lane chain 5's first flop short of shift hold
+  (-4.4 ps at FF by the ECO's extraction on r11), so releases 1.0 and 1.1
+  needed the closure ECO stage. Release 1.2's flow, which builds release
+  1.3, repairs the scan and reset ports to 30 ps and leaves +7.2 ps of hold
+  at FF (r18) with no ECO.
 * The router does not hold the 20 nm corner spacing of M3 everywhere. Its
   own rule check finds such corners in release 1.0's wiring (25 among
   untouched nets in the 45 by 35 µm box around the release 1.1 change),
   which sign-off did not fail. The functional ECO stage checks its new
   wires for them. The flow repairs the ``scan_out`` paths 25 ps beyond their budget
   for that reason.
-* ``core_clk`` insertion is 342.0 ps at SS against 350 ps, and ``scan_clk``
-  skew over all trees 65.0 ps against 80 ps (r11). The shift delay cells of
-  the lane trees and the ``cfg_clk`` delay buffers are sized on the flow's
-  calibrated placement estimate, not on extraction.
-* Release 1.2 clocks each SRAM ahead of the registers of its tree (40 ps on
+* ``scan_clk`` skew over all trees is 69.7 ps against 80 ps (r18). The shift
+  delay cells of the lane trees and the ``cfg_clk`` delay buffers are sized
+  on the flow's calibrated placement estimate, not on extraction.
+* Release 1.2's flow, which builds release 1.3, clocks each SRAM ahead of the registers of its tree (40 ps on
   the core tree, 30 ps on the lane trees, by the flow's estimate at SS) to
   spare hold cells on the SRAM inputs, and aims the lane trees 20 ps ahead
   of the core tree in shift for the lane data pins. Both spend the 80 ps

@@ -4,8 +4,8 @@ Runs
 
 One row for each run of the flow. ``runs/signoff.csv`` holds the main figures of the
 latest full sign-off run of each configuration, written by ``signoff run --record``:
-rows ``scc`` for release 1.0 (r11), ``scc_v1_1`` for release 1.1 (r12) and
-``scc_v1_2`` for release 1.2. Sign-off's
+rows ``scc`` for release 1.3 (r18, release 1.0's r11 until commit 536bfdc)
+and ``scc_v1_1`` for release 1.1 (r12). Sign-off's
 ``record`` check compares later runs with them. Figures are at SS with 5% OCV; a dash means
 the run did not reach the stage that gives the figure.
 
@@ -192,3 +192,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - 11,489 (cells) + 4,682 (macros)
      - ``r16_release_1_2_skew_budget.rst``
+   * - r17
+     - release 1.3's repairs: the bench of release 1.3 on release 1.1's RTL and on the mended RTL, no build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r17_release_1_3_repairs.rst``
+   * - r18
+     - release 1.3 ``make layout`` of commit 608449a, full sign-off (PASS)
+     - +17.9 (``scan_out[31]``)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 12,966 (cells) + 4,682 (macros)
+     - ``r18_release_1_3_layout.rst``
