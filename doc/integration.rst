@@ -437,12 +437,12 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the routed block to ``build/handoff``.
-It reads the database of ``HANDOFF_VARIANT``, by default release 1.1's
-(``r11_eco_v1_1`` when ``make signoff`` runs with ``FLOW_VARIANT=r11``), and
-sign-off's parasitics of that database from ``HANDOFF_PARASITICS``
-(``build/signoff/v1_1/parasitics`` by default). The
-views were last built from run r11 (variant ``r11_eco``, commit 8d034fb)
-with the parasitics of its sign-off, in about two and a half minutes.
+It reads the database of ``HANDOFF_VARIANT``, by default release 1.3's
+(``v1_3``), and sign-off's parasitics of that database from
+``HANDOFF_PARASITICS`` (``build/signoff/v1_3/parasitics`` by default). The
+views were last built from run r18 with the parasitics of its sign-off. The
+tables and figures below that name r11 are release 1.0's; release 1.3's
+least margins are given under Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -589,12 +589,14 @@ Liberty port removed, a missing SPEF, and budgets with 270 ps more
 Status
 ======
 
-The block is routed to GDS at ``DIFF_TAPS`` = 7 (run r11,
-``runs/r11_signoff_pass.rst``): 82,267 cells, 7.74% of them SLVT, and 32
-scan chains of at most 405 flops. Setup and hold are met at every corner in
-both modes, the static drop is 2.06%, DRC and the LVS trace are clean, and
-every gate-level run passes. The Gray pointer buses and the release latency
-meet their targets (``gray_report.rst``, ``latency.rst``). The sign-off
-passed all 28 of its checks, and ``signoff/pending`` is empty. Hold has
-little to spare. The ``scan_in`` paths in ``shift`` keep 0.9 ps at SS, and an
-SRAM address pin keeps 1.8 ps at FF in both modes.
+Release 1.3 is routed to GDS at ``DIFF_TAPS`` = 7 (run r18,
+``runs/r18_release_1_3_layout.rst``): 89,857 cells, 9.47% of them SLVT, and
+32 scan chains of 137 to 468 flops. Setup and hold are met at every corner
+in both modes (+17.9 ps of setup at ``scan_out[31]``, +7.2 ps of hold at
+FF), the static drop is 2.08%, DRC and the LVS trace are clean, and every
+gate-level run passes. The Gray pointer buses and the release latency meet
+their targets (``gray_report.rst``, ``latency.rst``). The sign-off passed
+all 29 of its checks. Two targets that the project's own scripts measure
+are missed and stand open in ``tb/pending``: the starting utilization (58.2%
+against 53%) and the latest ``core_clk`` arrival (361.7 ps at SS against
+350 ps), which the chip's clock tree must allow for.

@@ -92,12 +92,52 @@ Sign-off
      - (ECO: all six kept)
      - 0 changes each
 
-``make release`` (``signoff run --release``) then gave @RELEASE@.
+``make release`` (``signoff run --release``) then gave SIGNOFF PASS with 30
+checks, its ``record`` comparing the 18 rows, in 26 minutes.
 
 The project's own scripts
 =========================
 
-@OWN@
+``make own`` ran after the judge (41 minutes). Each failing twin failed as
+it must, and these passed: the four-state check, the lane pointer check,
+scan shift through all 32 chains (12,559 flops, chains of 137 to 468, every
+``scan_out`` as predicted), the Gray buses (worst spread 86.6 ps and delay
+154.8 ps at SS), release latency (11 cycles in all 710 releases, RTL and
+routed netlist), the hold-fix count (5,038: 4,711 at the tree step, 266 at
+global route, 61 at the ports) and the power breakdown (hold-fix cells
+0.57 mW of 110.9). Two reports fail, each on one target::
+
+  clock_func_slow.rpt: FAIL: core_clk insertion 361.7 ps over 350 ps
+  utilization.rpt:     FAIL: starting utilization 58.20% is not 53% within 0.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock report, SS
+     - releases 1.0 and 1.1 (r11)
+     - release 1.3 (r18)
+   * - ``core_clk`` latest, mean
+     - 342.0 ps, 318.8 ps
+     - 361.7 ps, 335.9 ps
+   * - ``core_clk`` skew, SRAM pins included
+     - 46.2 ps
+     - 69.7 ps
+   * - ``scan_clk`` skew over all trees
+     - 65.0 ps
+     - 69.7 ps
+   * - lane trees, latest
+     - 160 to 170 ps
+     - 145.2 to 165.2 ps
+
+The trunk splits the core sinks into four columns of equal count. The
+estimator's 4,348 flops pack the two west columns into the north-west, while
+the two east ones span the corrector, accumulator and synthesizer, and the
+tree builder's east taps came about 50 ps after the west ones (371 to 374 ps
+against 323 ps by the flow's estimate). The balance hook delays the west
+taps to meet them, so every register comes about 30 ps later than it would
+with the east taps as early as the west. A split of the columns by spread
+rather than count, or an earlier east trunk, is the next step; neither was
+tried here. Both misses stand open in ``tb/pending``.
 
 Not run: a second build for the figures' spread, and the Liberty
 comparison with release 1.1's views, which are not built on this machine.
