@@ -315,11 +315,11 @@ are E1 to E5.
        the plan expected release 1.2 to pass.
      - serious
      - A goal still missed after three different, well-founded attempts
-       stays in ``signoff/pending`` with its best figure and cause, release
+       stays in ``tb/pending`` with its best figure and cause, release
        1.2 is then not signed off, release 1.1 stays the released design,
        and the README says both.
      - Release 1.2's judges: r15 and r16 miss power (103.98 and 105.08
-       mW), cell area and hold, which stand in ``signoff/pending`` with
+       mW), cell area and hold, which stand in ``tb/pending`` with
        their figures; the release run has not been made
      - open, as designed
    * - P2
@@ -437,7 +437,7 @@ are E1 to E5.
      - passes
    * - C1
      - The triangle window adds about 1,400 µm² of cells to the estimator,
-       so the outline frozen at RTL freeze starts at 58.1% utilization,
+       so the outline frozen at RTL freeze starts at 58.2% utilization,
        against 53% ± 0.5. Restoring 53% needs a die of about 34,000 µm²,
        over the 31,113 µm² limit, and a new footprint.
      - serious

@@ -919,7 +919,7 @@ derived from the netlist at RTL freeze and is now a limit (die area at most
 of 275.67 by 112.86 µm. The utilization report derives the starting
 utilization again from the floorplan database and fails if it leaves
 53% ± 0.5. Release 1.3's triangle window adds about 1,400 µm² of cells to
-the estimator, so on the same outline its starting utilization is 58.1%
+the estimator, so on the same outline its starting utilization is 58.2%
 (run r18), which the report fails. The outline stays, because the die area
 may not grow and the chip keeps the block's footprint.
 
@@ -1210,7 +1210,7 @@ open.
   estimate of 50,000. The loop is about twice its planned size, the triangle
   window added about 9,700 cells, and no ``DIFF_TAPS`` brings the total near
   the estimate.
-* Release 1.3 starts at 58.1% utilization on the outline frozen for 53%, and
+* Release 1.3 starts at 58.2% utilization on the outline frozen for 53%, and
   its ``core_clk`` insertion is 361.7 ps at SS against 350 ps (r18). The east
   taps of the core trunk come about 50 ps after the west ones by the flow's
   estimate, and the balance hook delays the west to meet them.

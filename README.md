@@ -41,7 +41,7 @@ The block was laid out anew by release 1.2's flow (`release_1_2/`), which
 closes hold in the flow, so no ECO stage follows. Its ports, pins, pin order
 and outline are release 1.1's, which the sign-off's `frozen` check holds
 against release 1.0's floorplan. On that outline the larger estimator gives
-a starting utilization of 58.1% against 53% (design review C1), an open item
+a starting utilization of 58.2% against 53% (design review C1), an open item
 that the die area limit and the kept footprint leave no room to close.
 
 Figures come from run r18 (`runs/r18_release_1_3_layout.rst`), judged by
@@ -60,7 +60,7 @@ project's scripts on that run's parasitics.
 | insertion delay | at most 350 ps on core_clk and on each rx_clk at SS | **core 361.7 ps latest at SS, missed** (open item `core_insertion`), 335.9 ps mean; lanes 145.2 to 165.2 ps latest | r18, `scripts/clock_report.tcl` |
 | cfg_clk against core_clk | means within 30 ps | -0.5 ps at SS, -2.4 at FF | r18, `scripts/clock_report.tcl` |
 | Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 86.6 ps, worst delay 154.8 ps (SS); 36.2 and 71.0 ps (FF) | r18, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), kept; **58.12% at the floorplan, missed** (open item `utilization`) | r18 sign-off `goals` and `frozen`, `scripts/utilization_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization, die at most 31,113 um2 | die 275.67 x 112.86 um (31,112 um2), kept; **58.20% at the floorplan, missed** (open item `utilization`) | r18 sign-off `goals` and `frozen`, `scripts/utilization_report.tcl` |
 | signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r18 sign-off `routing` |
 | static IR drop | within 3% per rail | 2.08% (VDD), 1.95% (VSS) | r18 sign-off `ir` |
 | SLVT share | at most 32% of cells | 9.47% of 89,857 cells | r18, `scripts/utilization_report.tcl` |
@@ -148,7 +148,7 @@ Open or thin:
 
 | item | state |
 |---|---|
-| starting utilization | 58.1% on the frozen outline against 53% ± 0.5 (open item `utilization`; design review C1). The floorplan check in CI prints it as open and its twin without the row fails |
+| starting utilization | 58.2% on the frozen outline against 53% ± 0.5 (open item `utilization`; design review C1). The floorplan check in CI prints it as open and its twin without the row fails |
 | core_clk insertion | 361.7 ps latest at SS against 350 ps (open item `core_insertion`). The triangle window added 1,400 flops to the core tree; the east taps come latest (371 to 374 ps by the flow's estimate before balancing), so the west taps are delayed to meet them, and release 1.2's SRAM clock buffers load the trunk. Not yet worked |
 | release 1.2 | deferred: its power, area and hold goals stand open in `tb/pending` with their best figures (r15, r16), and its sources and flow targets are at commit 536bfdc |
 | size | 89,857 cells against the estimate of 50,000: the loop units are about twice their planned size, and the triangle window added about 9,700 |
