@@ -136,8 +136,13 @@ tree builder's east taps came about 50 ps after the west ones (371 to 374 ps
 against 323 ps by the flow's estimate). The balance hook delays the west
 taps to meet them, so every register comes about 30 ps later than it would
 with the east taps as early as the west. A split of the columns by spread
-rather than count, or an earlier east trunk, is the next step; neither was
-tried here. Both misses stand open in ``tb/pending``.
+rather than count was tried once on r18's placement, up to the tree
+builder's result, with a copy of the trunk script outside the tree: four
+columns of equal width held 2,578, 2,820, 2,988 and 1,143 sinks, and the tap
+means came to 318, 318, 370 and 344 ps. The third column (x 135 to 203 µm)
+stays about 50 ps late whichever way the sinks are split, so the cause lies
+in the tree under that tap, which has not been found. Both misses stand open
+in ``tb/pending``.
 
 Not run: a second build for the figures' spread, and the Liberty
 comparison with release 1.1's views, which are not built on this machine.

@@ -149,7 +149,7 @@ Open or thin:
 | item | state |
 |---|---|
 | starting utilization | 58.2% on the frozen outline against 53% ± 0.5 (open item `utilization`; design review C1). The floorplan check in CI prints it as open and its twin without the row fails |
-| core_clk insertion | 361.7 ps latest at SS against 350 ps (open item `core_insertion`). The triangle window added 1,400 flops to the core tree; the east taps come latest (371 to 374 ps by the flow's estimate before balancing), so the west taps are delayed to meet them, and release 1.2's SRAM clock buffers load the trunk. Not yet worked |
+| core_clk insertion | 361.7 ps latest at SS against 350 ps (open item `core_insertion`). The triangle window added 1,400 flops to the core tree; the east taps come latest (371 to 374 ps by the flow's estimate before balancing), so the west taps are delayed to meet them. Columns of equal width instead of equal count leave the third tap as late (r18's record), so its cause is still to be found |
 | release 1.2 | deferred: its power, area and hold goals stand open in `tb/pending` with their best figures (r15, r16), and its sources and flow targets are at commit 536bfdc |
 | size | 89,857 cells against the estimate of 50,000: the loop units are about twice their planned size, and the triangle window added about 9,700 |
 | F3 at harmonic 8 | the model measures a spur harmonic within 1.93% of the truth with a -6 dBFS tone at 1.25 GHz, close to the interface's 2%; the bench checks harmonic 6 |
