@@ -1211,9 +1211,10 @@ open.
   window added about 9,700 cells, and no ``DIFF_TAPS`` brings the total near
   the estimate.
 * Release 1.3 starts at 58.2% utilization on the outline frozen for 53%, and
-  its ``core_clk`` insertion is 361.7 ps at SS against 350 ps (r18). The east
-  taps of the core trunk come about 50 ps after the west ones by the flow's
-  estimate, and the balance hook delays the west to meet them.
+  its ``core_clk`` insertion is 361.7 ps at SS against 350 ps (r18). The third
+  of the core trunk's four taps comes about 50 ps after the west ones by the
+  flow's estimate, however the sinks are split, and the balance hook delays
+  the others to meet it.
 * With a -6 dBFS tone at 1.25 GHz the model measures harmonic 8 within 1.93%
   of the truth, close to the interface's 2%. The bench checks harmonic 6. The triangle window adds about 10,000 mapped cells to the
   estimator, which no placed run has measured yet.
