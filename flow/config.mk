@@ -62,6 +62,9 @@ export SETUP_SLACK_MARGIN = 0
 # The outline frozen at RTL freeze is written in PRE_FLOORPLAN_TCL, after scan
 # replacement, so none of CORE_UTILIZATION, DIE_AREA and CORE_AREA is set here.
 export SCC_CORE_MARGIN      = 2.16
+# core of releases 1.0 to 1.2: 5025 sites by 402 rows
+export SCC_CORE_WIDTH       = 271.350
+export SCC_CORE_HEIGHT      = 108.540
 export SCC_SCAN_CHAIN_LIMIT = 600
 export PRE_FLOORPLAN_TCL    = $(SCC_ROOT)/flow/scripts/floorplan_start.tcl
 export FOOTPRINT_TCL        = $(SCC_ROOT)/flow/scripts/pins.tcl

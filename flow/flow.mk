@@ -32,15 +32,16 @@ check-floorplan:
 	SCC_FLOORPLAN_ODB=$(SCC_RESULTS)/2_1_floorplan.odb SCC_PLACED_ODB=$(SCC_RESULTS)/3_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# the same check with a pending list that lacks the starting utilization's
-# open item, which must fail on it
+# the same check with a pending list that still lists the starting
+# utilization as open, which must fail once the floorplan meets it
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
 	mkdir -p build/check-floorplan-bad
-	! SCC_PENDING=tests/cases/pending_without_utilization.txt SCC_FLOORPLAN_ODB=$(SCC_RESULTS)/2_1_floorplan.odb \
+	! SCC_PENDING=tests/cases/pending_listing_utilization.txt SCC_FLOORPLAN_ODB=$(SCC_RESULTS)/2_1_floorplan.odb \
 	  SCC_PLACED_ODB=$(SCC_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > build/check-floorplan-bad/check.log
-	grep -q "^FAIL: starting utilization .* is 53% within 1.5$$" build/check-floorplan-bad/check.log
+	grep -q "^FAIL: starting utilization .* is 53% within 0.5, but 'utilization' is still listed as open$$" \
+	  build/check-floorplan-bad/check.log
 
 # the constraints of both modes, and the configuration of the release built
 FLOW_SDC_PAIR ?= constraints/func.sdc constraints/shift.sdc

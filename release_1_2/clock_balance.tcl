@@ -79,30 +79,34 @@ update_arrivals
 report_domains "after the tree builder"
 
 # Trunk taps
-# Each tap's tree is built alone, so the four trees differ in depth and wire.
-# An early tap gets a trunk buffer in front of it until its mean is within
-# half a buffer of the latest tap's.
+# Each tap's tree is built alone, so the four column trees and the clock
+# gates' tree differ in depth and wire. An early tap gets a trunk buffer in
+# front of it until its mean is within half a buffer of the latest column
+# tap's. A late gate is moved to an earlier net below.
 set ::scc_tap_tolerance 12
+proc tap_name {column} {
+  return [expr {$column eq "gates" ? "clock_trunk_gates" : "clock_trunk_tap$column"}]
+}
 for {set pass 0} {$pass < 4} {incr pass} {
   set tap_means {}
-  for {set column 0} {$column < 4} {incr column} {
-    lassign [tree_sinks clock_trunk_tap${column}_net] ungated gated
+  foreach column {0 1 2 3 gates} {
+    lassign [tree_sinks [tap_name $column]_net] ungated gated
     dict set tap_means $column [mean_arrival [concat $ungated $gated]]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+  set latest [tcl::mathfunc::max {*}[lrange [dict values $tap_means] 0 3]]
   puts "clock_balance: tap means [lmap mean [dict values $tap_means] {format %.1f $mean}] ps"
   set inserted 0
   dict for {column mean} $tap_means {
     if {$latest - $mean < $::scc_tap_tolerance} {
       continue
     }
-    set tap [$block findInst clock_trunk_tap$column]
+    set tap [$block findInst [tap_name $column]]
     lassign [$tap getLocation] x y
     set index 0
     while {[$block findInst clock_trunk_delay${column}_$index] ne "NULL"} {
       incr index
     }
-    insert_buffer -buffer_cell $::scc_trunk_cell -load_pins [get_pins clock_trunk_tap$column/A] \
+    insert_buffer -buffer_cell $::scc_trunk_cell -load_pins [get_pins [tap_name $column]/A] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.08}]] \
       -buffer_name clock_trunk_delay${column}_$index -net_name clock_trunk_delay${column}_net$index
     incr inserted
@@ -132,6 +136,11 @@ set ::scc_macro_buffer_delay 60
 # mux's output, may feed the SRAM's buffer. Each buffer's input wire loads
 # the tree net that feeds it, and a core lead of 50 ps made the core tree's
 # latest register 9 ps later by the estimate (run r16), so the core keeps 40.
+# The buffer's input wire slows every register below the net that feeds it,
+# so a net far from the pin costs 0.4 ps a micron of distance in the choice:
+# a lane SRAM fed over 90 um from a core tap's upper net made that net's
+# registers the tree's latest by the estimate.
+set ::scc_macro_feed_weight 0.4e-3
 proc macro_lead {net_name} {
   if {$net_name eq [dict get $::scc_clock_roots core]} {
     return 40
@@ -170,7 +179,7 @@ foreach entry $::scc_macro_clock_pins {
     }
     lassign [iterm_point $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set cost [expr {abs([clock_arrival $driver] + 0.2e-3 * $distance - $target) + 0.1e-3 * $distance}]
+    set cost [expr {abs([clock_arrival $driver] + 0.2e-3 * $distance - $target) + $::scc_macro_feed_weight * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -222,7 +231,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       lassign [iterm_point $driver] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      set cost [expr {abs([clock_arrival $driver] + 0.2e-3 * $distance - $target) + 0.1e-3 * $distance}]
+      set cost [expr {abs([clock_arrival $driver] + 0.2e-3 * $distance - $target) + $::scc_macro_feed_weight * $distance}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost
@@ -295,12 +304,20 @@ update_arrivals
 
 # Leaf trim
 # Leaves of the core tree whose registers all come early get a buffer of the
-# driver's size in front of them, and leaves that come late move their driver
-# to an earlier net of the tree, so that every register lies within the
-# window of the mean.
-# Release 1.2 holds the leaves to 15 ps of the mean, where release 1.0 had
-# 25, because the tree now has no dummy loads to even out its branches.
+# driver's size in front of those registers, never in front of a repeater or
+# a gate on the same net, whose subtree the delay would make late.
+# The SRAM clock pins lead the mean by 40 ps and set the tree's earliest
+# arrival, so a leaf is delayed only where its first register comes more than
+# 25 ps before the mean: an earlier register adds no skew, and each delay
+# raises the mean. A leaf delay buffer adds about 30 ps at SS, so a leaf is
+# delayed only where its latest register stays within 15 ps after the mean.
+# Late leaves stay where the tree builder put them. Moving a leaf's driver to
+# an earlier net loads that net with the leaf's wire and slows every register
+# below it, and on run r19's placement such moves made the latest register
+# later by 10 to 40 ps by the estimate, not earlier.
 set ::scc_leaf_window 15
+set ::scc_leaf_early_window 25
+set ::scc_leaf_buffer_delay 30
 proc leaf_trim {root_name} {
   set block [ord::get_db_block]
   set leaves {}
@@ -315,39 +332,24 @@ proc leaf_trim {root_name} {
       lappend arrivals [clock_arrival $iterm]
     }
     if {[llength $arrivals]} {
-      set driver [net_driver $net]
-      set input_arrival 0.0
-      if {$driver ne "" && [is_repeater [$driver getInst]]} {
-        set input_arrival [clock_arrival [[$driver getInst] findITerm A]]
-      }
-      lappend leaves [list $net $below_gate [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-        $input_arrival]
+      lappend leaves [list $net [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
       lappend times {*}$arrivals
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set low [expr {$mean - $::scc_leaf_window}]
+  set early [expr {$mean - $::scc_leaf_early_window}]
   set high [expr {$mean + $::scc_leaf_window}]
-  set candidates {}
-  foreach entry [clock_tree_nets [$block findNet $root_name]] {
-    lassign $entry net below_gate
-    set driver [net_driver $net]
-    if {!$below_gate && $driver ne "" && [is_repeater [$driver getInst]]} {
-      lappend candidates [list $net [clock_arrival $driver] {*}[iterm_point $driver]]
-    }
-  }
   set changed 0
-  set moves {}
   foreach leaf $leaves {
-    lassign $leaf net below_gate first last input_arrival
+    lassign $leaf net first last
     set driver [net_driver $net]
     if {$driver eq "" || ![is_repeater [$driver getInst]] || [string match clock_trunk_* [[$driver getInst] getName]]} {
       continue
     }
-    if {$first < $low && $last + 20 < $high} {
+    if {$first < $early && $last + $::scc_leaf_buffer_delay < $high} {
       set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+      foreach iterm [register_sinks $net] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
           lappend loads [get_pins [pin_name $iterm]]
         }
       }
@@ -362,39 +364,11 @@ proc leaf_trim {root_name} {
       puts [format "clock_balance: leaf %s from %.1f ps, %.1f ps before the mean, delayed" \
         [$net getName] $first [expr {$mean - $first}]]
       incr changed
-    } elseif {$last > $high && $first - ($last - $mean) > $low && !$below_gate} {
-      set input [[$driver getInst] findITerm A]
-      set target [expr {$input_arrival - ($last - $mean)}]
-      lassign [iterm_point $input] x y
-      set best ""
-      set best_cost 1e12
-      foreach candidate $candidates {
-        lassign $candidate other arrival driver_x driver_y
-        if {$other eq $net} {
-          continue
-        }
-        set cost [expr {abs($arrival - $target) + 0.0005 * (abs($driver_x - $x) + abs($driver_y - $y))}]
-        if {$cost < $best_cost} {
-          set best $other
-          set best_cost $cost
-        }
-      }
-      if {$best ne "" && $best ne [$input getNet]} {
-        lappend moves [list $input $best [format "clock_balance: leaf %s to %.1f ps, %.1f ps after the mean, now fed from %s" \
-          [$net getName] $last [expr {$last - $mean}] [$best getName]]]
-        incr changed
-      }
     }
-  }
-  foreach move $moves {
-    lassign $move input best message
-    $input disconnect
-    $input connect $best
-    puts $message
   }
   return $changed
 }
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
   if {![leaf_trim [dict get $::scc_clock_roots core]]} {
     break
   }

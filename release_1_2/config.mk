@@ -11,6 +11,13 @@ include $(SCC_RELEASE_DIR)/../flow/config.mk
 # the margin is one picosecond wider.
 export HOLD_SLACK_MARGIN = 11
 
+# Outline: a 5:2 core of 5275 sites by 422 rows (284.850 um x 113.940 um, die
+# 289.170 um x 118.260 um), for 52.8% starting utilization of the scan netlist
+# and the macros against 53% within 0.5. The next even row count down, 420,
+# would give 53.3%.
+export SCC_CORE_WIDTH  = 284.850
+export SCC_CORE_HEIGHT = 113.940
+
 # constraints
 export SDC_FILE     = $(SCC_RELEASE_DIR)/flow.sdc
 export SCC_SDC_FILE = $(SCC_RELEASE_DIR)/flow.sdc

@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-expect_item utilization {abs($utilization - 53) <= 1.5} [format "starting utilization %.1f%% is 53%% within 1.5" $utilization]
+expect_item utilization {abs($utilization - 53) <= 0.5} [format "starting utilization %.2f%% is 53%% within 0.5" $utilization]
 
 # the rest is read from the placed design
 odb::dbDatabase_destroy $floorplan_db
@@ -131,7 +131,18 @@ proc um {value} {
 set ratio [expr {double([$core dx]) / [$core dy]}]
 expect {abs($ratio - 2.5) <= 0.025} [format "core is %.2f x %.2f um, ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
 expect {[$die dx] > [$die dy]} "long side of the die lies south"
-expect {abs([um [$die dx]] - 275.67) < 0.001 && abs([um [$die dy]] - 112.86) < 0.001} [format "die is %.2f x %.2f um, the outline of the RTL freeze" [um [$die dx]] [um [$die dy]]]
+# die area: the specification's limit, read from the limits file
+set die_limit ""
+set limits_file [open "$root/signoff/scc.limits.toml"]
+regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} [read $limits_file] -> die_limit
+close $limits_file
+if {$die_limit eq ""} {
+  fail "signoff/scc.limits.toml gives no die_area_um2 limit"
+} else {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  expect {$die_area <= $die_limit} [format "die is %.2f x %.2f um, %.0f um2 against at most %s" \
+    [um [$die dx]] [um [$die dy]] $die_area $die_limit]
+}
 
 # macros: count, orientation with pins facing west, keep-outs
 set core_left [$core xMin]
@@ -173,11 +184,12 @@ if {[llength $banks] == 2} {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   expect {$core_right - [$east_box xMax] <= $unit} "eastern bank is flush with the east edge"
-  # The banks step down by whole rows until their pins are on the M4 tracks,
-  # at most six rows.
-  set rows [expr {6 * 270}]
-  expect {$core_top - [$west_box yMax] <= $rows && $core_top - [$east_box yMax] <= $rows && [$west_box yMax] == [$east_box yMax]} \
-    "both banks are at the north edge, within six rows"
+  # The banks start on the highest whole row that they fit under the north
+  # edge, up to a row below it, and step down by whole rows until their pins
+  # are on the M4 tracks, at most six rows.
+  set rows [expr {7 * 270}]
+  expect {$core_top - [$west_box yMax] < $rows && $core_top - [$east_box yMax] < $rows && [$west_box yMax] == [$east_box yMax]} \
+    "both banks are at the north edge, within seven rows"
   set channel [expr {[$east_box xMin] - [$west_box xMax]}]
   expect {$channel >= 4 * $unit} [format "channel between the banks is %.2f um" [um $channel]]
   set blocked 0

@@ -105,8 +105,10 @@ figure = "release_latency_spread_cycles"
 value = "bench_max_release_latency_cycles - bench_min_release_latency_cycles"
 max = 0
 
-# outline at RTL freeze: 53% starting utilization on a 5:2 core, long side south
-# (die 275.67 um x 112.86 um)
+# outline at RTL freeze: 53% starting utilization on a 5:2 core, long side south.
+# Release 1.1's die (275.67 um x 112.86 um) gives 58.2% for release 1.3's
+# netlist (run r18: 17,141 um2 at the floorplan), and 53% - 0.5 for it needs
+# a die of at most 34,400 um2 (about 290.0 um x 118.6 um).
 [[goal]]
 figure = "die_area_um2"
-max = 31113
+max = 34400

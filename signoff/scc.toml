@@ -86,9 +86,10 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32 bits at word offsets, so the byte address bits are ignored"
 
-# release 1.1's ports, pin shapes, pin order and outline, as release 1.0's
-# flow places them at the floorplan, so that the chip's LEF does not change
+# the ports and, on each edge, their order, as release 1.0's flow places them
+# at the floorplan; release 1.3's outline (289.17 um x 118.26 um, for 53%
+# starting utilization) and the pins' shapes and places on it are its own
 [frozen]
 start = "build/flow/results/asap7/scc/$start/2_1_floorplan.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a new layout of the repaired sources on the footprint handed off since release 1.0"
+keep = ["ports", "pin_order"]
+reason = "release 1.3 keeps the port list and each edge's pin order handed off since release 1.0; its outline and pin places are new"

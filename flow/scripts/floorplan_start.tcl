@@ -3,14 +3,15 @@
 source $::env(SCC_ROOT)/flow/scripts/scan_replace.tcl
 
 # Outline
-# The die was sized at RTL freeze for 53% starting utilization of the scan
-# netlist and the macros, as a 5:2 core with its long side south. It is now a
-# limit, so it is written here as fixed figures. The utilization report
-# (scripts/utilization_report.tcl) derives the utilization again from the
-# floorplan database and fails if the netlist no longer fits 53%.
+# The core is a 5:2 rectangle with its long side south, sized for 53% starting
+# utilization of the scan netlist and the macros. Its width and height are
+# fixed figures of the flow configuration (SCC_CORE_WIDTH, SCC_CORE_HEIGHT).
+# The utilization report (scripts/utilization_report.tcl) derives the
+# utilization again from the floorplan database and fails if the netlist no
+# longer fits 53%.
 set margin $::env(SCC_CORE_MARGIN)
-set width 271.350
-set height 108.540
+set width $::env(SCC_CORE_WIDTH)
+set height $::env(SCC_CORE_HEIGHT)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
