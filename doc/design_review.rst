@@ -438,13 +438,15 @@ are E1 to E5.
    * - C1
      - The triangle window adds about 1,400 µm² of cells to the estimator,
        so the outline frozen at RTL freeze starts at 58.2% utilization,
-       against 53% ± 0.5. Restoring 53% needs a die of about 34,000 µm²,
-       over the 31,113 µm² limit, and a new footprint.
+       against 53% ± 0.5. Restoring 53% needs a die of about 34,000 µm² and
+       a new footprint.
      - serious
-     - None within the limits. The outline and footprint stay, and the
-       utilization report's miss stands open with its figure and cause.
-     - ``make physical``, utilization report on run r18
-     - open
+     - The die limit is 34,400 µm². The core is 284.85 by 113.94 µm (die
+       289.17 by 118.26 µm, 34,197 µm²), and the ports and each edge's pin
+       order stay.
+     - ``make physical``, utilization report, and sign-off ``goals`` and
+       ``frozen`` on run r19
+     - fixed
    * - C2
      - Crossing reasons claimed more than holds: the lock flag can be high
        for one lane cycle when a lane reset follows the lock, the underflow

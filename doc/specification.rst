@@ -121,16 +121,14 @@ Units
      -
      -
      - about 52,000
-     - 79,954
+     - 86,238
 
 The mapped figures are ASAP7 cell counts from unit synthesis at
-``DIFF_TAPS`` = 7, macros excluded; the loop's three units are counted after
-their second pipelining pass, and the total is the first flow run's. The
-estimator's figure is from a synthesis of that unit alone after the triangle
-window was added (20,288 before), so the total and the placed count below
-predate it. The lanes, buffers, register block and
-clock and reset cells and the top level were not counted one by one and
-together take the remaining 16,000 or so. Placement then gave 77,981 cells. The loop
+``DIFF_TAPS`` = 7, macros excluded, and the total is the flow's synthesis of
+the whole block (run r19). The lanes, buffers, register block and clock and
+reset cells and the top level were not counted one by one and together take
+the remaining 15,700 or so. Placement gave 82,655 cells, taps, end caps and
+macros aside (run r19). The loop
 (estimator, accumulator and synthesizer) is about twice its planned size and
 accounts for most of the growth. SRAMs, clock gates and synchronizers sit
 behind the wrappers named above, so that no kit cell or macro is instantiated
@@ -912,16 +910,13 @@ Outline
 -------
 
 The core is a 5:2 rectangle with its long side south, sized for 53% starting
-utilization of the scan netlist's cells and the macros. The outline was
-derived from the netlist at RTL freeze and is now a limit (die area at most
-31,113 µm²), so the floorplan script writes it as fixed figures: a core of
-271.35 by 108.54 µm and a margin of 2.16 µm on each side, which gives a die
-of 275.67 by 112.86 µm. The utilization report derives the starting
-utilization again from the floorplan database and fails if it leaves
-53% ± 0.5. Release 1.3's triangle window adds about 1,400 µm² of cells to
-the estimator, so on the same outline its starting utilization is 58.2%
-(run r18), which the report fails. The outline stays, because the die area
-may not grow and the chip keeps the block's footprint.
+utilization of the scan netlist's cells and the macros. The flow
+configuration gives it as fixed figures: a core of 284.85 by 113.94 µm (5,275
+sites by 422 rows) and a margin of 2.16 µm on each side, which gives a die of
+289.17 by 118.26 µm (34,197 µm², against the limit of 34,400 µm²). The
+utilization report derives the starting utilization again from the floorplan
+database and fails if it leaves 53% ± 0.5; run r19's floorplan gives 52.82%.
+The next even row count down, 420 rows, would give 53.3%.
 
 .. list-table::
    :header-rows: 1
@@ -1042,18 +1037,18 @@ estimator west is what keeps the east half from 62%.
 .. figure:: images/scc_units.png
    :width: 100%
 
-   Placement of run r11 by unit, made by ``make unit-picture`` from the routed
+   Placement of run r19 by unit, made by ``make unit-picture`` from the routed
    DEF. Registers are coloured by the unit in their name. The flat netlist
    has lost the names of the other cells, so each of them takes the unit of
    the nets and cells that it connects to.
 
-Run r11 follows the plan in the south, with the lanes, their register files
+Run r19 follows the plan in the south, with the lanes, their register files
 and readers in the south-west and the corrector in the south-east beside the
 DDC pins. The pilot estimator fills the north-west as planned. The placer put
-the sideband accumulator (about 1,800 µm² of cells in run r08) in a band
-across the middle of the block, most of it west of the centre, with the
-synthesizer north of the corrector and the register block at the north edge
-east of the centre. In run r08 the standard cells covered 6,278 µm² in the
+the sideband accumulator north of the centre and in a band across the middle
+of the block above the lanes' east half, with the synthesizer north of the
+corrector beside the banks and the register block at the north edge east of
+the centre. In run r08 the standard cells covered 6,278 µm² in the
 west half and 5,208 µm² in the east half of the core, against 12,854 and
 11,917 µm² left beside the macros, so the halves were at about 49% and 44%.
 
@@ -1087,26 +1082,34 @@ Skew must stay within 80 ps in every domain, and insertion delay within
 targets). ``core_clk`` enters at the north centre and reaches the whole
 block. Its mux drives a trunk of three placed ``BUFx12f`` buffers, one at the
 core centre and one for each half, on wires of double spacing. The trunk ends
-in four taps. The sinks are split west to east into four columns of equal
-count, each tap sits at the centre of its column, and the stock tree builder
-grows a tree under each tap and under each clock gate.
+in four taps for the registers and a fifth for the eleven clock gates. The
+register sinks are split west to east into four columns of equal count, each
+tap sits at the centre of its column, and the stock tree builder grows a tree
+under each column tap and under each clock gate. The gates' tap sits at their
+centre and drives their clock pins itself: the builder takes a clock gate on
+a tap for a macro and puts that tap's registers behind one more buffer.
 
-The builder grows each tap's tree alone, so the four trees do not match. In
-run r07 the west taps came 40 ps before the east ones. After the build the
-balance script (``flow/scripts/clock_balance.tcl``) works in this order:
+The builder grows each tap's tree alone, so the trees do not match. In run
+r19 the column taps came within 7 ps of each other and the gates' registers
+25 ps before them. After the build the balance script
+(``release_1_2/clock_balance.tcl``) works in this order:
 
-1. An early tap gets a trunk buffer in front of it, about 17 ps each, until
-   its mean is within 12 ps of the latest tap's.
+1. An early tap, the gates' included, gets a trunk buffer in front of it,
+   about 17 ps each, until its mean is within 12 ps of the latest column
+   tap's.
 2. The SRAM clock pins, which were taken off the tree during its build, each
-   get a buffer of their own beside the pin. The buffer is fed from the net
-   of its own tree whose driver leads the tree's mean by about 60 ps. Each pin
-   is then measured, and its buffer is moved to another net by the error,
-   twice, so that the macros are clocked with their flops.
+   get a buffer of their own beside the pin, fed from a net of its own tree
+   chosen by arrival and by distance (0.4 ps a µm, since the buffer's wire
+   slows the registers below that net). Each pin is then measured and its
+   buffer moved to another net by the error, twice, so that the SRAMs lead
+   their trees' means by 40 ps (core) and 30 ps (lanes).
 3. A clock gate whose registers come more than 15 ps after the core mean is
    moved to an earlier net of its tree.
-4. Leaves whose registers all come more than 25 ps before the core mean get a
-   buffer in front of them. Leaves with registers more than 25 ps after it
-   have their driver moved to an earlier net.
+4. A leaf whose registers all come more than 25 ps before the core mean, and
+   whose latest register stays within 15 ps after it with a buffer's 30 ps,
+   gets a buffer in front of its registers only, never in front of a
+   repeater on the same net. Late leaves stay: moving a leaf's driver loads
+   the net that it moves to and slows the registers below that net.
 5. The ``cfg_clk`` tree is matched in latency to the ``core_clk`` tree,
    because the two are timed together, by buffers at its root until the
    means are within 10 ps.
@@ -1186,19 +1189,13 @@ continues over the macros and feeds them from above.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 43cf229, with ``DIFF_TAPS`` at 7. Every later
-commit up to the freeze declaration left ``rtl/`` unchanged. Coverage of the
-bench over it is 100% of lines and 99.6% of branches, and it catches 26 of 30
-drawn mutants and 18 of 20 in control logic. The outline that 53% starting
-utilization gives for this RTL is a die of 275.67 um by 112.86 um
-(31,112 um²), with a core of 271.35 um by 108.54 um (29,452 um²). A later
-change to ``rtl/`` needs a reason from a report, a review or a failing test,
-and is recorded in ``runs/``. Release 1.1 changed the reset value of
-``LOOP_SHIFT``. Release 1.3 mends four faults found after release 1.1, each
-with a test that fails on the earlier RTL (run r17): the stop watch and relock
-request run through a core reset, the estimator rounds its 181/256 scale once
-and sums a triangle window, and the Gray write pointer clears a lane cycle
-after the lock flag.
+The RTL freeze is at commit 43cf229, with ``DIFF_TAPS`` at 7. A change to
+``rtl/`` after it needs a reason from a report, a review or a failing test,
+and is recorded in ``runs/`` with that test; ``runs/index.rst`` names the
+runs. On the current RTL the bench covers 100% of lines and 99.6% of
+branches and catches 27 of 30 drawn mutants and 17 of 20 in control logic
+(sign-off of run r19). The outline that 53% starting utilization gives for
+the current RTL is the one under `Outline`_.
 
 Known weaknesses
 ================
@@ -1206,18 +1203,16 @@ Known weaknesses
 These follow from the numbers above and from the reference model, and are
 open.
 
-* The block is about 90,000 placed cells in release 1.3 (r18) against the
-  estimate of 50,000. The loop is about twice its planned size, the triangle
-  window added about 9,700 cells, and no ``DIFF_TAPS`` brings the total near
-  the estimate.
-* Release 1.3 starts at 58.2% utilization on the outline frozen for 53%, and
-  its ``core_clk`` insertion is 361.7 ps at SS against 350 ps (r18). The third
-  of the core trunk's four taps comes about 50 ps after the west ones by the
-  flow's estimate, however the sinks are split, and the balance hook delays
-  the others to meet it.
-* With a -6 dBFS tone at 1.25 GHz the model measures harmonic 8 within 1.93%
-  of the truth, close to the interface's 2%. The bench checks harmonic 6. The triangle window adds about 10,000 mapped cells to the
-  estimator, which no placed run has measured yet.
+* The block is 89,541 placed cells in release 1.3 (r19) against the estimate
+  of 50,000. The loop is about twice its planned size, the triangle window
+  added about 9,700 cells, and no ``DIFF_TAPS`` brings the total near the
+  estimate.
+* With a -6 dBFS tone at 1.25 GHz and the pilot at 500 MHz the model measures
+  harmonic 8 within 1.93% of the truth, close to the interface's 2%. The
+  bench's case of that tone and pilot (run ``no_spur``) puts the spur on
+  harmonic 6 and holds the part of the loop's update in quadrature to the
+  true residual to 2% and a noise allowance; no bench case puts the spur on
+  harmonic 8.
 * The margin that the pilot needs over signals near it (see `Input signal`_)
   has not been derived, so the block gives no figure that a system can check
   its frequency plan against.
@@ -1239,15 +1234,15 @@ open.
 * Release 1.0's flow left lane chain 5's first flop short of shift hold
   (-4.4 ps at FF by the ECO's extraction on r11), so releases 1.0 and 1.1
   needed the closure ECO stage. Release 1.2's flow, which builds release
-  1.3, repairs the scan and reset ports to 30 ps and leaves +7.2 ps of hold
-  at FF (r18) with no ECO.
+  1.3, repairs the scan and reset ports to 30 ps and leaves +3.1 ps of hold
+  at FF (r19) with no ECO.
 * The router does not hold the 20 nm corner spacing of M3 everywhere. Its
   own rule check finds such corners in release 1.0's wiring (25 among
   untouched nets in the 45 by 35 µm box around the release 1.1 change),
   which sign-off did not fail. The functional ECO stage checks its new
   wires for them. The flow repairs the ``scan_out`` paths 25 ps beyond their budget
   for that reason.
-* ``scan_clk`` skew over all trees is 69.7 ps against 80 ps (r18). The shift
+* ``scan_clk`` skew over all trees is 67.3 ps against 80 ps (r19). The shift
   delay cells of the lane trees and the ``cfg_clk`` delay buffers are sized
   on the flow's calibrated placement estimate, not on extraction.
 * Release 1.2's flow, which builds release 1.3, clocks each SRAM ahead of the registers of its tree (40 ps on

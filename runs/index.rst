@@ -4,7 +4,7 @@ Runs
 
 One row for each run of the flow. ``runs/signoff.csv`` holds the main figures of the
 latest full sign-off run of each configuration, written by ``signoff run --record``:
-rows ``scc`` for release 1.3 (r18, release 1.0's r11 until commit 536bfdc)
+rows ``scc`` for release 1.3 (r19, release 1.0's r11 until commit 536bfdc)
 and ``scc_v1_1`` for release 1.1 (r12). Sign-off's
 ``record`` check compares later runs with them. Figures are at SS with 5% OCV; a dash means
 the run did not reach the stage that gives the figure.
@@ -210,3 +210,13 @@ the run did not reach the stage that gives the figure.
      - 0
      - 12,966 (cells) + 4,682 (macros)
      - ``r18_release_1_3_layout.rst``
+   * - r19
+     - release 1.3 on its new outline, ``make layout`` of commit 8d0f0db,
+       full sign-off (FAIL: ``frozen`` pin order)
+     - +29.6 (``scan_out[13]``)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 12,930 (cells) + 4,682 (macros)
+     - ``r19_release_1_3_outline_tree.rst``

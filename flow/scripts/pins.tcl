@@ -10,6 +10,14 @@ set core_right [$block dbuToMicrons [$core xMax]]
 set core_width [expr {$core_right - $core_left}]
 set centre [expr {$die_width / 2.0}]
 
+# The north edge's plan mixes places that follow the core's width (lane
+# strips, chain slices) with fixed offsets from the centre and from each
+# other, drawn for the core of releases 1.0 to 1.2 (271.35 um). On a wider
+# core every such offset grows by the ratio of the widths, so that each
+# wished place is the same affine map of its place on that core and the
+# north edge keeps its pin order.
+set plan_scale [expr {$core_width / 271.350}]
+
 # M5 tracks, every fourth one at most
 set track_offset 0.012
 set track_pitch 0.048
@@ -75,14 +83,16 @@ place_edge south $south
 set north {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set strip_centre [expr {$core_left + ($lane + 0.5) * $strip_width}]
-  lappend north "scan_in\[$lane\]" [expr {$strip_centre - 1.0}] "scan_out\[$lane\]" [expr {$strip_centre + 1.0}]
+  lappend north "scan_in\[$lane\]" [expr {$strip_centre - 1.0 * $plan_scale}] \
+    "scan_out\[$lane\]" [expr {$strip_centre + 1.0 * $plan_scale}]
 }
 for {set chain 9} {$chain < 32} {incr chain} {
   set slice_centre [expr {$core_left + ($chain - 9 + 0.5) * $core_width / 23}]
-  lappend north "scan_in\[$chain\]" [expr {$slice_centre - 0.5}] "scan_out\[$chain\]" [expr {$slice_centre + 0.5}]
+  lappend north "scan_in\[$chain\]" [expr {$slice_centre - 0.5 * $plan_scale}] \
+    "scan_out\[$chain\]" [expr {$slice_centre + 0.5 * $plan_scale}]
 }
 set controls {scan_mode scan_en scan_clk core_rst_n core_clk cfg_clk cfg_rst_n}
-set control_spacing [expr {4 * $pin_spacing}]
+set control_spacing [expr {4 * $pin_spacing * $plan_scale}]
 lappend north {*}[spread $controls [expr {$centre - 3 * $control_spacing}] [expr {$centre + 3 * $control_spacing}]]
 set axi {}
 foreach port [$block getBTerms] {
@@ -91,10 +101,10 @@ foreach port [$block getBTerms] {
   }
 }
 set axi [lsort -dictionary $axi]
-set axi_from [expr {$centre + 8.0}]
-lappend north {*}[spread $axi $axi_from [expr {$axi_from + [llength $axi] * $pin_spacing * 2}]]
-lappend north "scan_in\[8\]" [expr {$axi_from + [llength $axi] * $pin_spacing * 2 + 2.0}] \
-  "scan_out\[8\]" [expr {$axi_from + [llength $axi] * $pin_spacing * 2 + 3.0}]
+set axi_from [expr {$centre + 8.0 * $plan_scale}]
+set axi_to [expr {$axi_from + [llength $axi] * $pin_spacing * 2 * $plan_scale}]
+lappend north {*}[spread $axi $axi_from $axi_to]
+lappend north "scan_in\[8\]" [expr {$axi_to + 2.0 * $plan_scale}] "scan_out\[8\]" [expr {$axi_to + 3.0 * $plan_scale}]
 place_edge north [lsort -real -stride 2 -index 1 $north]
 
 # every port has a place
