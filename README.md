@@ -110,7 +110,7 @@ here.
 | `tb/` | the self-checking testbench, `tb/runs.list` lists its runs, `tb/pending` the open items |
 | `model/` | the reference model of the datapath and loop (Python, NumPy) |
 | `constraints/` | SDC per mode: `func.sdc`, `shift.sdc` |
-| `flow/` | release 1.0's ORFS configuration and hook scripts (floorplan, pins, macros, grid, scan, clock trunk and balance, ECO), whose floorplan release 1.3 keeps |
+| `flow/` | release 1.0's ORFS configuration and hook scripts (floorplan, pins, macros, grid, scan, clock trunk and balance, ECO); release 1.3's flow uses its floorplan, pin, macro, grid and scan scripts with its own outline |
 | `release_1_2/` | the flow that builds release 1.3: settings, the flow's constraint pair and the clock tree hooks, on top of `flow/` |
 | `eco/` | release 1.1's functional ECO stage and patch (run at commit 536bfdc) |
 | `scripts/` | the project's own checks, reports and generators |
