@@ -445,7 +445,7 @@ are E1 to E5.
        289.17 by 118.26 µm, 34,197 µm²), and the ports and each edge's pin
        order stay.
      - ``make physical``, utilization report, and sign-off ``goals`` and
-       ``frozen`` on run r19
+       ``frozen`` on run r20
      - fixed
    * - C2
      - Crossing reasons claimed more than holds: the lock flag can be high

@@ -11,13 +11,13 @@ These notes give what the chip needs to place, clock, reset, power and test
 each copy. These notes are for release 1.3 (see Release 1.3 below), a new
 layout of the block on an outline of its own. Figures named after run r11
 (variant ``r11_eco``, commit 8d034fb) are release 1.0's, and release 1.3's
-own figures are named after run r19.
+own figures are named after run r20.
 
 Release 1.3
 ===========
 
 Release 1.3 mends four faults of release 1.1's function and was laid out
-anew (run r19, variant ``v1_3``). For the chip:
+anew (run r20, variant ``v1_3b``). For the chip:
 
 * The outline is larger: the die is 289.17 by 118.26 µm (34,197 µm²) where
   releases 1.0 to 1.2 had 275.67 by 112.86 µm (31,112 µm²), so that the
@@ -44,11 +44,17 @@ anew (run r19, variant ``v1_3``). For the chip:
   skew limit (below 28 blocks), what a register reset alone clears, and
   ``STATUS`` during a core reset.
 
-Hand-off views of the new outline are not built yet: run r19 meets every
-target of the requirements but fails sign-off's frozen pin order on the
-north edge, and the views wait for a run that passes. Run r18's views, on
-the old outline, do not fit the new one. Power in the workload is 110.6 mW
-against release 1.1's 107.2 mW, and the static drop 2.04% (r19).
+Its views come from r20's database and sign-off parasitics (``make handoff
+HANDOFF_VARIANT=v1_3b HANDOFF_PARASITICS=build/signoff/v1_3b/parasitics``),
+and ``make handoff-check`` reads them back (pass). On the new outline the
+LEF, GDS and pin places differ from every earlier release's, so ``make
+handoff-compare`` was not run. Against the port budgets the views leave at
+least 15.5 ps on the ``core_clk`` outputs at SS (``scan_out[28]``), 105.4 ps
+of their hold at SS and 50.4 ps at FF (``scan_out[16]``), 138.5 ps of
+AXI4-Lite input hold at SS (``s_axi_awaddr[3]``) and 56.4 ps at FF
+(``s_axi_araddr[4]``), and 211.2 ps of lane input hold. Power in the
+workload is 110.7 mW against release 1.1's 107.2 mW, and the static drop
+2.04%.
 The tables below that name r11 are release 1.0's and were not remade.
 
 Release 1.2
@@ -160,7 +166,7 @@ west part with phase 0 westmost.
 .. figure:: images/scc_units.png
    :width: 100%
 
-   Run r19's placement by unit (``make unit-picture``). The lanes and their
+   Run r20's placement by unit (``make unit-picture``). The lanes and their
    register files line the south-west, the corrector the south-east next to
    the DDC pins, and the two waveform banks stand at the east end.
 
@@ -446,7 +452,7 @@ Hand-off views
 It reads the database of ``HANDOFF_VARIANT``, by default release 1.3's
 (``v1_3``), and sign-off's parasitics of that database from
 ``HANDOFF_PARASITICS`` (``build/signoff/v1_3/parasitics`` by default). The
-views were last built from run r18, on the old outline, with the parasitics of
+views were last built from run r20 (variant ``v1_3b``) with the parasitics of
 its sign-off. The
 tables and figures below that name r11 are release 1.0's; release 1.3's
 least margins are given under Release 1.3.
@@ -596,13 +602,12 @@ Liberty port removed, a missing SPEF, and budgets with 270 ps more
 Status
 ======
 
-Release 1.3 is routed to GDS at ``DIFF_TAPS`` = 7 (run r19,
-``runs/r19_release_1_3_outline_tree.rst``): 89,541 cells, 9.51% of them
-SLVT, and 32 scan chains of 137 to 465 flops. Setup and hold are met at
-every corner in both modes (+29.6 ps of setup at ``scan_out[13]``, +3.1 ps
-of hold at FF), the static drop is 2.04%, DRC and the LVS trace are clean,
-and every gate-level run passes. The Gray pointer buses, the release
-latency, the starting utilization (52.82%) and the clock trees (``core_clk``
-latest 327.9 ps at SS) meet their targets. The sign-off passed 28 of its 29
-checks and failed ``frozen`` on the north edge's pin order, so release 1.3
-is not yet signed off.
+Release 1.3 is routed to GDS at ``DIFF_TAPS`` = 7 (run r20,
+``runs/r20_release_1_3_signed_off.rst``): 89,684 cells, 9.50% of them
+SLVT, and 32 scan chains of 137 to 466 flops. Setup and hold are met at every
+corner in both modes (+25.0 ps of setup at ``scan_out[28]``, +5.8 ps of hold
+at FF), the static drop is 2.04%, DRC and the LVS trace are clean, and every
+gate-level run passes. The Gray pointer buses, the release latency, the
+starting utilization (52.82%) and the clock trees (``core_clk`` latest
+328.4 ps at SS) meet their targets. The sign-off passed all 29 of its
+checks, and ``signoff run --release`` all 30.

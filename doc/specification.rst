@@ -915,7 +915,7 @@ configuration gives it as fixed figures: a core of 284.85 by 113.94 µm (5,275
 sites by 422 rows) and a margin of 2.16 µm on each side, which gives a die of
 289.17 by 118.26 µm (34,197 µm², against the limit of 34,400 µm²). The
 utilization report derives the starting utilization again from the floorplan
-database and fails if it leaves 53% ± 0.5; run r19's floorplan gives 52.82%.
+database and fails if it leaves 53% ± 0.5; run r20's floorplan gives 52.82%.
 The next even row count down, 420 rows, would give 53.3%.
 
 .. list-table::
@@ -1037,12 +1037,12 @@ estimator west is what keeps the east half from 62%.
 .. figure:: images/scc_units.png
    :width: 100%
 
-   Placement of run r19 by unit, made by ``make unit-picture`` from the routed
+   Placement of run r20 by unit, made by ``make unit-picture`` from the routed
    DEF. Registers are coloured by the unit in their name. The flat netlist
    has lost the names of the other cells, so each of them takes the unit of
    the nets and cells that it connects to.
 
-Run r19 follows the plan in the south, with the lanes, their register files
+Run r20 follows the plan in the south, with the lanes, their register files
 and readers in the south-west and the corrector in the south-east beside the
 DDC pins. The pilot estimator fills the north-west as planned. The placer put
 the sideband accumulator north of the centre and in a band across the middle
@@ -1090,8 +1090,8 @@ centre and drives their clock pins itself: the builder takes a clock gate on
 a tap for a macro and puts that tap's registers behind one more buffer.
 
 The builder grows each tap's tree alone, so the trees do not match. In run
-r19 the column taps came within 7 ps of each other and the gates' registers
-25 ps before them. After the build the balance script
+r20 the column taps came within 8 ps of each other and the gates' registers
+20 ps before them. After the build the balance script
 (``release_1_2/clock_balance.tcl``) works in this order:
 
 1. An early tap, the gates' included, gets a trunk buffer in front of it,
@@ -1194,7 +1194,7 @@ The RTL freeze is at commit 43cf229, with ``DIFF_TAPS`` at 7. A change to
 and is recorded in ``runs/`` with that test; ``runs/index.rst`` names the
 runs. On the current RTL the bench covers 100% of lines and 99.6% of
 branches and catches 27 of 30 drawn mutants and 17 of 20 in control logic
-(sign-off of run r19). The outline that 53% starting utilization gives for
+(sign-off of run r20). The outline that 53% starting utilization gives for
 the current RTL is the one under `Outline`_.
 
 Known weaknesses
@@ -1203,7 +1203,7 @@ Known weaknesses
 These follow from the numbers above and from the reference model, and are
 open.
 
-* The block is 89,541 placed cells in release 1.3 (r19) against the estimate
+* The block is 89,684 placed cells in release 1.3 (r20) against the estimate
   of 50,000. The loop is about twice its planned size, the triangle window
   added about 9,700 cells, and no ``DIFF_TAPS`` brings the total near the
   estimate.
@@ -1234,15 +1234,15 @@ open.
 * Release 1.0's flow left lane chain 5's first flop short of shift hold
   (-4.4 ps at FF by the ECO's extraction on r11), so releases 1.0 and 1.1
   needed the closure ECO stage. Release 1.2's flow, which builds release
-  1.3, repairs the scan and reset ports to 30 ps and leaves +3.1 ps of hold
-  at FF (r19) with no ECO.
+  1.3, repairs the scan and reset ports to 30 ps and leaves +5.8 ps of hold
+  at FF (r20) with no ECO.
 * The router does not hold the 20 nm corner spacing of M3 everywhere. Its
   own rule check finds such corners in release 1.0's wiring (25 among
   untouched nets in the 45 by 35 µm box around the release 1.1 change),
   which sign-off did not fail. The functional ECO stage checks its new
   wires for them. The flow repairs the ``scan_out`` paths 25 ps beyond their budget
   for that reason.
-* ``scan_clk`` skew over all trees is 67.3 ps against 80 ps (r19). The shift
+* ``scan_clk`` skew over all trees is 67.6 ps against 80 ps (r20). The shift
   delay cells of the lane trees and the ``cfg_clk`` delay buffers are sized
   on the flow's calibrated placement estimate, not on extraction.
 * Release 1.2's flow, which builds release 1.3, clocks each SRAM ahead of the registers of its tree (40 ps on

@@ -4,7 +4,7 @@ Runs
 
 One row for each run of the flow. ``runs/signoff.csv`` holds the main figures of the
 latest full sign-off run of each configuration, written by ``signoff run --record``:
-rows ``scc`` for release 1.3 (r19, release 1.0's r11 until commit 536bfdc)
+rows ``scc`` for release 1.3 (r20, release 1.0's r11 until commit 536bfdc)
 and ``scc_v1_1`` for release 1.1 (r12). Sign-off's
 ``record`` check compares later runs with them. Figures are at SS with 5% OCV; a dash means
 the run did not reach the stage that gives the figure.
@@ -220,3 +220,14 @@ the run did not reach the stage that gives the figure.
      - 0
      - 12,930 (cells) + 4,682 (macros)
      - ``r19_release_1_3_outline_tree.rst``
+   * - r20
+     - release 1.3, r19 with the north pin order kept, ``make layout`` of
+       commit dbfe867 (variant ``v1_3b``), full sign-off (PASS) and
+       ``--release`` (PASS)
+     - +25.0 (``scan_out[28]``)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 12,940 (cells) + 4,682 (macros)
+     - ``r20_release_1_3_signed_off.rst``

@@ -1,20 +1,20 @@
 name,figure,value
 scc,bench_release_latency_cycles,11
 scc,bench_samples_per_cycle,8
-scc,cell_area_um2,12930.2
+scc,cell_area_um2,12939.5
 scc,core_area_um2,32455.8
 scc,die_area_um2,34197.2
 scc,excepted_endpoints,380
 scc,exceptions,15
-scc,hold_slack_ns,0.003058
+scc,hold_slack_ns,0.005844
 scc,max_delays_ns,1
 scc,period_ns,1
-scc,power_mw,110.628
+scc,power_mw,110.735
 scc,release_latency_spread_cycles,0
-scc,setup_slack_ns,0.029628
+scc,setup_slack_ns,0.025
 scc,synth_cells,86238
 scc,timed_endpoints,52402
-scc,wire_length_um,404315
+scc,wire_length_um,405802
 scc_v1_1,bench_release_latency_cycles,11
 scc_v1_1,bench_samples_per_cycle,8
 scc_v1_1,cell_area_um2,11670.4

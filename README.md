@@ -13,11 +13,11 @@ derivative from every sample. It is one flat level, `scc`, in ASAP7 at a
 
 The same layout with its cells coloured by unit is
 [doc/images/scc_units.png](doc/images/scc_units.png) (`make unit-picture`).
-Both pictures are of run r19 (variant `v1_3`), release 1.3.
+Both pictures are of run r20 (variant `v1_3b`), release 1.3.
 
 ## Release 1.3
 
-**Status: release 1.3 meets every target of the requirements in run r19, and its sign-off fails one check, the frozen pin order.** Release 1.3 is release 1.1's function with four faults mended, laid out anew on a larger outline. Run r19 (variant `v1_3`, `make layout` and `make start` at commit 8d0f0db, then `make judge`) passed 28 of sign-off's 29 checks for `scc` in `func` and `shift` at SS, TT and FF, and the project's own scripts all pass: the starting utilization is 52.82% and the latest `core_clk` arrival 327.9 ps at SS. The `frozen` check fails on `pin_order`: on the wider core 22 pins of the north edge (scan and AXI4-Lite) fall in another order than release 1.0's floorplan. Run r20 builds the same layout with the north edge's plan scaled to the core's width, which keeps that order at the floorplan; it is not yet judged. Until a run gives SIGNOFF PASS, release 1.3 is not signed off.
+**Status: release 1.3 is signed off (run r20).** Release 1.3 is release 1.1's function with four faults mended, laid out anew on a larger outline. Run r20 (variant `v1_3b`: `make layout RELEASE_VARIANT=v1_3b` of commit dbfe867 and `make start`, then `make judge` and `make release` with the same variant) gave SIGNOFF PASS for `scc` in `func` and `shift` at SS, TT and FF, 29 checks, and `make release` gave SIGNOFF PASS with 30 checks, its `record` comparing the 18 rows. The variant name keeps r19's layout apart in the build folder; a clean `make layout` builds the same sources in the default variant `v1_3`. The project's own scripts all pass: the starting utilization is 52.82% and the latest `core_clk` arrival 328.4 ps at SS.
 
 What changed since release 1.1, and why (run r17, design review F1 to F4):
 
@@ -40,19 +40,19 @@ hold in the flow, so no ECO stage follows. Its core is 284.85 by 113.94 µm
 (die 289.17 by 118.26 µm, 34,197 µm² against at most 34,400), which starts
 the netlist at 52.82% utilization; releases 1.0 to 1.2 had a die of 275.67
 by 112.86 µm, on which release 1.3's larger estimator started at 58.2%. The
-ports and each edge's pin order are the release's to keep (`[frozen]`
-against release 1.0's floorplan); the pins' places move with the outline
-(`doc/integration.rst`).
+ports and each edge's pin order are release 1.0's, which the sign-off's
+`frozen` check holds against release 1.0's floorplan; the pins' places move
+with the outline (`doc/integration.rst`).
 
-The `core_clk` tree is shorter by about 30 ps than in r18. The tree builder
-took the clock gates on two trunk taps for macros and put those taps'
-registers behind one more buffer; the gates now have a trunk tap of their
-own. The leaf trim delayed whole subtrees behind a net with both registers
-and leaf buffers, and its moves of late leaves loaded the nets they moved
-to; it now delays only early registers and moves no leaf. Run r19's record
-(`runs/r19_release_1_3_outline_tree.rst`) gives the causes and the trials.
+The `core_clk` trunk has four column taps for the registers and a fifth
+for the eleven clock gates, since the tree builder takes a gate on a tap for
+a macro and puts that tap's registers behind one more buffer. The balance
+hook's leaf trim delays only registers that come more than 25 ps early and
+moves no leaf (`release_1_2/clock_balance.tcl`). The north edge's pin plan
+scales with the core's width, which keeps release 1.0's pin order. Run
+records r19 and r20 (`runs/`) give the causes and the trials.
 
-Figures come from run r19, judged by `signoff run signoff/scc.toml` (SS, TT
+Figures come from run r20, judged by `signoff run signoff/scc.toml` (SS, TT
 and FF, 5% OCV, extracted parasitics), whose figures are the `scc` rows of
 `runs/signoff.csv`, and measured by the project's scripts on that run's
 parasitics.
@@ -60,24 +60,24 @@ parasitics.
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 8 samples per core cycle | 8.000 | bench, `+test=workload` |
-| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in all 710 releases at 0, 29 and 64 ns of lane skew, RTL and routed netlist (`doc/latency.rst`) | r19 sign-off bench and gatesim, `scripts/release_latency.tcl` |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +29.6 ps (func SS, to `scan_out[13]`), +129.8 ps between registers, +8.41 ns (shift SS) | r19 sign-off |
-| hold at SS and FF, both modes | no violation | +3.1 ps (FF, both modes, a scan hop from the banks' write data into the synthesizer), +22.2 ps at SS | r19 sign-off |
-| max transition | 320 ps at SS | no pin over | r19 sign-off `electrical` |
-| clock skew, every domain | at most 80 ps | core_clk 65.4 ps (SS, SRAM clock pins included), 43.7 (FF); cfg_clk 7.1; lanes 32.0 to 41.5 ps; scan_clk over all trees 67.3 ps (SS) | r19, `scripts/clock_report.tcl` |
-| insertion delay | at most 350 ps on core_clk and on each rx_clk at SS | core 327.9 ps latest at SS, 309.0 ps mean; lanes 145.8 to 157.2 ps latest | r19, `scripts/clock_report.tcl` |
-| cfg_clk against core_clk | means within 30 ps | +0.8 ps at SS, -1.1 at FF | r19, `scripts/clock_report.tcl` |
-| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 93.4 ps, worst delay 162.2 ps (SS); 38.3 and 73.2 ps (FF) | r19, `scripts/gray_report.tcl` |
-| outline | 5:2, long side south, 53% starting utilization, die at most 34,400 µm² | die 289.17 x 118.26 µm (34,197 µm²), core 2.5 : 1; 52.82% at the floorplan | r19 sign-off `goals`, `scripts/utilization_report.tcl` |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r19 sign-off `routing` |
-| static IR drop | within 3% per rail | 2.04% | r19 sign-off `ir` |
-| SLVT share | at most 32% of cells | 9.51% of 89,541 cells | r19, `scripts/utilization_report.tcl` |
-| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r19 sign-off |
-| size | about 50,000 placed cells | 79,193 (sign-off count, buffers and ties aside), 89,541 in all, at `DIFF_TAPS` = 7 | r19 sign-off |
-| power | (no target) | 110.6 mW in the workload | r19 sign-off `power` |
+| release to corrected sample | at most 12 cycles, equal at any skew up to 64 ns | 11 in all 710 releases at 0, 29 and 64 ns of lane skew, RTL and routed netlist (`doc/latency.rst`) | r20 sign-off bench and gatesim, `scripts/release_latency.tcl` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +25.0 ps (func SS, to `scan_out[28]`), +129.5 ps between registers, +8.42 ns (shift SS) | r20 sign-off |
+| hold at SS and FF, both modes | no violation | +5.8 ps (FF, both modes, a scan hop from a lane reader into the estimator), +24.2 ps at SS | r20 sign-off |
+| max transition | 320 ps at SS | no pin over | r20 sign-off `electrical` |
+| clock skew, every domain | at most 80 ps | core_clk 66.5 ps (SS, SRAM clock pins included), 43.3 (FF); cfg_clk 16.8; lanes 31.6 to 35.7 ps; scan_clk over all trees 67.6 ps (SS) | r20, `scripts/clock_report.tcl` |
+| insertion delay | at most 350 ps on core_clk and on each rx_clk at SS | core 328.4 ps latest at SS, 307.3 ps mean; lanes 143.7 to 155.1 ps latest | r20, `scripts/clock_report.tcl` |
+| cfg_clk against core_clk | means within 30 ps | +1.0 ps at SS, -0.2 at FF | r20, `scripts/clock_report.tcl` |
+| Gray pointer buses | bits within 250 ps, under 1.0 ns to the synchronizer | worst spread 105.3 ps, worst delay 174.4 ps (SS); 43.1 and 78.4 ps (FF) | r20, `scripts/gray_report.tcl` |
+| outline | 5:2, long side south, 53% starting utilization, die at most 34,400 µm² | die 289.17 x 118.26 µm (34,197 µm²), core 2.5 : 1; 52.82% at the floorplan | r20 sign-off `goals`, `scripts/utilization_report.tcl` |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | r20 sign-off `routing` |
+| static IR drop | within 3% per rail | 2.04% | r20 sign-off `ir` |
+| SLVT share | at most 32% of cells | 9.50% of 89,684 cells | r20, `scripts/utilization_report.tcl` |
+| DRC and LVS | no class of error beyond a stock block's | none; LVS trace passes | r20 sign-off |
+| size | about 50,000 placed cells | 79,193 (sign-off count, buffers and ties aside), 89,684 in all, at `DIFF_TAPS` = 7 | r20 sign-off |
+| power | (no target) | 110.7 mW in the workload | r20 sign-off `power` |
 
 `doc/gray_report.rst`, `doc/latency.rst`, `doc/pin_order.rst` and the pictures
-are generated from r19's reports and routed DEF.
+are generated from r20's reports and routed DEF.
 
 ## Earlier releases
 
@@ -136,10 +136,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make function` | the same with mutants and coverage | about 33 min beside a layout run |
 | `make lane-pointer`, `make lane-pointer-bad` | the lane receiver alone in Icarus: no multi-bit Gray write pointer move while the lane was locked the cycle before, and the same on a copy with the old clear, which must fail | 5 s |
 | `make layout-place` | synthesis, floorplan and placement of release 1.3 in `build/flow` (variant `v1_3`) | 12 to 15 min |
-| `make layout` | release 1.3 to GDS | 1 h 35 min from floorplan at 8 threads beside other runs (r19), 60 min of it in detailed routing; synthesis adds about 6 min |
+| `make layout` | release 1.3 to GDS | 1 h 35 min from floorplan at 8 threads beside other runs (r19, r20), about 60 min of it in detailed routing; synthesis adds about 6 min |
 | `make start` | release 1.0's floorplan of the same sources (variant `base`), which the frozen check compares | 5 min |
-| `make signoff` | from a clean checkout: `make layout` beside `make start`, then `make judge`: `signoff run signoff/scc.toml`, which compares with the committed rows (`JUDGE_RECORD=--record` writes them), and the project's own scripts (`make own`) | not run as one; its parts took about 3 h in r19: layout 1 h 40 min, judge 24 min, own scripts about 45 min |
-| `make release` | `signoff run --release` on the same configuration | 26 min (r18) |
+| `make signoff` | from a clean checkout: `make layout` beside `make start`, then `make judge`: `signoff run signoff/scc.toml`, which compares with the committed rows (`JUDGE_RECORD=--record` writes them), and the project's own scripts (`make own`) | not run as one; its parts took about 3 h in r20: layout 1 h 40 min, judge 28 min, own scripts about 45 min |
+| `make release` | `signoff run --release` on the same configuration | 26 min (r18 and r20) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff`; `make handoff-check` reads them back; `make handoff-compare HANDOFF_BEFORE=...` compares the Liberty with an earlier release's views | 2 min for the views after the judge, 4 min with the checks |
 | `make scan-shift`, `make physical`, `make physical-breakdown` | the project's own scripts on the routed design (scan shift, clock, Gray, utilization, release latency, hold-fix cells, cells by kind, power by group), each with a `-bad` twin, which must fail | 5 to 20 min |
 | `make hold-endpoints` | the endpoints that the tree step's repair finds under its margin, by class, on a tree step database | 10 min |
@@ -152,19 +152,21 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 Closed in release 1.3: the four faults with their tests, the reference
 model, the documents' open points, the review of the change (C1 to C4), the
 crossing reasons, the starting utilization (52.82%) and the `core_clk`
-insertion (327.9 ps), and every one of the project's own scripts on r19:
-scan shift through all 32 chains, the four-state check, the lane pointer
-check, the Gray buses, release latency, clock insertion and skew in every
-domain, cfg_clk against core_clk, utilization and the SLVT share.
+insertion (328.4 ps), SIGNOFF PASS of run r20 in both modes and of `make
+release`, the frozen ports and pin order, the hand-off views with their
+read-back check, and every one of the project's own scripts on r20: scan
+shift through all 32 chains, the four-state check, the lane pointer check,
+the Gray buses, release latency, clock insertion and skew in every domain,
+cfg_clk against core_clk, utilization and the SLVT share.
 
 Open or thin:
 
 | item | state |
 |---|---|
-| sign-off of release 1.3 | r19 fails `frozen` on the north edge's pin order (22 pins); r20, with the north edge's plan scaled to the core's width, keeps the order at its floorplan and is not yet judged. `make release` and the hand-off views wait for a passing run |
-| hold margin | +3.1 ps at FF in r19 (r18: +7.2 ps), on a scan hop from the banks' write data into the synthesizer; the flow repairs to 11 ps and extraction reads less |
+| hold margin | +5.8 ps at FF in r20 (r18: +7.2 ps), on a scan hop from a lane reader into the estimator; the flow repairs to 11 ps and extraction reads less |
+| outline for the chip | the die grows from 275.67 x 112.86 µm to 289.17 x 118.26 µm, so the chip's floorplan must make room; the views of releases 1.0 to 1.2 were not compared with release 1.3's (`make handoff-compare` not run) |
 | release 1.2 | deferred: its power, area and hold goals stand open in `tb/pending` (`scc_v1_2:*`, `hold_cells`), and its sources and flow targets are at commit 536bfdc |
-| size | 89,541 cells against the estimate of 50,000: the loop units are about twice their planned size, and the triangle window added about 9,700 |
+| size | 89,684 cells against the estimate of 50,000: the loop units are about twice their planned size, and the triangle window added about 9,700 |
 | F3 at harmonic 8 | the model measures a spur harmonic within 1.93% of the truth with a -6 dBFS tone at 1.25 GHz, close to the interface's 2%; the bench's case of that tone puts the spur on harmonic 6 |
 
 Six mutants survive, each of which changes no port for any input: the
