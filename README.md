@@ -131,7 +131,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage (`make function`), the four-state check and the lane pointer check with their failing twins, and beside them the layout flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 25.8 min in a clean clone of 8d0f0db with an empty HOME beside a detailed route, 20.5 min at ed91e6f alone |
+| `make ci` | the test command: lock, design, bench, mutants and coverage (`make function`), the four-state check and the lane pointer check with their failing twins, and beside them the layout flow through global placement, early sign-off of the placed database and the floorplan and flow checks | 21.7 min in a clean clone of 611efce with an empty HOME, 25.8 min at 8d0f0db beside a detailed route |
 | `make bench` | `signoff run` of lock, design and bench | 2 to 9 min |
 | `make function` | the same with mutants and coverage | about 33 min beside a layout run |
 | `make lane-pointer`, `make lane-pointer-bad` | the lane receiver alone in Icarus: no multi-bit Gray write pointer move while the lane was locked the cycle before, and the same on a copy with the old clear, which must fail | 5 s |
